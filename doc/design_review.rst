@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before design work by people who had no part in it and
+who got only the requirements and the plan. Each of them worked concrete cases
+through it and reported only faults they could show with a failing case. A
+second reading of the plan later added the cases S1 to S5. Every fix below is in
+the specification, and no requirement was eased to make a case pass.
+
+Bench runs are named as in :doc:`verification`. "Model" means the recorded
+study of the reference model (``runs/model-refresh.rst``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A sweep that starts from the identity every time leaves the chosen pair far
+       from the least-coupled one (8 to 78 times the minimum coupled power), and
+       two or three cold sweeps cost 20,000 to 29,000 cycles against 11,750.
+     - serious
+     - Every refresh starts from the subband's stored eigenbasis: the engine forms
+       V^H R V on two complex multiply-accumulators while it sweeps the previous
+       subband. The refresh budget was redone at 160 to 176 cycles per subband.
+     - Model study; bench ``refresh`` (FIGURE refresh_cycles)
+   * - R2
+     - The receive covariance x x^H contains the donor, so the receive weights can
+       null the donor. The transmitted vectors lie in the span of two weights, so no
+       transmit statistic ranks the other two directions.
+     - serious
+     - A low-level QPSK probe on all four transmit antennas. The tracker averages
+       G = <x q^H> at the loop delay, and both sides' covariances come from G.
+     - Model study with a donor; bench ``refresh``
+   * - R3
+     - A refresh could rotate a weight's phase or swap the two streams while the
+       subband's taps still model the old coupling, losing cancellation for frames.
+     - serious
+     - No phase normalization, columns keep position and phase. A change of pair
+       membership clears the subband's taps in the same write as the new weights.
+     - Model study (forced crossing); bench ``refresh`` (taps read back zero)
+   * - R4
+     - A full receive crossing treated as a refusal that waits for the next frame
+       start either deadlocks or loses 55 vectors a frame.
+     - serious
+     - A full crossing is plain back-pressure. Only reset, hold, stop or a subband
+       order error make the port wait for the next frame start.
+     - Bench ``workload`` (valid held high, FIGURE vector_cycles)
+   * - R5
+     - The receive clock stops after subband 30 and a stop request follows. The
+       scheduler waits for subband 31 forever and never acknowledges.
+     - serious
+     - The scheduler closes out a partial frame and parks whenever the receive
+       domain is held or its crossing is flushed.
+     - Bench ``sup_stop``
+   * - R6
+     - The receive clock stops and restarts during a core stop. The frozen core
+       half never sees the flag drop, then reads a jumped pointer as 13 entries.
+     - serious
+     - The always-on part holds rx and tx in reset for the whole core stop, closes
+       the gate only after both core halves see their peers down, and releases the
+       holds only after the gate reopens.
+     - Bench ``sup_stop``
+   * - R7
+     - At a core stop, subbands 0 to 2 of the next frame already sat in the
+       receive crossing and were relayed after the stop as a short frame.
+     - serious
+     - The park request reaches the receive port first, which stops accepting at
+       the frame boundary. The scheduler parks after the last vector before it.
+     - Bench ``sup_stop``, ``stops4``
+   * - R8
+     - Each regional reset release stage is a scan flop, so a 0 shifting through
+       it clears its region during shift.
+     - serious
+     - A ``test_mode`` bypass after every release stage.
+     - Scan shift simulation
+   * - R9
+     - The up flag synchronizer had one flop, one stage shorter than a pointer's,
+       so the ordering claim was false and the crossing check rejects it.
+     - serious
+     - Pointer synchronizers have three flops and the flag two. The reader gates
+       its empty and full tests with the synchronized flag in the same cycle.
+     - Sign-off crossings; bench ``reset_rx``, ``reset_tx``
+   * - R10
+     - The drawn floorplan did not fit, stacked macro rows with narrow channels
+       fail global route on this kit, and no signal can cross an SRAM north to
+       south.
+     - serious
+     - Rows of two 784 um macros with a 100 um corridor, tap memories turned in two
+       facing columns at the east edge, 40 um halos, pins facing their users.
+     - Global route without overflow; floorplan check in CI; layout picture
+   * - M1
+     - A packet read of a subband's eigenbasis can overlap its rewrite and return
+       two refreshes mixed.
+     - minor
+     - Replaced by S1: the read is flagged as torn and repeated by the reader.
+     - Bench ``eig_read``
+   * - M2
+     - Eight equal chains each inside one domain cannot exist, and shift-mode port
+       registers on the small trees could sit far from the mean arrival.
+     - minor
+     - Chains start and end in the core domain and cross domains through lockup
+       latches, lengths within 5%.
+     - Scan shift simulation; sign-off clocks in shift
+   * - M3
+     - A core reset during a stop cleared the stop handshake and reopened the gate
+       while the request was still high.
+     - minor
+     - The handshake is reset by ``cfg_rst_n``, synchronized into the always-on part.
+     - Bench ``sup_stop``
+   * - M4
+     - The unit table summed to 29,400 cells, not 31,500, and the crossing estimates
+       were low.
+     - minor
+     - Table corrected. The planned size is corrected after the first synthesis if
+       the design is off it.
+     - First synthesis count (``runs/``)
+   * - M5
+     - The synchronizer failure-rate formula was cited from the wrong section of the
+       reference.
+     - minor
+     - Cited from Section II-B.
+     - None needed
+   * - M6
+     - With buffers every 200 um the core tree to the far corner would pass 3.0 ns.
+     - minor
+     - The core trunk is buffered every 500 to 800 um on Metal4 and Metal5 with a
+       non-default rule.
+     - Tree report per clock
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Write-back waits while a packet read of the same eigenbasis is open. A reader
+       that holds ``pkt_out_ready`` low for 10 us costs up to 1,175 cycles of the 486
+       cycles of refresh slack, and a cfg reset during the read leaves the engine
+       waiting forever.
+     - serious
+     - Write-back never waits for a packet read. A write-back to the subband being
+       read sets the torn flag in STATUS, and the reader repeats the read. There is
+       no read state that a cfg reset could leave open.
+     - Bench ``eig_read``
+   * - S2
+     - An LMS write of a vector in flight lands after a weight change has cleared the
+       taps, restoring taps learned for the old eigenvectors.
+     - serious
+     - The weight write and tap clear of a subband wait until no vector of that
+       subband is between its first weight read and its last tap write.
+     - Bench ``refresh`` (taps read back zero under traffic)
+   * - S3
+     - The stop sequence saw the transmit crossing empty while the last vector sat in
+       the transmit port's output register with ``txs_ready`` low. The hold then
+       dropped it.
+     - serious
+     - The transmit port reports idle (crossing empty and output register
+       transferred) through a synchronizer, and the hold waits for it.
+     - Bench ``sup_stop`` (slow transmitter)
+   * - S4
+     - With the channelizer quiet between frames, the receive port never saw the
+       frame start at which it was to stop, so the acknowledge never came.
+     - serious
+     - The receive port stops at once when it is between frames, resynchronizing or
+       just out of reset, and reports parked without waiting for ``rxs_sof``.
+     - Bench ``sup_stop`` (idle source)
+   * - S5
+     - After a core reset, weights, taps, history and leakage had no defined contents,
+       and the first weights arrive over four frames later.
+     - serious
+     - After every core reset the block writes identity eigenbases, matching weights
+       and zero leakage, taps and history, and accepts no vector or memory access
+       until that is done.
+     - Bench ``reset_core``

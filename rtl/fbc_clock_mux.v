@@ -1,0 +1,16 @@
+// Test clock mux: select 1 takes the test clock
+module fbc_clock_mux (
+    input  wire func_clk,
+    input  wire test_clk,
+    input  wire select,
+    output wire clk_out
+);
+
+    sg13g2_mux2_2 u_cell (
+        .A0 (func_clk),
+        .A1 (test_clk),
+        .S  (select),
+        .X  (clk_out)
+    );
+
+endmodule
