@@ -1,0 +1,391 @@
+Datapath
+========
+
+The datapath takes one four-antenna vector at a time from the rx crossing,
+combines it into two streams, subtracts the residual coupling of the relayed
+streams, scales, spreads and probes the result, and pushes it into the tx
+crossing. In the same pass it adapts the canceller taps and updates the leakage
+matrix of the vector's subband. Six units share the work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Memories
+   * - ``fbc_sched``
+     - slot counter, stage records, every strobe of the schedule, frame
+       counter, probe bits, rx pop, tx push and drop count, park
+     - none
+   * - ``fbc_lanes``
+     - ``LANES`` complex multiply-accumulate lanes
+     - none
+   * - ``fbc_spatial``
+     - received vector, weight operands, rounding of y and t, probe, relayed
+       streams for the spread, weight write arbiter
+     - ``u_weights``
+   * - ``fbc_canceller``
+     - tap and history operands, r and e, LMS write-back, history pointers,
+       tap clearing
+     - ``u_taps0`` to ``u_taps3``, ``u_history``
+   * - ``fbc_tracker``
+     - leakage update, refresh engine leak reads, diagonal level
+     - ``u_leak0``, ``u_leak1``
+   * - ``fbc_gain``
+     - relay gain z = g e, frame sums, ``rf_gain``
+     - none
+
+Every unit answers register-port accesses to its own memories only after its
+own initialisation, and ``dp_init_done`` is the AND of the three memory
+owners.
+
+Operation
+---------
+
+A vector costs 48 complex products: 8 for the receive combine, 16 for the
+residual FIR, 8 for the transmit spread and 16 for the LMS update. The lanes
+run one product per lane per cycle, so the initiation interval is 24 cycles at
+two lanes and 16 at three. We split the interval into two halves. In the first
+half the lanes work on the combine and FIR of the newest vector, and in the
+second half on the spread and LMS of the vector popped two intervals earlier,
+because the spread needs z, which needs both sums of the first half. A vector
+therefore stays in flight for three intervals.
+
+The scheduler counts slots 0 to II-1 once every memory is initialised. In the
+last slot it pops the head of the rx crossing, if there is one, into stage 0,
+and every stage record moves on by one. A stage record holds the subband, the
+frame start flag, the probe bits and three flags sampled at the pop:
+``lms_enable`` and not tx down, ``tracker_enable`` and not tx down, and tx
+down. Every action of a vector happens at a fixed cycle after its pop, decoded
+from the stage number and the slot one cycle ahead and presented to the units
+as a registered strobe. With ``rxs_valid`` held high a vector is accepted
+exactly every II cycles (measured 24 at two lanes, 16 at three).
+
+``rxf_ready`` is a register: the pop decision is taken in slot II-2 and
+presented in slot II-1. A vector whose subband matches the vector in stage 0
+or stage 1 waits until that vector has written its taps and history. This
+happens only when the rx port restarts a frame within two vectors of the last
+vector of the same subband, because subbands otherwise arrive in order.
+
+Lanes
+~~~~~
+
+Each lane has an operand register and three stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - operands
+     - a and b (16-bit I and Q each) from the spatial unit or the canceller,
+       and the controls (conjugate b, start a new sum, accumulator 0 or 1)
+   * - 1
+     - eight partial products: each of the four real products a_x * b_y is
+       split into a_x times the signed high byte and the unsigned low byte of
+       b_y
+   * - 2
+     - a*b = (ar br - ai bi) + j(ar bi + ai br), or a*conj(b) = (ar br + ai bi)
+       + j(ai br - ar bi), 33 bits each, exact
+   * - 3
+     - accumulate into accumulator 0 or 1 (36 bits each), or start from zero
+
+A product whose operands are registered in cycle c is in its accumulator in
+cycle c+3. The consumers read the accumulators in fixed cycles.
+
+Schedule
+~~~~~~~~
+
+Cycle 0 is the first cycle a vector spends in stage 0 (the pop is the clock
+edge before it). A memory access in cycle X has its address, enable and data
+registers loaded at the end of cycle X-1, and a read lands in its capture
+register (no logic ahead of it) in cycle X+2. Every capture is used in exactly
+cycle X+2, or one cycle later from a free-running copy, so other accesses to
+the same memory cannot disturb it.
+
+.. list-table:: Per-vector schedule (cycle after the pop)
+   :header-rows: 1
+
+   * - Action
+     - LANES = 2
+     - LANES = 3
+   * - weight reads, receive words 0 to 3
+     - 2, 3, 4, 5
+     - 2, 4, 6, 8
+   * - leakage reads, rows a = 0 to 3 (both memories)
+     - 2 to 5
+     - 2 to 5
+   * - leakage writes, rows 0 to 3
+     - 6 to 9
+     - 6 to 9
+   * - history reads d = 0 to 3 for the FIR
+     - 6, 8, 10, 12
+     - 2, 4, 6, 8
+   * - tap reads for the FIR, memories j and 2+j at address 4s+d
+     - 6 to 13
+     - 2 to 9
+   * - combine products conj(W_rx[a][k]) x_a
+     - lanes 0 and 1 (k = lane), cycles 5 to 8, a = 0 to 3
+     - lane 2, cycles 5 to 12, a = 0,0,1,1,2,2,3,3, k = 0,1 alternating
+       into accumulator k
+   * - FIR products h[k][j][d] zh_j[d]
+     - lanes 0 and 1 (k = lane), cycles 9 to 16, (d, j) = (0,0), (0,1),
+       (1,0) ... (3,1)
+     - lanes 0 and 1, cycles 5 to 12, same order
+   * - y rounded and held (end of cycle)
+     - 11
+     - 15
+   * - r rounded (end of cycle), e formed (end of cycle)
+     - 19, 20
+     - 15, 16
+   * - gain: z parts multiplied, z complete
+     - 21 to 24, 27
+     - 17 to 20, 23
+   * - e and z copied for the second half (end of cycle)
+     - 39
+     - 27
+   * - weight reads, transmit words 4 to 7
+     - 38 to 41
+     - 26, 28, 30, 32
+   * - spread products W_tx[a][k] z_k
+     - lanes 0 and 1 (k = lane), cycles 41 to 44, a = 0 to 3, the two lanes
+       summed
+     - lane 2, cycles 29 to 36, a = 0,0,1,1..., k = 0,1 accumulated
+   * - t_a rounded with probe and saturated
+     - 46 to 49
+     - 35, 37, 39, 41
+   * - history reads d = 0 to 3 for the LMS
+     - 42, 44, 46, 48
+     - 26, 28, 30, 32
+   * - LMS products e_k conj(zh_j[d])
+     - lanes 0 and 1 (k = lane), cycles 45 to 52, (d, j) as the FIR
+     - lanes 0 and 1, cycles 29 to 36
+   * - tap reads of the old h, memories j and 2+j
+     - 47 to 54
+     - 31 to 38
+   * - tap writes h', memories j and 2+j
+     - 51 to 58
+     - 35 to 42
+   * - history push
+     - 50
+     - 33
+   * - ``txf_valid``
+     - 49
+     - 41
+
+Three intervals of overlapping vectors leave these memory slots (cycle modulo
+II) free for other users:
+
+.. list-table:: Slots given to other users
+   :header-rows: 1
+
+   * - User
+     - LANES = 2
+     - LANES = 3
+   * - refresh engine weight write (8 words)
+     - 6 to 13, grant in slot 4
+     - 2 to 9 of an interval without a pop, grant in slot 0
+   * - tap clearing (port B, addresses 4s to 4s+3)
+     - 11 to 14
+     - 11 to 14
+   * - refresh engine leak reads (4 rows)
+     - 11 to 14, grant in slot 10, data in 13 to 16
+     - same
+   * - register port, weights
+     - 20
+     - 1
+   * - register port, history
+     - 14
+     - 3
+   * - register port, taps read (port A) and write (port B)
+     - 16 and 16
+     - 12 and 15
+   * - register port, leakage memories
+     - 18
+     - 15
+
+At three lanes the weight reads fall on every other slot, so there is no run of
+eight free cycles. A granted weight write then costs one skipped pop, and the
+pop interval is 32 cycles once per refreshed subband (measured 16 to 32).
+
+Arithmetic
+----------
+
+All formats are two's complement. x is 14-bit I and Q, weights, taps, leakage
+entries, y, r, e, z and t are 16-bit. sat16 clamps, and rnd_s(v) = (v +
+2^(s-1)) >>> s.
+
+* y_k = sat16(rnd14(sum over a of conj(W_rx[a][k]) x_a)), from the 36-bit
+  accumulator.
+* r_k = sat16(rnd14(sum over j, d of h[k][j][d] zh_j[d])), where zh_j[d] is
+  stream j of the history entry d+1 places before the newest, zero after
+  initialisation. e_k = sat16(y_k - r_k).
+* z_k = sat16(rnd6(e_k g)), g = ``RELAY_GAIN`` unsigned. The gain unit forms
+  it on one 16x8 multiplier, as (e g_hi) 16 + (e g_lo + 32), in three stages.
+* t_a = sat16(rnd14(sum over k of W_tx[a][k] z_k) + q_a). We fold the probe
+  into the rounding sum as (sum + 2^13 + q_a 2^14) >>> 14, which is exact.
+* LMS: h' = sat16(h + rnd_{14+m}(e_k conj(zh_j[d]))), m = ``LMS_SHIFT``, from
+  the history before this vector's push. The canceller computes w = p >>>
+  (13+m), then h' = sat16((2h + w + 1) >>> 1), which equals the rounded form
+  because floor division nests. The write-back reads h again from the tap
+  memory, just before it writes h'.
+* History push: {z_1, z_0} at the subband's write pointer, or zero while tx is
+  down, and the pointer moves on.
+
+The model of all of this is ``model/datapath.py``, and the unit testbench
+compares the RTL with it bit for bit.
+
+Probe
+-----
+
+The frame counter f (10 bits) counts up at every popped vector with its frame
+start flag set, before the vector takes its frame number. The scheduler
+computes P(f, s) in cycle 0 and P(f - d, s) in cycle 1, with the
+shift register sequence (v = {f, s} ^ 16'hACE1, v ^= v << 7, v ^= v >> 9, v
+^= v << 8, P = v[7:0] ^ v[15:8]). Bit 2b of P is the sign of antenna b's I
+chip and bit 2b+1 the sign of its Q chip (1 means -1), and q_b = (+-L, +-L)
+with L = ``PROBE_LEVEL``.
+
+Tracker
+-------
+
+For each vector of a subband, unless paused, the tracker reads the four rows
+a of that subband from both leakage memories, one row per cycle, and writes
+them back four cycles later. For transmit antenna b it uses the delayed probe
+u_b = s_I + j s_Q from P(f - d, s), d = ``PROBE_DELAY``:
+
+* c[a][b] = x_a conj(u_b), so Re c = x_I s_I + x_Q s_Q and Im c = x_Q s_I -
+  x_I s_Q. Only adders are needed.
+* G' = G + ((c - G) >>> k), k = ``TRACK_SHIFT``, floor shift, kept to 16 bits.
+  G' always lies between G and c, so nothing is lost.
+
+The tracker pauses (no read, no write) for a vector popped while
+``tracker_enable`` = 0 or ``txf_peer_down`` = 1. It also sums |Re G'[a][a]| +
+|Im G'[a][a]| over the four rows of each update into ``leak_level`` (19 bits),
+which holds its value while the tracker pauses.
+
+Gain
+----
+
+The gain unit keeps two sums per frame, both reset at each frame end:
+
+* the residual sum R, the sum over the frame's vectors of |Re e_0| + |Im e_0|
+  + |Re e_1| + |Im e_1|,
+* the leakage sum L, the sum over the frame's vectors of ``leak_level`` as it
+  stands after the vector's own tracker update (or its last value if the
+  tracker paused).
+
+A frame ends after its vector with subband 63, just before a vector with the
+frame start flag when vectors have been summed since the last end (a frame cut
+short by the rx port's resynchronisation), and at a close-out (below) when
+vectors have been summed. At each frame end
+
+  rf_gain = min(GAIN_LIMIT, 255 - 4 (bitlength(L) + bitlength(R)))
+
+where bitlength(0) = 0 and bitlength(v) is the position of the highest set bit
+plus one. The result never goes below 47, because both sums fit 26 bits.
+``rf_gain_valid`` is high for one cycle when ``rf_gain`` takes the new value,
+six cycles after the frame's last error term (cycle 27 after the pop of
+subband 63 at two lanes, 23 at three). A loud leakage or a poor cancellation therefore lowers the RF
+gain by 4 steps per doubling. Both sums are totals, not means, so a short frame
+gives a higher value.
+
+Arbitration
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Rule
+     - Outcome
+   * - refresh weight write against vector weight reads
+     - granted in slot 4 (slot 0 with a skipped pop at three lanes) when no
+       vector of that subband is between its first weight read and its last
+       tap write (stages whose offset is at most 58, or 42 at three lanes)
+     - a vector of the subband popped before the grant uses only old weights
+       and taps, every later one only new ones. The request waits one
+       interval per conflicting vector.
+   * - tap clearing against LMS writes
+     - the clear runs in slots 11 to 14 of the grant's interval, on port B,
+       where no LMS write of any vector falls
+     - the subband has no vector in flight during the window, so no LMS
+       update can write back a cleared tap. The next vector of that subband
+       reads its taps in the next interval at the earliest.
+   * - refresh leak reads against tracker updates
+     - granted in slot 10, reads in slots 11 to 14, while the tracker uses
+       slots 2 to 9 only
+     - every update is complete before any refresh read, so the four rows
+       are never torn. They include every vector popped before the grant.
+   * - register-port access against the datapath
+     - each memory has its own slot per interval (table above)
+     - the answer comes within II + 3 cycles. A write lands between two
+       vectors' accesses to that word. A vector in flight may have read the
+       old value for its FIR and the new one for its LMS write-back, which
+       then overwrites a written tap with its update of the written value.
+   * - pop against a vector of the same subband in flight
+     - the pop waits one interval per conflicting stage
+     - no hazard on taps, history or leakage
+
+Initialisation
+--------------
+
+After every core reset each memory owner writes its memories before raising
+its own ``init_done``: the weights with columns 0 and 1 of the identity for
+both sides (words i and i+4 of a subband hold 1.0 = 16'h4000 in re W[0][0] and
+re W[1][1]), the taps, the history and the leakage matrices with zeros. This
+takes 512 cycles for the weights and 256 for the others, and the history
+pointers reset to 0 with their flops. The scheduler's slot counter starts only
+when ``init_all_done`` is 1, so no vector is popped, no refresh request is
+granted and no register-port access is answered before then.
+
+Transmit and receive down
+-------------------------
+
+``txf_peer_down`` is sampled at each pop. A vector popped while tx is down is
+processed and offered to the tx crossing as usual, but its history entry is
+zero, its LMS write-back is suppressed and the tracker skips it. A vector met
+by ``txf_ready`` = 0 in its ``txf_valid`` cycle is dropped and counted in
+``tx_drops`` (saturating at 65535), and the pipeline never waits for the tx
+side.
+
+While ``rxf_peer_down`` is 1 the scheduler pops nothing. If the frame in
+progress has vectors (a vector other than subband 63 was the last popped), it
+inserts a close-out marker into stage 0 at the next interval. The marker
+travels like a vector without any memory access and ends the frame in the gain
+unit when it reaches the error cycle.
+
+Park
+----
+
+While ``park_req`` is 1 the scheduler keeps popping until the rx port stops.
+It raises ``sched_parked`` once ``rx_parked`` (synchronized into the core) is
+1, the rx crossing has been empty for four consecutive cycles since, and no
+stage holds a vector or a close-out marker. It does not wait for a frame start
+or for subband 63, so an idle or held rx side parks at once (the unit testbench
+checks it within 20 cycles). ``sched_parked`` drops with ``park_req``, and no vector is
+popped while it is 1.
+
+Verification
+------------
+
+``tests/unit_datapath.sh`` generates a 300-vector case with the model (setting
+changes between phases, LMS and tracker pauses, four vectors with tx down, a
+close-out, two weight writes with and without tap clearing and two refresh
+leak reads under traffic, 5% of tx cycles not ready), runs it at both lane
+counts and reads back every word of the datapath memories through the register
+port. It prints one line ``N passed, M failed`` per lane count and fails on any
+miss.
+
+.. list-table:: Unit test result
+   :header-rows: 1
+
+   * - LANES
+     - Checks
+     - Pop interval, sustained
+   * - 2
+     - 4953 passed, 0 failed
+     - 24
+   * - 3
+     - 4953 passed, 0 failed
+     - 16 (32 at a weight write)

@@ -1,0 +1,200 @@
+// Relay gain and RF gain word.
+// Each vector's error e is scaled by RELAY_GAIN into the relayed streams z on
+// one shared 16x8 multiplier, one part per cycle. The unit also sums, per
+// frame, the residual level |Re e| + |Im e| and the tracker's leakage level,
+// and at each frame end sets rf_gain = min(GAIN_LIMIT, 255 - 4 * (bit length of
+// the leakage sum + bit length of the residual sum)) with a one-cycle
+// rf_gain_valid pulse.
+module fbc_gain (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         gain_event,
+    input  wire         gain_vector,
+    input  wire         gain_sof,
+    input  wire         gain_last,
+    input  wire         gain_close,
+    input  wire [63:0]  e,
+    input  wire [18:0]  leak_level,
+    input  wire [7:0]   relay_gain,
+    input  wire [7:0]   gain_limit,
+
+    output reg  [63:0]  z,
+    output reg  [7:0]   rf_gain,
+    output reg          rf_gain_valid
+);
+
+    function [4:0] bit_length;
+        input [25:0] value;
+        integer n;
+        begin
+            bit_length = 5'd0;
+            for (n = 0; n < 26; n = n + 1) begin
+                if (value[n]) begin
+                    bit_length = n[4:0] + 5'd1;
+                end
+            end
+        end
+    endfunction
+
+    // part sequencer: z0 re, z0 im, z1 re, z1 im
+    reg       active;
+    reg [1:0] part;
+    reg       last_pending;
+
+    wire [1:0]  current_part;
+    wire [15:0] value;
+    wire [15:0] magnitude;
+
+    assign current_part = gain_event ? 2'd0 : part;
+    assign value = e[16*current_part +: 16];
+    assign magnitude = value[15] ? -value : value;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+            part <= 2'd0;
+        end else if (gain_event && gain_vector) begin
+            active <= 1'b1;
+            part <= 2'd1;
+        end else if (active) begin
+            part <= part + 2'd1;
+            if (part == 2'd3) begin
+                active <= 1'b0;
+            end
+        end
+    end
+
+    // z = sat16(rnd6(e * g)), in three stages
+    wire        multiply;
+    reg         m1_valid;
+    reg  [1:0]  m1_part;
+    reg  [20:0] m1_low;
+    reg  [19:0] m1_high;
+    reg         m2_valid;
+    reg  [1:0]  m2_part;
+    // the rounding bits below bit 6 only carry
+    // verilator lint_off UNUSEDSIGNAL
+    reg  [24:0] m2_sum;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign multiply = (gain_event && gain_vector) || active;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m1_valid <= 1'b0;
+            m1_part <= 2'd0;
+            m1_low <= 21'd0;
+            m1_high <= 20'd0;
+            m2_valid <= 1'b0;
+            m2_part <= 2'd0;
+            m2_sum <= 25'd0;
+            z <= 64'd0;
+        end else begin
+            m1_valid <= multiply;
+            m1_part <= current_part;
+            m1_low <= $signed(value) * $signed({1'b0, relay_gain[3:0]}) + 21'sd32;
+            m1_high <= $signed(value) * $signed({1'b0, relay_gain[7:4]});
+            m2_valid <= m1_valid;
+            m2_part <= m1_part;
+            m2_sum <= {m1_high[19], m1_high, 4'd0} + {{4{m1_low[20]}}, m1_low};
+            if (m2_valid) begin
+                if (!m2_sum[24] && (m2_sum[23:21] != 3'd0)) begin
+                    z[16*m2_part +: 16] <= 16'h7FFF;
+                end else if (m2_sum[24] && (m2_sum[23:21] != 3'h7)) begin
+                    z[16*m2_part +: 16] <= 16'h8000;
+                end else begin
+                    z[16*m2_part +: 16] <= m2_sum[21:6];
+                end
+            end
+        end
+    end
+
+    // frame sums; a frame ends after subband 63, at the next frame start or at a close-out
+    reg  [25:0] residual_sum;
+    reg  [25:0] leak_sum;
+    reg  [6:0]  count;
+    reg  [25:0] residual_frame;
+    reg  [25:0] leak_frame;
+    reg         emit;
+    wire        early_emit;
+    wire [25:0] residual_base;
+    wire [25:0] leak_base;
+
+    assign early_emit = gain_event && (gain_close || (gain_vector && gain_sof)) && (count != 7'd0);
+    assign residual_base = early_emit ? 26'd0 : residual_sum;
+    assign leak_base = early_emit ? 26'd0 : leak_sum;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            residual_sum <= 26'd0;
+            leak_sum <= 26'd0;
+            count <= 7'd0;
+            residual_frame <= 26'd0;
+            leak_frame <= 26'd0;
+            emit <= 1'b0;
+            last_pending <= 1'b0;
+        end else begin
+            emit <= 1'b0;
+            if (early_emit) begin
+                residual_frame <= residual_sum;
+                leak_frame <= leak_sum;
+                emit <= 1'b1;
+            end
+            if (gain_event && gain_vector) begin
+                residual_sum <= residual_base + {10'd0, magnitude};
+                leak_sum <= leak_base + {7'd0, leak_level};
+                count <= (early_emit ? 7'd0 : count) + 7'd1;
+                last_pending <= gain_last;
+            end else if (gain_event && early_emit) begin
+                residual_sum <= 26'd0;
+                leak_sum <= 26'd0;
+                count <= 7'd0;
+            end else if (active) begin
+                if (part == 2'd3 && last_pending) begin
+                    residual_frame <= residual_sum + {10'd0, magnitude};
+                    leak_frame <= leak_sum;
+                    emit <= 1'b1;
+                    residual_sum <= 26'd0;
+                    leak_sum <= 26'd0;
+                    count <= 7'd0;
+                    last_pending <= 1'b0;
+                end else begin
+                    residual_sum <= residual_sum + {10'd0, magnitude};
+                end
+            end
+        end
+    end
+
+    // gain word
+    reg        g1_valid;
+    reg  [5:0] bits;
+    wire [8:0] raw;
+
+    assign raw = 9'd255 - {1'b0, bits, 2'd0};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            g1_valid <= 1'b0;
+            bits <= 6'd0;
+            rf_gain <= 8'd0;
+            rf_gain_valid <= 1'b0;
+        end else begin
+            g1_valid <= emit;
+            if (emit) begin
+                bits <= {1'b0, bit_length(leak_frame)} + {1'b0, bit_length(residual_frame)};
+            end
+            rf_gain_valid <= g1_valid;
+            if (g1_valid) begin
+                if (raw[8]) begin
+                    rf_gain <= 8'd0;
+                end else if (raw[7:0] > gain_limit) begin
+                    rf_gain <= gain_limit;
+                end else begin
+                    rf_gain <= raw[7:0];
+                end
+            end
+        end
+    end
+
+endmodule
