@@ -1,0 +1,369 @@
+// Jacobi sweep: the working covariances and eigenbases of both sides and the
+// loop around the angle unit and the rotator. A pivot issued for (side,
+// rotation) is read into the angle unit; its diagonal step is written 12 cycles
+// later and its coefficients start the rotator 19 cycles later. The rotator
+// writes the two rows of A that the next pivot of that side needs first, then
+// the eigenvector rows, so a side can issue its next pivot 24 cycles on.
+module fbc_jacobi_sweep (
+    input  wire            clk,
+    input  wire            rst_n,
+    input  wire            swap_valid,
+    input  wire            swap_side,
+    input  wire [191:0]    next_diag,
+    input  wire [575:0]    next_off,
+    input  wire [1023:0]   next_v,
+    input  wire            pivot_valid,
+    input  wire            pivot_side,
+    input  wire [2:0]      pivot_index,
+    output wire [191:0]    work_diag,
+    output wire [1023:0]   work_v
+);
+
+    // register files, diagonal at side*4+i, upper entries at side*6+pair, V at side*16+4*row+column
+    reg signed [23:0] diag [0:7];
+    reg signed [23:0] off_re [0:11];
+    reg signed [23:0] off_im [0:11];
+    reg signed [15:0] v_re [0:31];
+    reg signed [15:0] v_im [0:31];
+
+    function [1:0] pair_p;
+        input [2:0] index;
+        begin
+            case (index)
+                3'd0: pair_p = 2'd0;
+                3'd1: pair_p = 2'd0;
+                3'd2: pair_p = 2'd0;
+                3'd3: pair_p = 2'd1;
+                3'd4: pair_p = 2'd1;
+                default: pair_p = 2'd2;
+            endcase
+        end
+    endfunction
+
+    function [1:0] pair_q;
+        input [2:0] index;
+        begin
+            case (index)
+                3'd0: pair_q = 2'd1;
+                3'd1: pair_q = 2'd2;
+                3'd2: pair_q = 2'd3;
+                3'd3: pair_q = 2'd2;
+                3'd4: pair_q = 2'd3;
+                default: pair_q = 2'd3;
+            endcase
+        end
+    endfunction
+
+    function [2:0] pair_of;
+        input [1:0] low;
+        input [1:0] high;
+        begin
+            case ({low, high})
+                4'b0001: pair_of = 3'd0;
+                4'b0010: pair_of = 3'd1;
+                4'b0011: pair_of = 3'd2;
+                4'b0110: pair_of = 3'd3;
+                4'b0111: pair_of = 3'd4;
+                default: pair_of = 3'd5;
+            endcase
+        end
+    endfunction
+
+    // pivot read
+    reg               pivot_reg_valid;
+    reg [3:0]         pivot_reg_tag;
+    reg signed [23:0] pivot_a;
+    reg signed [23:0] pivot_d;
+    reg signed [23:0] pivot_b_re;
+    reg signed [23:0] pivot_b_im;
+
+    wire [2:0] pivot_p_index = {pivot_side, pair_p(pivot_index)};
+    wire [2:0] pivot_q_index = {pivot_side, pair_q(pivot_index)};
+    wire [3:0] pivot_off_index = pivot_side ? (4'd6 + {1'b0, pivot_index}) : {1'b0, pivot_index};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pivot_reg_valid <= 1'b0;
+            pivot_reg_tag <= 4'd0;
+            pivot_a <= 24'sd0;
+            pivot_d <= 24'sd0;
+            pivot_b_re <= 24'sd0;
+            pivot_b_im <= 24'sd0;
+        end else begin
+            pivot_reg_valid <= pivot_valid;
+            pivot_reg_tag <= {pivot_side, pivot_index};
+            pivot_a <= diag[pivot_p_index];
+            pivot_d <= diag[pivot_q_index];
+            pivot_b_re <= off_re[pivot_off_index];
+            pivot_b_im <= off_im[pivot_off_index];
+        end
+    end
+
+    // angle unit
+    wire               delta_valid;
+    wire [3:0]         delta_tag;
+    wire signed [29:0] delta;
+    wire               coef_valid;
+    wire [3:0]         coef_tag;
+    wire signed [16:0] coef_c_minus;
+    wire signed [16:0] coef_sigma_re;
+    wire signed [16:0] coef_sigma_im;
+
+    fbc_jacobi_angle u_angle (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .in_valid    (pivot_reg_valid),
+        .in_tag      (pivot_reg_tag),
+        .in_a        (pivot_a),
+        .in_d        (pivot_d),
+        .in_b_re     (pivot_b_re),
+        .in_b_im     (pivot_b_im),
+        .delta_valid (delta_valid),
+        .delta_tag   (delta_tag),
+        .delta       (delta),
+        .coef_valid  (coef_valid),
+        .coef_tag    (coef_tag),
+        .c_minus     (coef_c_minus),
+        .sigma_re    (coef_sigma_re),
+        .sigma_im    (coef_sigma_im)
+    );
+
+    // diagonal step
+    wire [2:0]         delta_p_index = {delta_tag[3], pair_p(delta_tag[2:0])};
+    wire [2:0]         delta_q_index = {delta_tag[3], pair_q(delta_tag[2:0])};
+    wire [3:0]         delta_off_index = delta_tag[3] ? (4'd6 + {1'b0, delta_tag[2:0]}) : {1'b0, delta_tag[2:0]};
+    wire signed [30:0] diag_p_wide = {{7{diag[delta_p_index][23]}}, diag[delta_p_index]} - {delta[29], delta};
+    wire signed [30:0] diag_q_wide = {{7{diag[delta_q_index][23]}}, diag[delta_q_index]} + {delta[29], delta};
+
+    function signed [23:0] saturate24;
+        input signed [30:0] value;
+        begin
+            if (value > 31'sd8388607)
+                saturate24 = 24'sd8388607;
+            else if (value < -31'sd8388608)
+                saturate24 = -24'sd8388608;
+            else
+                saturate24 = value[23:0];
+        end
+    endfunction
+
+    wire signed [23:0] diag_p_new = saturate24(diag_p_wide);
+    wire signed [23:0] diag_q_new = saturate24(diag_q_wide);
+
+    // rotator sequence
+    reg               sequence_active;
+    reg [3:0]         sequence_step;
+    reg               sequence_side;
+    reg [2:0]         sequence_index;
+    reg signed [16:0] held_c_minus;
+    reg signed [16:0] held_sigma_re;
+    reg signed [16:0] held_sigma_im;
+
+    wire [3:0] last_step = (sequence_index == 3'd5) ? 4'd7 : 4'd11;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sequence_active <= 1'b0;
+            sequence_step <= 4'd0;
+            sequence_side <= 1'b0;
+            sequence_index <= 3'd0;
+            held_c_minus <= 17'sd0;
+            held_sigma_re <= 17'sd0;
+            held_sigma_im <= 17'sd0;
+        end else begin
+            if (coef_valid) begin
+                sequence_active <= 1'b1;
+                sequence_step <= 4'd0;
+                sequence_side <= coef_tag[3];
+                sequence_index <= coef_tag[2:0];
+                held_c_minus <= coef_c_minus;
+                held_sigma_re <= coef_sigma_re;
+                held_sigma_im <= coef_sigma_im;
+            end else if (sequence_active) begin
+                if (sequence_step == last_step)
+                    sequence_active <= 1'b0;
+                sequence_step <= sequence_step + 4'd1;
+            end
+        end
+    end
+
+    // Steps take the rows of A in the order the next pivot needs them, then V rows 0 to 3.
+    reg       step_is_a;
+    reg [1:0] step_row;
+    reg       step_first;
+    reg [2:0] v_step;
+
+    always @(*) begin
+        step_is_a = (sequence_index != 3'd5) && (sequence_step < 4'd4);
+        v_step = (sequence_index == 3'd5) ? sequence_step[2:0] : (sequence_step[2:0] - 3'd4);
+        step_row = v_step[2:1];
+        step_first = ~v_step[0];
+        if (step_is_a) begin
+            step_first = ~sequence_step[0];
+            case (sequence_index)
+                3'd0: step_row = sequence_step[1] ? 2'd3 : 2'd2;
+                3'd1: step_row = sequence_step[1] ? 2'd1 : 2'd3;
+                3'd2: step_row = sequence_step[1] ? 2'd2 : 2'd1;
+                3'd3: step_row = sequence_step[1] ? 2'd0 : 2'd3;
+                default: begin
+                    step_row = sequence_step[1] ? 2'd0 : 2'd2;
+                    if (!sequence_step[1])
+                        step_first = sequence_step[0];
+                end
+            endcase
+        end
+    end
+
+    // operand fetch
+    wire [1:0] sequence_p = pair_p(sequence_index);
+    wire [1:0] sequence_q = pair_q(sequence_index);
+    wire [1:0] self_column = step_first ? sequence_p : sequence_q;
+    wire [1:0] other_column = step_first ? sequence_q : sequence_p;
+
+    wire [4:0] v_self_index = {sequence_side, step_row, self_column};
+    wire [4:0] v_other_index = {sequence_side, step_row, other_column};
+
+    wire       self_swapped = step_row > self_column;
+    wire       other_swapped = step_row > other_column;
+    wire [2:0] self_pair = self_swapped ? pair_of(self_column, step_row) : pair_of(step_row, self_column);
+    wire [2:0] other_pair = other_swapped ? pair_of(other_column, step_row) : pair_of(step_row, other_column);
+    wire [3:0] a_self_index = sequence_side ? (4'd6 + {1'b0, self_pair}) : {1'b0, self_pair};
+    wire [3:0] a_other_index = sequence_side ? (4'd6 + {1'b0, other_pair}) : {1'b0, other_pair};
+
+    function signed [23:0] negate24;
+        input signed [23:0] value;
+        begin
+            if (value == -24'sd8388608)
+                negate24 = 24'sd8388607;
+            else
+                negate24 = -value;
+        end
+    endfunction
+
+    wire signed [23:0] a_self_re = off_re[a_self_index];
+    wire signed [23:0] a_self_im_stored = off_im[a_self_index];
+    wire signed [23:0] a_self_im = self_swapped ? negate24(a_self_im_stored) : a_self_im_stored;
+    wire signed [23:0] a_other_re = off_re[a_other_index];
+    wire signed [23:0] a_other_im_stored = off_im[a_other_index];
+    wire signed [23:0] a_other_im = other_swapped ? negate24(a_other_im_stored) : a_other_im_stored;
+
+    wire signed [23:0] self_re = step_is_a ? a_self_re : {{8{v_re[v_self_index][15]}}, v_re[v_self_index]};
+    wire signed [23:0] self_im = step_is_a ? a_self_im : {{8{v_im[v_self_index][15]}}, v_im[v_self_index]};
+    wire signed [23:0] other_re = step_is_a ? a_other_re : {{8{v_re[v_other_index][15]}}, v_re[v_other_index]};
+    wire signed [23:0] other_im = step_is_a ? a_other_im : {{8{v_im[v_other_index][15]}}, v_im[v_other_index]};
+
+    // write target {side, A, conjugated, 0, row, column}
+    wire [7:0] step_target = {sequence_side, step_is_a, self_swapped, 1'b0, step_row, self_column};
+
+    wire               rotated_valid;
+    wire [7:0]         rotated_target;
+    wire signed [23:0] rotated_re;
+    wire signed [23:0] rotated_im;
+
+    fbc_jacobi_rotator u_rotator (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .in_valid    (sequence_active),
+        .in_target   (step_target),
+        .in_first    (step_first),
+        .in_narrow   (~step_is_a),
+        .in_self_re  (self_re),
+        .in_self_im  (self_im),
+        .in_other_re (other_re),
+        .in_other_im (other_im),
+        .c_minus     (held_c_minus),
+        .sigma_re    (held_sigma_re),
+        .sigma_im    (held_sigma_im),
+        .out_valid   (rotated_valid),
+        .out_target  (rotated_target),
+        .out_re      (rotated_re),
+        .out_im      (rotated_im)
+    );
+
+    // write-back decode
+    wire       write_side = rotated_target[7];
+    wire       write_is_a = rotated_target[6];
+    wire       write_swapped = rotated_target[5];
+    wire [1:0] write_row = rotated_target[3:2];
+    wire [1:0] write_column = rotated_target[1:0];
+    wire [2:0] write_pair = write_swapped ? pair_of(write_column, write_row) : pair_of(write_row, write_column);
+    wire [3:0] write_off_index = write_side ? (4'd6 + {1'b0, write_pair}) : {1'b0, write_pair};
+    wire [4:0] write_v_index = {write_side, write_row, write_column};
+    wire signed [23:0] write_im = write_swapped ? negate24(rotated_im) : rotated_im;
+    wire               unused_target = rotated_target[4];
+
+    integer entry;
+
+    // diagonal entries
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (entry = 0; entry < 8; entry = entry + 1)
+                diag[entry] <= 24'sd0;
+        end else begin
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                if (swap_valid && (swap_side == entry[2]))
+                    diag[entry] <= next_diag[24*(entry & 3) + 96*(entry >> 2) +: 24];
+                else if (delta_valid && (entry[2:0] == delta_p_index))
+                    diag[entry] <= diag_p_new;
+                else if (delta_valid && (entry[2:0] == delta_q_index))
+                    diag[entry] <= diag_q_new;
+            end
+        end
+    end
+
+    // upper entries
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (entry = 0; entry < 12; entry = entry + 1) begin
+                off_re[entry] <= 24'sd0;
+                off_im[entry] <= 24'sd0;
+            end
+        end else begin
+            for (entry = 0; entry < 12; entry = entry + 1) begin
+                if (swap_valid && (swap_side == (entry >= 6))) begin
+                    off_re[entry] <= next_off[48*entry +: 24];
+                    off_im[entry] <= next_off[48*entry + 24 +: 24];
+                end else if (delta_valid && (entry[3:0] == delta_off_index)) begin
+                    off_re[entry] <= 24'sd0;
+                    off_im[entry] <= 24'sd0;
+                end else if (rotated_valid && write_is_a && (entry[3:0] == write_off_index)) begin
+                    off_re[entry] <= rotated_re;
+                    off_im[entry] <= write_im;
+                end
+            end
+        end
+    end
+
+    // eigenvector entries
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (entry = 0; entry < 32; entry = entry + 1) begin
+                v_re[entry] <= 16'sd0;
+                v_im[entry] <= 16'sd0;
+            end
+        end else begin
+            for (entry = 0; entry < 32; entry = entry + 1) begin
+                if (swap_valid && (swap_side == entry[4])) begin
+                    v_re[entry] <= next_v[32*entry +: 16];
+                    v_im[entry] <= next_v[32*entry + 16 +: 16];
+                end else if (rotated_valid && !write_is_a && (entry[4:0] == write_v_index)) begin
+                    v_re[entry] <= rotated_re[15:0];
+                    v_im[entry] <= rotated_im[15:0];
+                end
+            end
+        end
+    end
+
+    // outputs
+    genvar out_index;
+    generate
+        for (out_index = 0; out_index < 8; out_index = out_index + 1) begin : g_diag_out
+            assign work_diag[24*(out_index & 3) + 96*(out_index >> 2) +: 24] = diag[out_index];
+        end
+        for (out_index = 0; out_index < 32; out_index = out_index + 1) begin : g_v_out
+            assign work_v[32*out_index +: 16] = v_re[out_index];
+            assign work_v[32*out_index + 16 +: 16] = v_im[out_index];
+        end
+    endgenerate
+
+endmodule

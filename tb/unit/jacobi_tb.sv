@@ -1,0 +1,362 @@
+// Unit testbench of the Jacobi refresh engine against the model's expected memory contents
+`timescale 1ns / 1ps
+
+module jacobi_tb;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+
+    always #4.255 clk = ~clk;
+
+    // engine ports
+    logic         eig_rx_enable;
+    logic         eig_rx_write;
+    logic [8:0]   eig_rx_addr;
+    logic [63:0]  eig_rx_wdata;
+    logic [63:0]  eig_rx_rdata;
+    logic         eig_tx_enable;
+    logic         eig_tx_write;
+    logic [8:0]   eig_tx_addr;
+    logic [63:0]  eig_tx_wdata;
+    logic [63:0]  eig_tx_rdata;
+    logic         jac_leak_req;
+    logic [5:0]   jac_leak_subband;
+    logic         leak_jac_grant = 1'b0;
+    logic         leak_jac_valid = 1'b0;
+    logic [127:0] leak_jac_data = '0;
+    logic         jac_wt_req;
+    logic [5:0]   jac_wt_subband;
+    logic         jac_wt_clear_taps;
+    logic         wt_jac_grant = 1'b0;
+    logic         jac_wt_valid;
+    logic [63:0]  jac_wt_data;
+    logic         refresh_enable = 1'b0;
+    logic         refresh_once = 1'b0;
+    logic         refresh_busy;
+    logic [15:0]  passes;
+    logic [15:0]  pass_cycles;
+    logic         jac_wb;
+    logic [5:0]   jac_wb_subband;
+    logic         mem_req = 1'b0;
+    logic         mem_write = 1'b0;
+    logic [3:0]   mem_sel = 4'd0;
+    logic [10:0]  mem_addr = 11'd0;
+    logic [63:0]  mem_wdata = 64'd0;
+    logic         mem_ack;
+    logic [63:0]  mem_rdata;
+    logic         init_done;
+
+    fbc_jacobi dut (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .eig_rx_enable     (eig_rx_enable),
+        .eig_rx_write      (eig_rx_write),
+        .eig_rx_addr       (eig_rx_addr),
+        .eig_rx_wdata      (eig_rx_wdata),
+        .eig_rx_rdata      (eig_rx_rdata),
+        .eig_tx_enable     (eig_tx_enable),
+        .eig_tx_write      (eig_tx_write),
+        .eig_tx_addr       (eig_tx_addr),
+        .eig_tx_wdata      (eig_tx_wdata),
+        .eig_tx_rdata      (eig_tx_rdata),
+        .jac_leak_req      (jac_leak_req),
+        .jac_leak_subband  (jac_leak_subband),
+        .leak_jac_grant    (leak_jac_grant),
+        .leak_jac_valid    (leak_jac_valid),
+        .leak_jac_data     (leak_jac_data),
+        .jac_wt_req        (jac_wt_req),
+        .jac_wt_subband    (jac_wt_subband),
+        .jac_wt_clear_taps (jac_wt_clear_taps),
+        .wt_jac_grant      (wt_jac_grant),
+        .jac_wt_valid      (jac_wt_valid),
+        .jac_wt_data       (jac_wt_data),
+        .refresh_enable    (refresh_enable),
+        .refresh_once      (refresh_once),
+        .refresh_busy      (refresh_busy),
+        .passes            (passes),
+        .pass_cycles       (pass_cycles),
+        .jac_wb            (jac_wb),
+        .jac_wb_subband    (jac_wb_subband),
+        .mem_req           (mem_req),
+        .mem_write         (mem_write),
+        .mem_sel           (mem_sel),
+        .mem_addr          (mem_addr),
+        .mem_wdata         (mem_wdata),
+        .mem_ack           (mem_ack),
+        .mem_rdata         (mem_rdata),
+        .init_done         (init_done)
+    );
+
+    // eigenbasis memories: registered address, data one clock later, held while idle
+    logic [63:0] eig_rx_mem [0:511];
+    logic [63:0] eig_tx_mem [0:511];
+
+    always @(posedge clk) begin
+        if (eig_rx_enable) begin
+            if (eig_rx_write)
+                eig_rx_mem[eig_rx_addr] <= eig_rx_wdata;
+            else
+                eig_rx_rdata <= eig_rx_mem[eig_rx_addr];
+        end
+        if (eig_tx_enable) begin
+            if (eig_tx_write)
+                eig_tx_mem[eig_tx_addr] <= eig_tx_wdata;
+            else
+                eig_tx_rdata <= eig_tx_mem[eig_tx_addr];
+        end
+    end
+
+    // expected data
+    logic [63:0] leak_first [0:511];
+    logic [63:0] leak_second [0:511];
+    logic [63:0] expect_first [0:1535];
+    logic [63:0] expect_second [0:1535];
+    logic [0:0]  clear_first [0:63];
+    logic [0:0]  clear_second [0:63];
+    logic        use_second = 1'b0;
+
+    initial begin
+        $readmemh("tests/cases/jacobi_g.hex", leak_first);
+        $readmemh("tests/cases/jacobi_g2.hex", leak_second);
+        $readmemh("tests/cases/jacobi_pass1.hex", expect_first);
+        $readmemh("tests/cases/jacobi_pass2.hex", expect_second);
+        $readmemh("tests/cases/jacobi_clear1.hex", clear_first);
+        $readmemh("tests/cases/jacobi_clear2.hex", clear_second);
+    end
+
+    function automatic logic [63:0] leak_word(input int subband, input int index);
+        return use_second ? leak_second[8 * subband + index] : leak_first[8 * subband + index];
+    endfunction
+
+    // leakage arbiter stub with random waits
+    initial begin
+        forever begin
+            @(negedge clk);
+            if (jac_leak_req && !leak_jac_grant) begin
+                int subband;
+                subband = jac_leak_subband;
+                repeat ($urandom_range(0, 24)) @(negedge clk);
+                leak_jac_grant <= 1'b1;
+                @(negedge clk);
+                leak_jac_grant <= 1'b0;
+                repeat ($urandom_range(0, 3)) @(negedge clk);
+                for (int a = 0; a < 4; a++) begin
+                    leak_jac_valid <= 1'b1;
+                    leak_jac_data <= {leak_word(subband, 4 + a), leak_word(subband, a)};
+                    @(negedge clk);
+                end
+                leak_jac_valid <= 1'b0;
+                leak_jac_data <= '0;
+            end
+        end
+    end
+
+    // weight arbiter stub with random waits, collecting every write
+    logic [63:0] weights [0:511];
+    logic [0:0]  clears [0:63];
+    int          weight_writes = 0;
+    int          max_weight_wait = 60;
+
+    initial begin
+        forever begin
+            @(negedge clk);
+            if (jac_wt_req && !wt_jac_grant) begin
+                int subband;
+                logic clear;
+                subband = jac_wt_subband;
+                clear = jac_wt_clear_taps;
+                repeat ($urandom_range(0, max_weight_wait)) @(negedge clk);
+                wt_jac_grant <= 1'b1;
+                @(negedge clk);
+                wt_jac_grant <= 1'b0;
+                for (int i = 0; i < 8; i++) begin
+                    if (i > 0)
+                        @(negedge clk);
+                    if (!jac_wt_valid)
+                        $display("weight window of subband %0d: valid low in cycle %0d", subband, i);
+                    weights[8 * subband + i] = jac_wt_data;
+                end
+                clears[subband] = clear;
+                weight_writes++;
+            end
+        end
+    end
+
+    // register-port reads of the eigenbases while the refresh runs
+    int bus_reads = 0;
+    int bus_late = 0;
+    logic bus_traffic = 1'b0;
+
+    initial begin
+        forever begin
+            @(negedge clk);
+            if (bus_traffic && init_done && ($urandom_range(0, 15) == 0)) begin
+                int waited;
+                mem_req <= 1'b1;
+                mem_write <= 1'b0;
+                mem_sel <= $urandom_range(3, 4);
+                mem_addr <= $urandom_range(0, 511);
+                waited = 0;
+                do begin
+                    @(negedge clk);
+                    waited++;
+                end while (!mem_ack && waited < 200);
+                if (!mem_ack)
+                    bus_late++;
+                mem_req <= 1'b0;
+                bus_reads++;
+            end
+        end
+    end
+
+    int passed = 0;
+    int failed = 0;
+    int shown = 0;
+
+    task automatic check(input bit ok, input string what);
+        if (ok) begin
+            passed++;
+        end else begin
+            failed++;
+            if (shown < 20) begin
+                $display("FAIL %s", what);
+                shown++;
+            end
+        end
+    endtask
+
+    task automatic compare_pass(input int number);
+        for (int s = 0; s < 64; s++) begin
+            bit ok_rx = 1;
+            bit ok_tx = 1;
+            bit ok_wt = 1;
+            for (int i = 0; i < 8; i++) begin
+                logic [63:0] expect_rx;
+                logic [63:0] expect_tx;
+                logic [63:0] expect_wt;
+                expect_rx = (number == 1) ? expect_first[24 * s + i] : expect_second[24 * s + i];
+                expect_tx = (number == 1) ? expect_first[24 * s + 8 + i] : expect_second[24 * s + 8 + i];
+                expect_wt = (number == 1) ? expect_first[24 * s + 16 + i] : expect_second[24 * s + 16 + i];
+                if (eig_rx_mem[8 * s + i] !== expect_rx) begin
+                    ok_rx = 0;
+                    if (shown < 20)
+                        $display("pass %0d subband %0d eig_rx word %0d: %h, expected %h", number, s, i, eig_rx_mem[8 * s + i], expect_rx);
+                end
+                if (eig_tx_mem[8 * s + i] !== expect_tx) begin
+                    ok_tx = 0;
+                    if (shown < 20)
+                        $display("pass %0d subband %0d eig_tx word %0d: %h, expected %h", number, s, i, eig_tx_mem[8 * s + i], expect_tx);
+                end
+                if (weights[8 * s + i] !== expect_wt) begin
+                    ok_wt = 0;
+                    if (shown < 20)
+                        $display("pass %0d subband %0d weight word %0d: %h, expected %h", number, s, i, weights[8 * s + i], expect_wt);
+                end
+            end
+            check(ok_rx, $sformatf("pass %0d subband %0d eig_rx", number, s));
+            check(ok_tx, $sformatf("pass %0d subband %0d eig_tx", number, s));
+            check(ok_wt, $sformatf("pass %0d subband %0d weights", number, s));
+            check(clears[s] === ((number == 1) ? clear_first[s] : clear_second[s]),
+                  $sformatf("pass %0d subband %0d tap clear %0d", number, s, clears[s]));
+        end
+    endtask
+
+    task automatic run_pass(input int number);
+        int waited;
+        weight_writes = 0;
+        @(negedge clk);
+        refresh_once <= 1'b1;
+        @(negedge clk);
+        refresh_once <= 1'b0;
+        waited = 0;
+        do begin
+            @(negedge clk);
+            waited++;
+        end while (!refresh_busy && waited < 10);
+        waited = 0;
+        while (refresh_busy && waited < 40000) begin
+            @(negedge clk);
+            waited++;
+        end
+        check(!refresh_busy, $sformatf("pass %0d finishes", number));
+        check(passes == number, $sformatf("passes counter %0d after pass %0d", passes, number));
+        check(weight_writes == 64, $sformatf("pass %0d wrote %0d weight sets", number, weight_writes));
+        check(pass_cycles <= 16'd11750, $sformatf("pass %0d took %0d cycles", number, pass_cycles));
+        $display("FIGURE pass_cycles %0d", pass_cycles);
+        repeat (4) @(negedge clk);
+    endtask
+
+    int jac_wb_count = 0;
+
+    always @(negedge clk) begin
+        if (jac_wb)
+            jac_wb_count++;
+    end
+
+    initial begin
+        int waited;
+        repeat (5) @(negedge clk);
+        rst_n <= 1'b1;
+
+        // identity after reset, and no answer before it
+        waited = 0;
+        while (!init_done && waited < 1000) begin
+            @(negedge clk);
+            check(!mem_ack, "no bus answer during initialisation");
+            waited++;
+        end
+        check(init_done, "initialisation ends");
+        @(negedge clk);
+        begin
+            bit identity = 1;
+            for (int s = 0; s < 64; s++) begin
+                for (int i = 0; i < 8; i++) begin
+                    logic [63:0] word;
+                    word = ((i == 0) || (i == 5)) ? 64'h4000 : (((i == 2) || (i == 7)) ? 64'h0000_4000_0000_0000 : 64'd0);
+                    if ((eig_rx_mem[8 * s + i] !== word) || (eig_tx_mem[8 * s + i] !== word))
+                        identity = 0;
+                end
+            end
+            check(identity, "identity eigenbases after reset");
+        end
+
+        bus_traffic = 1'b1;
+        run_pass(1);
+        compare_pass(1);
+        use_second = 1'b1;
+        run_pass(2);
+        compare_pass(2);
+        bus_traffic = 1'b0;
+        repeat (300) @(negedge clk);
+        check(jac_wb_count == 256, $sformatf("%0d write-back notices in two passes", jac_wb_count));
+        check(bus_late == 0, $sformatf("%0d of %0d register-port reads not answered", bus_late, bus_reads));
+        $display("register-port reads during the passes: %0d", bus_reads);
+
+        // read back through the register port
+        begin
+            bit ok = 1;
+            for (int w = 0; w < 1024; w++) begin
+                logic [63:0] expected;
+                expected = (w < 512) ? expect_second[24 * (w >> 3) + (w & 7)] : expect_second[24 * ((w - 512) >> 3) + 8 + (w & 7)];
+                mem_req <= 1'b1;
+                mem_write <= 1'b0;
+                mem_sel <= (w < 512) ? 4'd3 : 4'd4;
+                mem_addr <= w & 511;
+                waited = 0;
+                do begin
+                    @(negedge clk);
+                    waited++;
+                end while (!mem_ack && waited < 50);
+                if (!mem_ack || (mem_rdata !== expected))
+                    ok = 0;
+                mem_req <= 1'b0;
+                @(negedge clk);
+            end
+            check(ok, "eigenbases read back through the register port");
+        end
+
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+endmodule
