@@ -1,32 +1,129 @@
 {
   "top": "jijiga_fbc",
-  "files": [],
+  "files": [
+    "rtl/fbc_canceller.v",
+    "rtl/fbc_cdc_fifo.v",
+    "rtl/fbc_cdc_fifo_read.v",
+    "rtl/fbc_cdc_fifo_write.v",
+    "rtl/fbc_cdc_link.v",
+    "rtl/fbc_cfg_cdc.v",
+    "rtl/fbc_clkrst.v",
+    "rtl/fbc_clock_gate.v",
+    "rtl/fbc_clock_monitor.v",
+    "rtl/fbc_clock_mux.v",
+    "rtl/fbc_gain.v",
+    "rtl/fbc_jacobi.v",
+    "rtl/fbc_jacobi_angle.v",
+    "rtl/fbc_jacobi_cmac.v",
+    "rtl/fbc_jacobi_rotator.v",
+    "rtl/fbc_jacobi_sweep.v",
+    "rtl/fbc_jacobi_transform.v",
+    "rtl/fbc_lanes.v",
+    "rtl/fbc_pkt_port.v",
+    "rtl/fbc_regs.v",
+    "rtl/fbc_reset_sync.v",
+    "rtl/fbc_rx_port.v",
+    "rtl/fbc_sched.v",
+    "rtl/fbc_spatial.v",
+    "rtl/fbc_sram_1p_256x64.v",
+    "rtl/fbc_sram_1p_512x64.v",
+    "rtl/fbc_sram_2p_256x32.v",
+    "rtl/fbc_sync.v",
+    "rtl/fbc_tracker.v",
+    "rtl/fbc_tx_port.v",
+    "rtl/jijiga_fbc.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "rx_clk", "period_ns": 16.276, "target_ns": 16.276},
-    {"port": "tx_clk", "period_ns": 16.276, "target_ns": 16.276},
-    {"port": "cfg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n", "active": "low", "sync": false},
-    {"port": "tx_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "jijiga_fbc_tb",
-    "files": [],
+    "files": [
+      "tb/fbc_ref_pkg.sv",
+      "tb/jijiga_fbc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_rx",
+      "+test=reset_tx",
+      "+test=reset_cfg",
+      "+test=clock_stop",
+      "+test=sup_stop",
+      "+test=stops4 +seed=1",
+      "+test=stops4 +seed=2",
+      "+test=refresh",
+      "+test=eig_read",
+      "+test=pkt"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/datapath.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/jijiga_fbc.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/jijiga_fbc.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

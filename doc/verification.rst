@@ -1,0 +1,241 @@
+Verification
+============
+
+The top-level testbench (``tb/jijiga_fbc_tb.sv``, top module ``jijiga_fbc_tb``)
+instantiates the design as ``dut`` with ``LANES`` at its default and drives it
+only through its ports. It runs the four clocks at their own periods
+(``core_clk`` from ``+period_ns``, ``rx_clk`` and ``tx_clk`` at 16.276 ns,
+``cfg_clk`` at 40 ns) with unrelated phases, plays the channelizer on the
+receive port, the transmitter on the transmit port and the supervisor on the
+packet port and the stop handshake. Every vector that leaves the transmit port
+is compared bit for bit with a reference model of the per-vector arithmetic,
+``tb/fbc_ref_pkg.sv``, which we wrote from the specification and not from the
+RTL.
+
+The bench reads no internal signal, overrides no parameter, writes no file and
+uses no DPI. It reads the refresh test data from ``tests/cases`` with
+``$readmemh``. A run ends with ``BENCH PASS`` or ``BENCH FAIL``, and every
+failed check prints a ``BENCH ERROR`` line first. Each run has a watchdog of
+1.5 ms of simulated time (6 ms for ``refresh``), and every wait in the bench
+has its own bound.
+
+Running
+-------
+
+``tests/run_bench.sh`` builds the bench once into ``build/bench/`` and runs
+every entry below from the repository root, with ``+period_ns=8.51`` appended
+as the sign-off does. It prints one line per run with its result and wall
+time, the figures, and a final ``N passed, M failed``. The sign-off takes the
+same twelve plusargs entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Simulated core cycles
+   * - ``+test=workload``
+     - about 80,000
+   * - ``+test=reset_core``
+     - about 30,000
+   * - ``+test=reset_rx``
+     - about 20,000
+   * - ``+test=reset_tx``
+     - about 20,000
+   * - ``+test=reset_cfg``
+     - about 37,000
+   * - ``+test=clock_stop``
+     - about 25,000
+   * - ``+test=sup_stop``
+     - about 31,000
+   * - ``+test=stops4 +seed=1``, ``+test=stops4 +seed=2``
+     - about 15,000 each
+   * - ``+test=refresh``
+     - about 355,000
+   * - ``+test=eig_read``
+     - about 60,000
+   * - ``+test=pkt``
+     - about 22,000
+
+All twelve runs take about 10 s together on the simulator at RTL.
+
+Test plan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 34 24
+
+   * - Run
+     - What it does
+     - What it checks
+     - Covers
+   * - ``workload``
+     - Random register settings, ``rxs_valid`` held high and ``txs_ready``
+       high for six frames with refresh passes back to back, then one
+       ``refresh_once`` pass under traffic, then four frames with the tracker
+       on and random weights and taps written into six subbands, then a
+       transmitter stalled for 2,000 to 4,000 core cycles.
+     - Every transmitted vector against the model, core cycles per accepted
+       vector (at most 36), ``PASS_CYCLES`` against the bench's own count and
+       11,750, ``PASSES`` stepping by one, leakage, taps and history read back
+       against the model, no ``TX_DROPS`` while the transmitter is ready,
+       ``STATUS`` clear of ``rx_down``, ``tx_down`` and ``parked``,
+       ``rf_gain`` within ``GAIN_LIMIT``. With the transmitter stalled the
+       receive rate must stay within 36 cycles per vector and ``TX_DROPS``
+       must equal the number of vectors the scoreboard saw dropped.
+     - Throughput and refresh targets, R4, per-vector arithmetic, R2 (tracker
+       arithmetic).
+   * - ``reset_core``
+     - Three core resets in mid-traffic (long, short, a few cycles), a packet
+       read during each and a packet byte in the first cfg cycle after each.
+     - ``0x02`` with zero data during reset and initialisation,
+       ``rf_gain_valid`` low in reset, outputs equal to the model restarted
+       from reset (identity weights, zero taps and history, frame counter
+       from zero), the stream resuming at a frame start within two frames,
+       history read back.
+     - Each reset alone, core initialisation, R9.
+   * - ``reset_rx``
+     - Four rx resets in mid-frame (one with the channelizer restarting its
+       frame so that a sof is offered in the first rx cycle after the
+       release) and one subband order error, with random transmitter stalls.
+     - ``rxs_ready`` low while ``rx_rst_n`` is low, the first sof accepted
+       after the release being the first vector through, no gap inside a
+       transmitted frame, no corrupted vector, resumption within two frames.
+     - Each reset alone, R4 resynchronization, R9.
+   * - ``reset_tx``
+     - Four tx resets in mid-traffic, one of them while a vector is stalled
+       at the pins.
+     - ``txs_valid`` low in reset, ``STATUS.tx_down`` during a long reset and
+       clear after, the first vector after each reset being a sof,
+       resumption within two frames.
+     - Each reset alone, R9.
+   * - ``reset_cfg``
+     - Nine cfg resets cutting a ``GAIN_LIMIT`` write after 0 to 6 request
+       bytes, while its response is awaited and after one response byte,
+       with traffic running; a read in the first cfg cycle after each.
+     - ``pkt_in_ready`` and ``pkt_out_valid`` low in reset, the first request
+       answered with ``0x00`` and the right data, no stale response, the
+       register holding the old or the new value, streams untouched (no
+       loss allowed), tracker leakage read back against the model.
+     - Each reset alone, packet protocol on reset.
+   * - ``clock_stop``
+     - Four short clock gaps that must not be detected, stops of ``rx_clk``,
+       of ``tx_clk``, of both, and two more random ones.
+     - Detection within 64 core cycles (below), ``STATUS.rx_down`` or
+       ``tx_down``, no loss on short gaps, the first sof accepted after an
+       rx restart being the first vector through, resumption within two
+       frames.
+     - Clock-stop detection target, two-frame recovery.
+   * - ``sup_stop``
+     - Supervisor stops mid-frame, with the channelizer idle between frames,
+       with a slow transmitter, after an ``rx_clk`` stop mid-frame, with rx
+       and tx clock stops and reset pulses inside the stop, and with a core
+       reset inside the stop; packet reads issued while stopped.
+     - Four-phase handshake order, acknowledge within two frames, rx stopping
+       after subband 63, every accepted vector transmitted before the
+       acknowledge, ports held while stopped, the stalled vector kept, no
+       lost or repeated vector outside the rx-stop case, a request waiting
+       for the restart, ``sup_stop_ack`` staying high through a core reset.
+     - R5, R6, R7, M3, idle-channelizer case.
+   * - ``stops4`` (two seeds)
+     - Four stops and restarts at random phases, drawn from rx, tx and both
+       clock stops and supervisor stops, at least one of each kind.
+     - No vector lost, repeated or corrupted outside the stop windows, each
+       domain whole again within two frames.
+     - Stop and restart target.
+   * - ``refresh``
+     - Loads the leakage of ``jacobi_g.hex``, runs pass 1 under traffic,
+       loads ``jacobi_g2.hex`` and runs pass 2 while quiet.
+     - Eigenbases and weights of a subset of subbands against
+       ``jacobi_pass1.hex`` and ``jacobi_pass2.hex``, every subband's
+       weights through the stream, each subband switching once from the old
+       set to the new one, taps cleared in the subbands of
+       ``jacobi_clear2.hex`` after LMS made them non-zero, other taps kept.
+     - R1 (with the reference data), R3.
+   * - ``eig_read``
+     - Eigenbasis reads across a write-back, after a write-back, with no
+       refresh running, and cut by a cfg reset.
+     - ``STATUS.eig_read_torn`` set and clear as specified, pass time within
+       64 cycles of a quiet pass and 11,750, the pass completing once
+       through a cfg reset.
+     - M1.
+   * - ``pkt``
+     - Reset values, register fields, every memory window, back-pressure and
+       gaps in requests, unmapped addresses, bad commands, a core reset.
+     - Response framing and status, held half 0 on 64-bit windows and
+       immediate commit on taps, no effect of refused writes, ``pkt_in_ready``
+       low from the last request byte until the last response byte.
+     - Packet protocol.
+
+How outputs are checked
+-----------------------
+
+The receive monitor records every accepted vector with its time and the
+register settings meant for it. For each vector taken at the transmit port
+the scoreboard first predicts the next accepted vector with the model. If it
+matches, the model commits the vector: LMS update, history push and tracker
+update, in that order, with the frame counter stepping on each sof. Outside
+a stop or reset window this is the only way forward, so a lost, repeated,
+reordered or corrupted vector fails at once.
+
+While the transmitter is stalled in ``workload``, a vector that meets a full
+transmit crossing is processed and dropped. The scoreboard then walks forward
+through the accepted vectors, committing each skipped one to the model as the
+core would, until one predicts the transmitted vector, and counts the skipped
+ones against ``TX_DROPS``.
+
+Inside a window, opened a little over a frame's worth of vectors before a
+disturbance and closed when the stream is whole again, the scoreboard may
+skip accepted vectors, but only to resume at a sof, and a transmitted frame
+may end early. It never allows a gap inside a transmitted frame. Vectors that
+the core processed while tx was down are not seen, so the frame counter may
+advance by up to the number of skipped sof vectors. Runs with tx disturbances
+(``reset_tx``, ``clock_stop``, ``stops4``) therefore keep LMS and the tracker
+off: with zero taps the history does not reach the output and the model needs
+no state beyond the frame counter.
+
+After a core reset the registers return to their reset values, so the tracker
+and the refresh run before the bench can write ``CONTROL`` again. We make the
+channelizer send zero vectors from the frame before the reset until that
+write has completed, which keeps the leakage at zero and the weights at
+identity, and compare vectors accepted after the reset with a fresh model.
+The same is done in the stop with a core reset inside.
+
+Figures
+-------
+
+The workload prints ``FIGURE vector_cycles`` as the core cycles between
+accepted vectors 64 and 224, divided by 160, with ``rxs_valid`` held high. It
+prints ``FIGURE refresh_cycles`` from ``PASS_CYCLES`` after one
+``refresh_once`` pass under traffic, and fails if the bench's own count from
+the last byte of that write to the ``STATUS`` read that shows
+``refresh_busy`` low is below it or more than 250 cycles above it. The
+current design gives 24 and about 10,480.
+
+Clock-stop detection is observed at the ports. The bench stops a clock low
+after a whole period and waits 64 core cycles from its last rising edge. By
+then the domain must be held in reset, so ``rxs_ready`` (or ``txs_valid``)
+must be low, and a ``STATUS`` read issued at that moment must show
+``rx_down`` (or ``tx_down``). The core samples the read some cycles after its
+last byte, so the register check is slightly looser than the port check.
+
+What is not checked
+-------------------
+
+* ``rf_gain`` is checked only against ``GAIN_LIMIT``, because its value is not
+  specified bit for bit.
+* The refresh arithmetic is checked only against the reference data files and
+  only for pass 1 and pass 2. Eigenbases are read back for eight subbands per
+  pass to keep the run short; weights of all 64 subbands are checked through
+  the stream.
+* The history slot that holds the newest entry may follow either pointer
+  convention, since the specification leaves it open.
+* Scan and ``test_mode`` are held off; scan is covered by the shift
+  simulation.
+* Word indices beyond a memory's size are not tested as unmapped, because the
+  specification does not say how they decode.
+* Outside the stalled-transmitter phase of ``workload``, stalls are kept short
+  enough that no vector is dropped, and the runs that allow no loss check
+  that ``TX_DROPS`` stays zero.
+
+Failing runs that point at the design are listed in ``tb/pending``.
