@@ -1,0 +1,346 @@
+// Unit testbench of fbc_clkrst: clock-stop detection, stop handshake, resets and test mode
+`timescale 1ns/1ps
+module clkrst_tb;
+
+    logic core_clk = 1'b0;
+    logic rx_clk = 1'b0;
+    logic tx_clk = 1'b0;
+    logic cfg_clk = 1'b0;
+    logic core_rst_n = 1'b0;
+    logic rx_rst_n = 1'b0;
+    logic tx_rst_n = 1'b0;
+    logic cfg_rst_n = 1'b0;
+    logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
+    logic sup_stop_req = 1'b0;
+    wire  sup_stop_ack;
+    wire  core_clk_g;
+    wire  rx_clk_m;
+    wire  tx_clk_m;
+    wire  cfg_clk_m;
+    wire [3:0] core_rst_region_n;
+    wire  rx_rst_sync_n;
+    wire  tx_rst_sync_n;
+    wire  cfg_rst_sync_n;
+    wire  park_req;
+    logic sched_parked = 1'b0;
+    logic rx_parked;
+    wire  rx_parked_core;
+    logic tx_idle;
+    wire  rxf_peer_down;
+    wire  txf_peer_down;
+    wire  core_stopped;
+
+    bit   rx_stop = 1'b0;
+    bit   tx_stop = 1'b0;
+    bit   tx_busy = 1'b0;
+    int   passed = 0;
+    int   failed = 0;
+    int   errors = 0;
+    int   worst_latency = 0;
+    int   gated_edges = 0;
+
+    fbc_clkrst dut (.*);
+
+    // crossings for the peer-down reports
+    wire         unused_rx_ready;
+    wire         unused_rx_valid;
+    wire [7:0]   unused_rx_data;
+    wire         unused_rx_down;
+    wire         unused_tx_ready;
+    wire         unused_tx_valid;
+    wire [7:0]   unused_tx_data;
+    wire         unused_tx_down;
+
+    fbc_cdc_fifo #(.WIDTH(8)) u_rx_fifo (
+        .wr_clk (rx_clk_m), .wr_rst_n (rx_rst_sync_n), .wr_valid (1'b0), .wr_ready (unused_rx_ready),
+        .wr_data (8'd0), .wr_peer_down (unused_rx_down),
+        .rd_clk (core_clk_g), .rd_rst_n (core_rst_region_n[0]), .rd_valid (unused_rx_valid), .rd_ready (1'b0),
+        .rd_data (unused_rx_data), .rd_peer_down (rxf_peer_down)
+    );
+
+    fbc_cdc_fifo #(.WIDTH(8)) u_tx_fifo (
+        .wr_clk (core_clk_g), .wr_rst_n (core_rst_region_n[3]), .wr_valid (1'b0), .wr_ready (unused_tx_ready),
+        .wr_data (8'd0), .wr_peer_down (txf_peer_down),
+        .rd_clk (tx_clk_m), .rd_rst_n (tx_rst_sync_n), .rd_valid (unused_tx_valid), .rd_ready (1'b0),
+        .rd_data (unused_tx_data), .rd_peer_down (unused_tx_down)
+    );
+
+    // clocks
+    always #4.255 core_clk = ~core_clk;
+    always #20.0 cfg_clk = ~cfg_clk;
+
+    initial begin
+        #($urandom_range(0, 1000) / 100.0);
+        forever begin
+            #8.138;
+            if (!rx_stop) rx_clk = ~rx_clk;
+        end
+    end
+
+    initial begin
+        #($urandom_range(0, 1000) / 100.0);
+        forever begin
+            #8.138;
+            if (!tx_stop) tx_clk = ~tx_clk;
+        end
+    end
+
+    always @(posedge core_clk_g) gated_edges++;
+
+    // receive port model: parks a few frames' worth of cycles after the request
+    always @(posedge rx_clk_m or negedge rx_rst_sync_n) begin
+        if (!rx_rst_sync_n) rx_parked <= 1'b1;
+        else rx_parked <= park_req && ($urandom_range(99) < 5 || rx_parked);
+    end
+
+    // transmit port model
+    always @(posedge tx_clk_m or negedge tx_rst_sync_n) begin
+        if (!tx_rst_sync_n) tx_idle <= 1'b1;
+        else tx_idle <= !tx_busy;
+    end
+
+    // scheduler model: parks once rx is parked or down
+    always @(posedge core_clk_g or negedge core_rst_region_n[0]) begin
+        if (!core_rst_region_n[0]) sched_parked <= 1'b0;
+        else if (!park_req) sched_parked <= 1'b0;
+        else if ((rx_parked_core || rxf_peer_down) && $urandom_range(99) < 10) sched_parked <= 1'b1;
+    end
+
+    task automatic fail(input string what);
+        errors++;
+        $display("  error at %0t: %s", $realtime, what);
+    endtask
+
+    task automatic finish_case(input string name);
+        if (errors == 0) passed++;
+        else failed++;
+        $display("%s: %s", name, errors == 0 ? "pass" : "FAIL");
+        errors = 0;
+    endtask
+
+    task automatic cycles(input int n);
+        repeat (n) @(posedge core_clk);
+    endtask
+
+    // stop a stream clock and count core cycles from its last edge to the hold
+    task automatic stop_clock(input bit tx_side);
+        realtime last_edge;
+        int latency;
+        int start;
+        if (tx_side) begin
+            @(posedge tx_clk);
+            last_edge = $realtime;
+            tx_stop = 1'b1;
+        end else begin
+            @(posedge rx_clk);
+            last_edge = $realtime;
+            rx_stop = 1'b1;
+        end
+        fork
+            begin
+                if (tx_side) @(negedge tx_rst_sync_n);
+                else @(negedge rx_rst_sync_n);
+            end
+            cycles(200);
+        join_any
+        disable fork;
+        latency = int'(($realtime - last_edge) / 8.51 + 0.999);
+        if (latency > worst_latency) worst_latency = latency;
+        if (latency > 64) fail($sformatf("stop seen after %0d core cycles", latency));
+        if ((tx_side ? tx_rst_sync_n : rx_rst_sync_n) !== 1'b0) fail("domain not held");
+        cycles($urandom_range(10, 300));
+        if (tx_side) tx_stop = 1'b0;
+        else rx_stop = 1'b0;
+        start = 0;
+        fork
+            begin
+                if (tx_side) @(posedge tx_rst_sync_n);
+                else @(posedge rx_rst_sync_n);
+            end
+            cycles(200);
+        join_any
+        disable fork;
+        if ((tx_side ? tx_rst_sync_n : rx_rst_sync_n) !== 1'b1) fail("domain not released after restart");
+    endtask
+
+    task automatic wait_ack(input bit level, input int limit);
+        int n;
+        n = 0;
+        while (sup_stop_ack !== level && n < limit) begin
+            @(posedge cfg_clk);
+            n++;
+        end
+        if (sup_stop_ack !== level) fail($sformatf("acknowledge not %0d after %0d cfg cycles", level, limit));
+    endtask
+
+    // order checks during a stop
+    always @(negedge rx_rst_sync_n) begin
+        if (dut.stop_hold && !sched_parked) fail("rx held before the scheduler parked");
+    end
+
+    always @(negedge tx_rst_sync_n) begin
+        if (dut.stop_hold && !tx_idle && !txf_peer_down) fail("tx held while not idle");
+    end
+
+    always @(posedge sup_stop_ack) begin
+        if (!core_stopped) fail("acknowledge before the gate closed");
+        if (!rxf_peer_down || !txf_peer_down) fail("acknowledge before both halves saw their peers down");
+        if (!park_req) fail("acknowledge without park request");
+    end
+
+    always @(negedge sup_stop_ack) begin
+        if (core_stopped) fail("acknowledge dropped with the gate closed");
+        if (park_req) fail("acknowledge dropped before park request");
+        if (dut.stop_hold) fail("acknowledge dropped before the holds were released");
+    end
+
+    task automatic stop_and_restart(input int slow_tx);
+        int edges;
+        sup_stop_req = 1'b1;
+        if (slow_tx > 0) begin
+            tx_busy = 1'b1;
+            wait (sched_parked);
+            repeat (slow_tx) @(posedge tx_clk);
+            if (dut.stop_hold) fail("hold asserted while tx still busy");
+            tx_busy = 1'b0;
+        end
+        wait_ack(1'b1, 400);
+        edges = gated_edges;
+        cycles(50);
+        if (gated_edges != edges) fail("core clock runs while stopped");
+        sup_stop_req = 1'b0;
+        wait_ack(1'b0, 400);
+        edges = gated_edges;
+        cycles(5);
+        if (gated_edges == edges) fail("core clock not restarted");
+    endtask
+
+    initial begin
+        #37;
+        core_rst_n = 1'b1;
+        rx_rst_n = 1'b1;
+        tx_rst_n = 1'b1;
+        #13;
+        cfg_rst_n = 1'b1;
+        cycles(100);
+
+        // no false detection on running clocks
+        fork
+            begin
+                @(negedge rx_rst_sync_n or negedge tx_rst_sync_n);
+                fail("running clock declared stopped");
+            end
+            cycles(3000);
+        join_any
+        disable fork;
+        if (rx_rst_sync_n !== 1'b1 || tx_rst_sync_n !== 1'b1) fail("domains not released after reset");
+        finish_case("running clocks not held");
+
+        // detection latency, random phases
+        for (int i = 0; i < 12; i++) begin
+            stop_clock(i % 2);
+            cycles($urandom_range(0, 40));
+        end
+        $display("  worst detection latency %0d core cycles", worst_latency);
+        finish_case("clock stop detection within 64 cycles");
+
+        // supervisor stop and restart
+        for (int i = 0; i < 4; i++) begin
+            cycles($urandom_range(0, 200));
+            stop_and_restart(0);
+        end
+        finish_case("stop handshake");
+
+        wait (!rxf_peer_down && !txf_peer_down);
+        stop_and_restart(300);
+        finish_case("stop waits for tx idle");
+
+        // core reset while stopped keeps the gate closed
+        begin
+            int edges;
+            sup_stop_req = 1'b1;
+            wait_ack(1'b1, 400);
+            edges = gated_edges;
+            #3 core_rst_n = 1'b0;
+            #40 core_rst_n = 1'b1;
+            cycles(100);
+            if (gated_edges != edges) fail("core reset reopened the gate");
+            if (sup_stop_ack !== 1'b1) fail("core reset dropped the acknowledge");
+            sup_stop_req = 1'b0;
+            wait_ack(1'b0, 400);
+            cycles(100);
+        end
+        finish_case("core reset during stop");
+
+        // cfg reset while stopped reopens the gate
+        begin
+            int edges;
+            sup_stop_req = 1'b1;
+            wait_ack(1'b1, 400);
+            edges = gated_edges;
+            #7 cfg_rst_n = 1'b0;
+            sup_stop_req = 1'b0;
+            #100 cfg_rst_n = 1'b1;
+            cycles(20);
+            if (gated_edges == edges) fail("cfg reset left the gate closed");
+            if (sup_stop_ack !== 1'b0) fail("acknowledge high after cfg reset");
+            cycles(200);
+        end
+        finish_case("cfg reset during stop");
+
+        // stop request with the rx clock stopped
+        begin
+            rx_stop = 1'b1;
+            cycles(100);
+            stop_and_restart(0);
+            rx_stop = 1'b0;
+            cycles(200);
+        end
+        finish_case("stop with rx clock stopped");
+
+        // regional release
+        begin
+            realtime pin_release;
+            @(posedge core_clk);
+            #2.1 core_rst_n = 1'b0;
+            #0.01;
+            if (core_rst_region_n !== 4'b0000) fail("regions not reset at once");
+            #30 core_rst_n = 1'b1;
+            pin_release = $realtime;
+            @(posedge core_rst_region_n[0]);
+            #0.01;
+            if (core_rst_region_n !== 4'b1111) fail("regions released apart");
+            if ($realtime - pin_release > 4 * 8.51) fail("regions released late");
+            cycles(200);
+        end
+        finish_case("regional reset release");
+
+        // test mode
+        begin
+            int edges;
+            test_mode = 1'b1;
+            #1;
+            if (rx_clk_m !== core_clk || tx_clk_m !== core_clk || cfg_clk_m !== core_clk) fail("test clock mux");
+            core_rst_n = 1'b0;
+            #1;
+            if (core_rst_region_n !== 4'b0000) fail("regions do not follow the pin in test mode");
+            core_rst_n = 1'b1;
+            #1;
+            if (core_rst_region_n !== 4'b1111 || rx_rst_sync_n !== 1'b1) fail("resets not released by the pin in test mode");
+            force dut.gate_closed = 1'b1;
+            scan_en = 1'b1;
+            edges = gated_edges;
+            cycles(10);
+            if (gated_edges == edges) fail("gate not forced on in shift");
+            release dut.gate_closed;
+            scan_en = 1'b0;
+            test_mode = 1'b0;
+        end
+        finish_case("test mode");
+
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+endmodule
