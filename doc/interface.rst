@@ -524,8 +524,8 @@ with the rounding and saturation of the specification. LMS adapts the taps
 while lms_enable is 1 and tx is not down. The tracker averages the leakage
 matrix with shift TRACK_SHIFT at the probe delay PROBE_DELAY while
 tracker_enable is 1 and tx is not down. While tx is down the history records
-zeros. The datapath's own timing and bit-level details are added here by its
-designers.
+zeros. The arithmetic, the schedule and the gain word are specified in
+:doc:`spec/datapath`.
 
 Refresh engine
 --------------
@@ -537,4 +537,4 @@ their stored values, writes them back and writes the chosen pair of each side
 to the weights, clearing the subband's taps if either pair changed
 membership. A rotation with a_pq = 0 exactly leaves A and V unchanged.
 PASSES counts completed passes and PASS_CYCLES gives the length of the last
-one. The engine's own details are added here by its designers.
+one. The engine's formats and cycle budget are in :doc:`spec/jacobi`.

@@ -78,7 +78,14 @@ module fbc_gain (
     reg  [24:0] m2_sum;
     // verilator lint_on UNUSEDSIGNAL
 
+    wire [15:0] z_part;
+
     assign multiply = (gain_event && gain_vector) || active;
+
+    // saturate to 16 bits
+    assign z_part = (!m2_sum[24] && (m2_sum[23:21] != 3'd0)) ? 16'h7FFF :
+                    (m2_sum[24] && (m2_sum[23:21] != 3'h7)) ? 16'h8000 :
+                    m2_sum[21:6];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -99,13 +106,12 @@ module fbc_gain (
             m2_part <= m1_part;
             m2_sum <= {m1_high[19], m1_high, 4'd0} + {{4{m1_low[20]}}, m1_low};
             if (m2_valid) begin
-                if (!m2_sum[24] && (m2_sum[23:21] != 3'd0)) begin
-                    z[16*m2_part +: 16] <= 16'h7FFF;
-                end else if (m2_sum[24] && (m2_sum[23:21] != 3'h7)) begin
-                    z[16*m2_part +: 16] <= 16'h8000;
-                end else begin
-                    z[16*m2_part +: 16] <= m2_sum[21:6];
-                end
+                case (m2_part)
+                    2'd0: z[15:0] <= z_part;
+                    2'd1: z[31:16] <= z_part;
+                    2'd2: z[47:32] <= z_part;
+                    default: z[63:48] <= z_part;
+                endcase
             end
         end
     end
