@@ -1,15 +1,18 @@
 #!/bin/sh
-# Builds the testbench once and runs every bench run from the repository root.
+# Runs every run of the top-level testbench in the simulator, from the
+# repository root. A run passes when its last line is BENCH PASS.
 set -u
-
 cd "$(dirname "$0")/.."
 
-: "${PDK_ROOT:?PDK_ROOT must point at the PDK}"
-CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SRAMS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-BUILD=build/bench
-PERIOD_NS=${PERIOD_NS:-8.51}
-EXTRA_SOURCES=${EXTRA_SOURCES:-}
+build=build/bench
+mkdir -p "$build"
+list=$build/files.f
+{
+    tests/kit_models.sh
+    echo tb/fbc_ref_pkg.sv
+    echo tb/jijiga_fbc_tb.sv
+    ls rtl/*.v
+} > "$list"
 
 RUNS="
 +test=workload
@@ -26,49 +29,24 @@ RUNS="
 +test=pkt
 "
 
-mkdir -p "$BUILD"
-verilator --binary --timing -Wno-fatal --threads 1 --build-jobs 4 \
-    --top-module jijiga_fbc_tb -Irtl +define+FUNCTIONAL \
-    --Mdir "$BUILD" -o jijiga_fbc_tb \
-    tb/fbc_ref_pkg.sv tb/jijiga_fbc_tb.sv rtl/*.v $EXTRA_SOURCES \
-    "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" \
-    "$SRAMS/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-    "$SRAMS/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-    "$SRAMS/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-    "$SRAMS/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$SRAMS/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-    > "$BUILD/build.log" 2>&1 || {
-    tail -30 "$BUILD/build.log"
-    echo "bench build failed"
-    echo "0 passed, 12 failed"
-    exit 1
-}
-
 passed=0
 failed=0
-total_start=$(date +%s.%N)
-while read -r args; do
+echo "$RUNS" | while read -r args; do
     [ -z "$args" ] && continue
     name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
-    log="$BUILD/$(echo "$name" | tr '=,' '__').log"
-    start=$(date +%s.%N)
+    log="$build/$(echo "$name" | tr '=,' '__').log"
     # shellcheck disable=SC2086
-    "$BUILD/jijiga_fbc_tb" $args "+period_ns=$PERIOD_NS" > "$log" 2>&1
-    seconds=$(echo "$(date +%s.%N) - $start" | bc)
-    # Verilator's own report follows $finish
-    last=$(sed '/^- .*: Verilog \$finish/,$d; /^- S i m u l a t i o n/,$d' "$log" | tail -n 1)
-    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
-        passed=$((passed + 1))
-        result=PASS
+    tools/simulate.sh "$log" jijiga_fbc_tb -f "$list" $args +period_ns=8.51
+    last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|BENCH ERROR" "$log"; then
+        echo "$name PASS"
+        grep "^FIGURE" "$log" | sed 's/^/    /'
     else
-        failed=$((failed + 1))
-        result=FAIL
+        echo "$name FAIL: $(grep -m1 'BENCH ERROR' "$log" | cut -c1-200)"
     fi
-    printf '%-24s %s %6.1f s\n' "$name" "$result" "$seconds"
-    grep "^FIGURE" "$log" | sed 's/^/    /'
-done <<RUNLIST
-$RUNS
-RUNLIST
-printf 'total %.1f s of simulation\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+done > "$build/summary.txt"
+cat "$build/summary.txt"
+passed=$(grep -c " PASS$" "$build/summary.txt")
+failed=$(grep -c " FAIL" "$build/summary.txt")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
