@@ -142,26 +142,39 @@ module fbc_jacobi (
     wire tx_pivot = running && sweep_valid && (tau >= 8'd13) && (tau <= 8'd133) && ((tau - 8'd13) % 8'd24 == 8'd0);
     wire [7:0] rx_pivot_step = (tau - 8'd1) / 8'd24;
     wire [7:0] tx_pivot_step = (tau - 8'd13) / 8'd24;
-    wire rx_swap = advance && load_valid;
+    wire rx_ready;
+    reg  rx_swapped;
+
+    // The receive A of the next subband goes to the sweep once the receive
+    // pair is taken (tau 137), ahead of the transmit A in the same next bank.
+    wire rx_swap = running && load_valid && rx_ready && !rx_swapped && (tau >= 8'd137);
+    wire rx_pair_take = running && sweep_valid && (tau == 8'd137);
     wire tx_swap = running && sweep_valid && (tau == 8'd12);
-    wire rx_load_read = running && load_valid && (tau >= 8'd1) && (tau <= 8'd8);
-    wire tx_load_read = running && load_valid && (tau >= 8'd13) && (tau <= 8'd20);
-    wire rx_write_back = running && sweep_valid && (tau >= 8'd152) && (tau <= 8'd159);
-    wire tx_write_back = running && prev_valid && (tau >= 8'd4) && (tau <= 8'd11);
-    wire [7:0] rx_load_word = tau - 8'd1;
-    wire [7:0] tx_load_word = tau - 8'd13;
-    wire [7:0] rx_back_word = tau - 8'd152;
-    wire [7:0] tx_back_word = tau - 8'd4;
-    wire tx_weights = running && prev_valid && (tau == 8'd4);
+    // Both write-backs and the weights of subband prev_sub go through the
+    // sweep's row port while the rotator is idle, at tau 0 to 23, then both
+    // eigenbases of sweep_sub are loaded.
+    wire rx_write_back = running && prev_valid && (tau <= 8'd7);
+    wire rx_weight_load = running && prev_valid && (tau >= 8'd8) && (tau <= 8'd11);
+    wire tx_write_back = running && prev_valid && (tau >= 8'd12) && (tau <= 8'd19);
+    wire tx_weight_load = running && prev_valid && (tau >= 8'd20) && (tau <= 8'd23);
+    wire rx_load_read = running && sweep_valid && (tau >= 8'd9) && (tau <= 8'd16);
+    wire tx_load_read = running && sweep_valid && (tau >= 8'd24) && (tau <= 8'd31);
+    wire [7:0] rx_load_word = tau - 8'd9;
+    wire [7:0] tx_load_word = tau - 8'd24;
+    wire [7:0] tx_back_word = tau - 8'd12;
+    wire weight_load = rx_weight_load || tx_weight_load;
+    wire tx_pair_take = running && prev_valid && (tau == 8'd11);
+    wire tx_weights = running && prev_valid && (tau == 8'd23);
     wire unused_steps = |{rx_pivot_step[7:3], tx_pivot_step[7:3], rx_load_word[7:3], tx_load_word[7:3],
-                          rx_back_word[7:3], tx_back_word[7:3]};
+                          tx_back_word[7:3]};
 
     // sweep and transform
-    wire [191:0]  next_diag;
-    wire [575:0]  next_off;
-    wire [1023:0] next_v;
+    wire [95:0]   next_diag;
+    wire [287:0]  next_off;
     wire [191:0]  work_diag;
-    wire [1023:0] work_v;
+    wire [127:0]  v_row;
+    reg           row_side;
+    reg  [1:0]    row_index;
 
     wire          g_load_valid;
     reg  [1:0]    g_load_row;
@@ -169,16 +182,22 @@ module fbc_jacobi (
     reg           v_load_side;
     reg  [2:0]    v_load_word;
     wire [63:0]   v_load_data;
+    wire [63:0]   v_load_corrected;
+    wire          v_read;
+    wire          v_read_side;
+    wire [2:0]    v_read_word;
+    reg  [63:0]   rx_capture;
+    reg  [63:0]   tx_capture;
     wire          transform_busy;
     wire          g_released;
     wire          transform_finished;
     reg           transform_started;
     reg           g_loaded;
-    reg  [3:0]    rx_words_loaded;
-    reg  [3:0]    tx_words_loaded;
 
-    wire start_transform = running && load_valid && g_loaded && !transform_started && !transform_busy &&
-                           (rx_words_loaded == 4'd8) && (tx_words_loaded == 4'd8);
+    // The transform streams the eigenbases of its subband from tau 24 on, after
+    // the sweep has read its own receive eigenbasis. Its transmit reads come
+    // later than the sweep's transmit load.
+    wire start_transform = running && load_valid && g_loaded && !transform_started && !transform_busy && (tau >= 8'd24);
 
     fbc_jacobi_transform u_transform (
         .clk          (clk),
@@ -186,19 +205,24 @@ module fbc_jacobi (
         .g_load_valid (g_load_valid),
         .g_load_row   (g_load_row),
         .g_load_data  (leak_jac_data),
-        .v_load_valid (v_load_valid),
-        .v_load_side  (v_load_side),
-        .v_load_word  (v_load_word),
-        .v_load_data  (v_load_data),
+        .v_read         (v_read),
+        .v_read_side    (v_read_side),
+        .v_read_word    (v_read_word),
+        .v_stream_rx    (rx_capture),
+        .v_stream_tx    (tx_capture),
+        .load_side      (v_load_side),
+        .load_word      (v_load_word),
+        .load_data      (v_load_data),
+        .load_corrected (v_load_corrected),
         .start        (start_transform),
         .correct_side (correct_count[0]),
         .correct_pair (correct_count[3:1]),
         .busy         (transform_busy),
         .g_released   (g_released),
         .finished     (transform_finished),
+        .rx_ready     (rx_ready),
         .next_diag    (next_diag),
-        .next_off     (next_off),
-        .next_v       (next_v)
+        .next_off     (next_off)
     );
 
     fbc_jacobi_sweep u_sweep (
@@ -208,23 +232,32 @@ module fbc_jacobi (
         .swap_side   (tx_swap),
         .next_diag   (next_diag),
         .next_off    (next_off),
-        .next_v      (next_v),
+        .v_load_valid (v_load_valid),
+        .v_load_side (v_load_side),
+        .v_load_word (v_load_word),
+        .v_load_data (v_load_corrected),
         .pivot_valid (rx_pivot || tx_pivot),
         .pivot_side  (tx_pivot),
         .pivot_index (tx_pivot ? tx_pivot_step[2:0] : rx_pivot_step[2:0]),
         .work_diag   (work_diag),
-        .work_v      (work_v)
+        .row_side    (row_side),
+        .row_index   (row_index),
+        .v_row       (v_row)
     );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             transform_started <= 1'b0;
             transform_done <= 1'b0;
+            rx_swapped <= 1'b0;
         end else begin
             if (advance || !running) begin
                 transform_started <= 1'b0;
                 transform_done <= 1'b0;
+                rx_swapped <= 1'b0;
             end else begin
+                if (rx_swap)
+                    rx_swapped <= 1'b1;
                 if (start_transform)
                     transform_started <= 1'b1;
                 if (transform_finished)
@@ -274,22 +307,29 @@ module fbc_jacobi (
     // pair choice, two smallest diagonal entries, lower index on ties
     function [2:0] choose_pair;
         input [95:0] values;
+        reg   [1:0]  rank0;
+        reg   [1:0]  rank1;
+        reg   [1:0]  rank2;
+        reg   [1:0]  rank3;
         reg   [3:0]  member;
-        reg   [1:0]  rank;
-        integer      i;
-        integer      j;
+        reg          below10;
+        reg          below20;
+        reg          below30;
+        reg          below21;
+        reg          below31;
+        reg          below32;
         begin
-            for (i = 0; i < 4; i = i + 1) begin
-                rank = 2'd0;
-                for (j = 0; j < 4; j = j + 1) begin
-                    if (j != i) begin
-                        if (($signed(values[24*j +: 24]) < $signed(values[24*i +: 24])) ||
-                            (($signed(values[24*j +: 24]) == $signed(values[24*i +: 24])) && (j < i)))
-                            rank = rank + 2'd1;
-                    end
-                end
-                member[i] = rank < 2'd2;
-            end
+            below10 = $signed(values[47:24]) < $signed(values[23:0]);
+            below20 = $signed(values[71:48]) < $signed(values[23:0]);
+            below30 = $signed(values[95:72]) < $signed(values[23:0]);
+            below21 = $signed(values[71:48]) < $signed(values[47:24]);
+            below31 = $signed(values[95:72]) < $signed(values[47:24]);
+            below32 = $signed(values[95:72]) < $signed(values[71:48]);
+            rank0 = {1'b0, below10} + {1'b0, below20} + {1'b0, below30};
+            rank1 = {1'b0, !below10} + {1'b0, below21} + {1'b0, below31};
+            rank2 = {1'b0, !below20} + {1'b0, !below21} + {1'b0, below32};
+            rank3 = {1'b0, !below30} + {1'b0, !below31} + {1'b0, !below32};
+            member = {rank3 < 2'd2, rank2 < 2'd2, rank1 < 2'd2, rank0 < 2'd2};
             case (member)
                 4'b0011: choose_pair = 3'd0;
                 4'b0101: choose_pair = 3'd1;
@@ -315,53 +355,50 @@ module fbc_jacobi (
         end
     endfunction
 
-    // the diagonal is final long before the pair is used, so the choice is registered
-    reg [2:0] rx_pair_now;
-    reg [2:0] tx_pair_now;
+    // The diagonal is final long before the pair is taken, so one registered
+    // choice serves both sides: transmit before tau 12 (taken at tau 11),
+    // receive after (taken at tau 137).
+    reg [2:0] pair_now;
+
+    wire        pair_side_tx = tau < 8'd12;
+    wire [95:0] pair_diag = pair_side_tx ? work_diag[191:96] : work_diag[95:0];
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rx_pair_now <= 3'd0;
-            tx_pair_now <= 3'd0;
-        end else begin
-            rx_pair_now <= choose_pair(work_diag[95:0]);
-            tx_pair_now <= choose_pair(work_diag[191:96]);
-        end
+        if (!rst_n)
+            pair_now <= 3'd0;
+        else
+            pair_now <= choose_pair(pair_diag);
     end
 
-    wire [3:0] rx_columns = pair_columns(rx_pair_now);
-    wire [3:0] tx_columns = pair_columns(tx_pair_now);
 
-    function [63:0] weight_word;
-        input [1023:0] basis;
-        input          side;
-        input [1:0]    row;
-        input [3:0]    columns;
-        begin
-            weight_word = {basis[32*{side, row, columns[3:2]} +: 32], basis[32*{side, row, columns[1:0]} +: 32]};
-        end
-    endfunction
-
-    // pair records and weight buffer
-    reg [2:0]  rx_record [0:63];
-    reg [2:0]  tx_record [0:63];
+    // Pair records {transmit, receive} in subband order. A pass takes the
+    // subbands in order and every pass runs to its end, so the records turn
+    // once per subband and the first one is always that of prev_sub.
+    reg [5:0]  record [0:63];
     reg [2:0]  rx_pair_held;
+    reg [2:0]  tx_pair_held;
     reg [63:0] wbuf [0:7];
     reg [3:0]  wt_count;
 
-    wire       weight_clear = (rx_pair_held != rx_record[prev_sub]) || (tx_pair_now != tx_record[prev_sub]);
+    wire       weight_clear = {tx_pair_held, rx_pair_held} != record[0];
+
+    // The weight buffer is a queue: receive rows 0 to 3 go in at tau 8 to 11,
+    // transmit rows at tau 20 to 23, each before its eigenbasis is reloaded.
+    wire [3:0]  weight_columns = tau[4] ? pair_columns(tx_pair_held) : pair_columns(rx_pair_held);
+    wire [63:0] weight_next = {v_row[32*weight_columns[3:2] +: 32], v_row[32*weight_columns[1:0] +: 32]};
+    wire        weight_send = (jac_wt_req && wt_jac_grant) || (jac_wt_valid && (wt_count != 4'd8));
 
     integer entry;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (entry = 0; entry < 64; entry = entry + 1) begin
-                rx_record[entry] <= 3'd0;
-                tx_record[entry] <= 3'd0;
+                record[entry] <= 6'd0;
             end
             for (entry = 0; entry < 8; entry = entry + 1)
                 wbuf[entry] <= 64'd0;
             rx_pair_held <= 3'd0;
+            tx_pair_held <= 3'd0;
             wbuf_busy <= 1'b0;
             wt_count <= 4'd0;
             jac_wt_req <= 1'b0;
@@ -370,17 +407,21 @@ module fbc_jacobi (
             jac_wt_valid <= 1'b0;
             jac_wt_data <= 64'd0;
         end else begin
-            if (advance && sweep_valid) begin
+            if (advance && sweep_valid)
                 wbuf_busy <= 1'b1;
-                rx_pair_held <= rx_pair_now;
-                for (entry = 0; entry < 4; entry = entry + 1)
-                    wbuf[entry] <= weight_word(work_v, 1'b0, entry[1:0], rx_columns);
+            if (rx_pair_take)
+                rx_pair_held <= pair_now;
+            if (tx_pair_take)
+                tx_pair_held <= pair_now;
+            if (weight_load || weight_send) begin
+                for (entry = 0; entry < 7; entry = entry + 1)
+                    wbuf[entry] <= wbuf[entry + 1];
+                wbuf[7] <= weight_next;
             end
             if (tx_weights) begin
-                for (entry = 0; entry < 4; entry = entry + 1)
-                    wbuf[4 + entry] <= weight_word(work_v, 1'b1, entry[1:0], tx_columns);
-                rx_record[prev_sub] <= rx_pair_held;
-                tx_record[prev_sub] <= tx_pair_now;
+                for (entry = 0; entry < 63; entry = entry + 1)
+                    record[entry] <= record[entry + 1];
+                record[63] <= {tx_pair_held, rx_pair_held};
                 jac_wt_req <= 1'b1;
                 jac_wt_subband <= prev_sub;
                 jac_wt_clear_taps <= weight_clear;
@@ -396,7 +437,7 @@ module fbc_jacobi (
                     jac_wt_data <= 64'd0;
                     wbuf_busy <= 1'b0;
                 end else begin
-                    jac_wt_data <= wbuf[wt_count[2:0]];
+                    jac_wt_data <= wbuf[0];
                     wt_count <= wt_count + 4'd1;
                 end
             end
@@ -429,8 +470,10 @@ module fbc_jacobi (
     reg        bus_null;
     reg        bus_ack;
 
-    wire rx_engine = init_active || rx_load_read || rx_write_back;
-    wire tx_engine = init_active || tx_load_read || tx_write_back;
+    wire rx_stream = v_read && !v_read_side;
+    wire tx_stream = v_read && v_read_side;
+    wire rx_engine = init_active || rx_load_read || rx_write_back || rx_stream;
+    wire tx_engine = init_active || tx_load_read || tx_write_back || tx_stream;
     wire bus_for_us = mem_req && ((mem_sel == 4'd3) || (mem_sel == 4'd4)) && init_done && !bus_busy;
     wire bus_to_tx = mem_sel == 4'd4;
     wire bus_out_of_range = mem_addr[10:9] != 2'b00;
@@ -438,8 +481,17 @@ module fbc_jacobi (
     wire bus_rx = bus_issue && !bus_to_tx && !bus_out_of_range;
     wire bus_tx = bus_issue && bus_to_tx && !bus_out_of_range;
 
-    wire [63:0] rx_back_data = work_v[32*{1'b0, rx_back_word[2:1], rx_back_word[0], 1'b0} +: 64];
-    wire [63:0] tx_back_data = work_v[32*{1'b1, tx_back_word[2:1], tx_back_word[0], 1'b0} +: 64];
+    wire [63:0] back_data = v_row[64*tau[0] +: 64];
+
+    // row port of the sweep: write-back and weights, receive side first
+    always @(*) begin
+        row_side = tau >= 8'd12;
+        row_index = tau[1:0];
+        if (tau <= 8'd7)
+            row_index = tau[2:1];
+        else if ((tau >= 8'd12) && (tau <= 8'd19))
+            row_index = tx_back_word[2:1];
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -452,8 +504,8 @@ module fbc_jacobi (
             tx_address <= 9'd0;
             tx_wdata <= 64'd0;
         end else begin
-            rx_enable <= init_active || rx_load_read || rx_write_back || bus_rx;
-            tx_enable <= init_active || tx_load_read || tx_write_back || bus_tx;
+            rx_enable <= rx_engine || bus_rx;
+            tx_enable <= tx_engine || bus_tx;
             if (init_active) begin
                 rx_write <= 1'b1;
                 rx_address <= init_address;
@@ -464,11 +516,14 @@ module fbc_jacobi (
             end else begin
                 if (rx_load_read) begin
                     rx_write <= 1'b0;
-                    rx_address <= {load_sub, rx_load_word[2:0]};
+                    rx_address <= {sweep_sub, rx_load_word[2:0]};
+                end else if (rx_stream) begin
+                    rx_write <= 1'b0;
+                    rx_address <= {load_sub, v_read_word};
                 end else if (rx_write_back) begin
                     rx_write <= 1'b1;
-                    rx_address <= {sweep_sub, rx_back_word[2:0]};
-                    rx_wdata <= rx_back_data;
+                    rx_address <= {prev_sub, tau[2:0]};
+                    rx_wdata <= back_data;
                 end else if (bus_rx) begin
                     rx_write <= mem_write;
                     rx_address <= mem_addr[8:0];
@@ -476,11 +531,14 @@ module fbc_jacobi (
                 end
                 if (tx_load_read) begin
                     tx_write <= 1'b0;
-                    tx_address <= {load_sub, tx_load_word[2:0]};
+                    tx_address <= {sweep_sub, tx_load_word[2:0]};
+                end else if (tx_stream) begin
+                    tx_write <= 1'b0;
+                    tx_address <= {load_sub, v_read_word};
                 end else if (tx_write_back) begin
                     tx_write <= 1'b1;
                     tx_address <= {prev_sub, tx_back_word[2:0]};
-                    tx_wdata <= tx_back_data;
+                    tx_wdata <= back_data;
                 end else if (bus_tx) begin
                     tx_write <= mem_write;
                     tx_address <= mem_addr[8:0];
@@ -495,8 +553,6 @@ module fbc_jacobi (
     reg        rx_read_2;
     reg        tx_read_1;
     reg        tx_read_2;
-    reg [63:0] rx_capture;
-    reg [63:0] tx_capture;
     reg [2:0]  rx_word_1;
     reg [2:0]  rx_word_2;
     reg [2:0]  tx_word_1;
@@ -523,9 +579,9 @@ module fbc_jacobi (
             tx_load_1 <= 1'b0;
             tx_load_2 <= 1'b0;
         end else begin
-            rx_read_1 <= !init_active && (rx_load_read || (bus_rx && !mem_write));
+            rx_read_1 <= !init_active && (rx_load_read || rx_stream || (bus_rx && !mem_write));
             rx_read_2 <= rx_read_1;
-            tx_read_1 <= !init_active && (tx_load_read || (bus_tx && !mem_write));
+            tx_read_1 <= !init_active && (tx_load_read || tx_stream || (bus_tx && !mem_write));
             tx_read_2 <= tx_read_1;
             rx_load_1 <= !init_active && rx_load_read;
             rx_load_2 <= rx_load_1;
@@ -542,7 +598,7 @@ module fbc_jacobi (
         end
     end
 
-    // eigenbasis loads into the transform
+    // eigenbasis loads into the sweep
     assign v_load_data = v_load_side ? tx_capture : rx_capture;
 
     always @(posedge clk or negedge rst_n) begin
@@ -550,21 +606,10 @@ module fbc_jacobi (
             v_load_valid <= 1'b0;
             v_load_side <= 1'b0;
             v_load_word <= 3'd0;
-            rx_words_loaded <= 4'd0;
-            tx_words_loaded <= 4'd0;
         end else begin
             v_load_valid <= rx_load_2 || tx_load_2;
             v_load_side <= tx_load_2;
             v_load_word <= tx_load_2 ? tx_word_2 : rx_word_2;
-            if (advance || !running) begin
-                rx_words_loaded <= 4'd0;
-                tx_words_loaded <= 4'd0;
-            end else if (v_load_valid) begin
-                if (v_load_side)
-                    tx_words_loaded <= tx_words_loaded + 4'd1;
-                else
-                    rx_words_loaded <= rx_words_loaded + 4'd1;
-            end
         end
     end
 
@@ -598,10 +643,8 @@ module fbc_jacobi (
             jac_wb <= 1'b0;
             jac_wb_subband <= 6'd0;
         end else begin
-            jac_wb <= (rx_write_back && (tau == 8'd152)) || (tx_write_back && (tau == 8'd4));
-            if (rx_write_back && (tau == 8'd152))
-                jac_wb_subband <= sweep_sub;
-            else if (tx_write_back && (tau == 8'd4))
+            jac_wb <= (rx_write_back && (tau == 8'd0)) || (tx_write_back && (tau == 8'd12));
+            if ((rx_write_back && (tau == 8'd0)) || (tx_write_back && (tau == 8'd12)))
                 jac_wb_subband <= prev_sub;
         end
     end

@@ -1,22 +1,28 @@
 // Jacobi sweep: the working covariances and eigenbases of both sides and the
 // loop around the angle unit and the rotator. A pivot issued for (side,
-// rotation) is read into the angle unit; its diagonal step is written 12 cycles
-// later and its coefficients start the rotator 19 cycles later. The rotator
-// writes the two rows of A that the next pivot of that side needs first, then
-// the eigenvector rows, so a side can issue its next pivot 24 cycles on.
+// rotation) is read into the angle unit and held there. Its diagonal step is
+// written 13 cycles later and its coefficients start the rotator 19 cycles
+// later. The rotator writes the two rows of A that the next pivot of that side
+// needs first, then the eigenvector rows, so a side can issue its next pivot
+// 24 cycles on.
 module fbc_jacobi_sweep (
     input  wire            clk,
     input  wire            rst_n,
     input  wire            swap_valid,
     input  wire            swap_side,
-    input  wire [191:0]    next_diag,
-    input  wire [575:0]    next_off,
-    input  wire [1023:0]   next_v,
+    input  wire [95:0]     next_diag,
+    input  wire [287:0]    next_off,
+    input  wire            v_load_valid,
+    input  wire            v_load_side,
+    input  wire [2:0]      v_load_word,
+    input  wire [63:0]     v_load_data,
     input  wire            pivot_valid,
     input  wire            pivot_side,
     input  wire [2:0]      pivot_index,
     output wire [191:0]    work_diag,
-    output wire [1023:0]   work_v
+    input  wire            row_side,
+    input  wire [1:0]      row_index,
+    output wire [127:0]    v_row
 );
 
     // register files, diagonal at side*4+i, upper entries at side*6+pair, V at side*16+4*row+column
@@ -80,24 +86,6 @@ module fbc_jacobi_sweep (
     wire [2:0] pivot_p_index = {pivot_side, pair_p(pivot_index)};
     wire [2:0] pivot_q_index = {pivot_side, pair_q(pivot_index)};
     wire [3:0] pivot_off_index = pivot_side ? (4'd6 + {1'b0, pivot_index}) : {1'b0, pivot_index};
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pivot_reg_valid <= 1'b0;
-            pivot_reg_tag <= 4'd0;
-            pivot_a <= 24'sd0;
-            pivot_d <= 24'sd0;
-            pivot_b_re <= 24'sd0;
-            pivot_b_im <= 24'sd0;
-        end else begin
-            pivot_reg_valid <= pivot_valid;
-            pivot_reg_tag <= {pivot_side, pivot_index};
-            pivot_a <= diag[pivot_p_index];
-            pivot_d <= diag[pivot_q_index];
-            pivot_b_re <= off_re[pivot_off_index];
-            pivot_b_im <= off_im[pivot_off_index];
-        end
-    end
 
     // angle unit
     wire               delta_valid;
@@ -220,8 +208,26 @@ module fbc_jacobi_sweep (
     wire [1:0] self_column = step_first ? sequence_p : sequence_q;
     wire [1:0] other_column = step_first ? sequence_q : sequence_p;
 
-    wire [4:0] v_self_index = {sequence_side, step_row, self_column};
-    wire [4:0] v_other_index = {sequence_side, step_row, other_column};
+    // One row of V is read for the rotator's V steps, and otherwise for the
+    // write-back and the weights. Columns p and q follow.
+    wire [2:0] v_row_select = (sequence_active && !step_is_a) ? {sequence_side, step_row} : {row_side, row_index};
+
+    genvar row_column;
+    generate
+        for (row_column = 0; row_column < 4; row_column = row_column + 1) begin : g_row
+            assign v_row[32*row_column +: 16] = v_re[{v_row_select, row_column[1:0]}];
+            assign v_row[32*row_column + 16 +: 16] = v_im[{v_row_select, row_column[1:0]}];
+        end
+    endgenerate
+
+    wire signed [15:0] v_p_re = v_row[32*sequence_p +: 16];
+    wire signed [15:0] v_p_im = v_row[32*sequence_p + 16 +: 16];
+    wire signed [15:0] v_q_re = v_row[32*sequence_q +: 16];
+    wire signed [15:0] v_q_im = v_row[32*sequence_q + 16 +: 16];
+    wire signed [15:0] v_self_re = step_first ? v_p_re : v_q_re;
+    wire signed [15:0] v_self_im = step_first ? v_p_im : v_q_im;
+    wire signed [15:0] v_other_re = step_first ? v_q_re : v_p_re;
+    wire signed [15:0] v_other_im = step_first ? v_q_im : v_p_im;
 
     wire       self_swapped = step_row > self_column;
     wire       other_swapped = step_row > other_column;
@@ -247,10 +253,10 @@ module fbc_jacobi_sweep (
     wire signed [23:0] a_other_im_stored = off_im[a_other_index];
     wire signed [23:0] a_other_im = other_swapped ? negate24(a_other_im_stored) : a_other_im_stored;
 
-    wire signed [23:0] self_re = step_is_a ? a_self_re : {{8{v_re[v_self_index][15]}}, v_re[v_self_index]};
-    wire signed [23:0] self_im = step_is_a ? a_self_im : {{8{v_im[v_self_index][15]}}, v_im[v_self_index]};
-    wire signed [23:0] other_re = step_is_a ? a_other_re : {{8{v_re[v_other_index][15]}}, v_re[v_other_index]};
-    wire signed [23:0] other_im = step_is_a ? a_other_im : {{8{v_im[v_other_index][15]}}, v_im[v_other_index]};
+    wire signed [23:0] self_re = step_is_a ? a_self_re : {{8{v_self_re[15]}}, v_self_re};
+    wire signed [23:0] self_im = step_is_a ? a_self_im : {{8{v_self_im[15]}}, v_self_im};
+    wire signed [23:0] other_re = step_is_a ? a_other_re : {{8{v_other_re[15]}}, v_other_re};
+    wire signed [23:0] other_im = step_is_a ? a_other_im : {{8{v_other_im[15]}}, v_other_im};
 
     // write target {side, A, conjugated, 0, row, column}
     wire [7:0] step_target = {sequence_side, step_is_a, self_swapped, 1'b0, step_row, self_column};
@@ -292,6 +298,37 @@ module fbc_jacobi_sweep (
     wire signed [23:0] write_im = write_swapped ? negate24(rotated_im) : rotated_im;
     wire               unused_target = rotated_target[4];
 
+    // The first A entry a rotation writes is the pivot of the next rotation of
+    // that side, and it is written in the cycle of that pivot read, so it is
+    // taken from the rotator output.
+    wire pivot_forward = rotated_valid && write_is_a && (write_off_index == pivot_off_index);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pivot_reg_valid <= 1'b0;
+            pivot_reg_tag <= 4'd0;
+            pivot_a <= 24'sd0;
+            pivot_d <= 24'sd0;
+            pivot_b_re <= 24'sd0;
+            pivot_b_im <= 24'sd0;
+        end else begin
+            pivot_reg_valid <= pivot_valid;
+            if (pivot_valid) begin
+                pivot_reg_tag <= {pivot_side, pivot_index};
+                pivot_a <= diag[pivot_p_index];
+                pivot_d <= diag[pivot_q_index];
+                if (pivot_forward) begin
+                    pivot_b_re <= rotated_re;
+                    pivot_b_im <= write_im;
+                end else begin
+                    pivot_b_re <= off_re[pivot_off_index];
+                    pivot_b_im <= off_im[pivot_off_index];
+                end
+            end
+        end
+    end
+
+
     integer entry;
 
     // diagonal entries
@@ -302,7 +339,7 @@ module fbc_jacobi_sweep (
         end else begin
             for (entry = 0; entry < 8; entry = entry + 1) begin
                 if (swap_valid && (swap_side == entry[2]))
-                    diag[entry] <= next_diag[24*(entry & 3) + 96*(entry >> 2) +: 24];
+                    diag[entry] <= next_diag[24*(entry & 3) +: 24];
                 else if (delta_valid && (entry[2:0] == delta_p_index))
                     diag[entry] <= diag_p_new;
                 else if (delta_valid && (entry[2:0] == delta_q_index))
@@ -321,8 +358,8 @@ module fbc_jacobi_sweep (
         end else begin
             for (entry = 0; entry < 12; entry = entry + 1) begin
                 if (swap_valid && (swap_side == (entry >= 6))) begin
-                    off_re[entry] <= next_off[48*entry +: 24];
-                    off_im[entry] <= next_off[48*entry + 24 +: 24];
+                    off_re[entry] <= next_off[48*(entry % 6) +: 24];
+                    off_im[entry] <= next_off[48*(entry % 6) + 24 +: 24];
                 end else if (delta_valid && (entry[3:0] == delta_off_index)) begin
                     off_re[entry] <= 24'sd0;
                     off_im[entry] <= 24'sd0;
@@ -343,9 +380,9 @@ module fbc_jacobi_sweep (
             end
         end else begin
             for (entry = 0; entry < 32; entry = entry + 1) begin
-                if (swap_valid && (swap_side == entry[4])) begin
-                    v_re[entry] <= next_v[32*entry +: 16];
-                    v_im[entry] <= next_v[32*entry + 16 +: 16];
+                if (v_load_valid && (entry[4:1] == {v_load_side, v_load_word})) begin
+                    v_re[entry] <= v_load_data[32*entry[0] +: 16];
+                    v_im[entry] <= v_load_data[32*entry[0] + 16 +: 16];
                 end else if (rotated_valid && !write_is_a && (entry[4:0] == write_v_index)) begin
                     v_re[entry] <= rotated_re[15:0];
                     v_im[entry] <= rotated_im[15:0];
@@ -359,10 +396,6 @@ module fbc_jacobi_sweep (
     generate
         for (out_index = 0; out_index < 8; out_index = out_index + 1) begin : g_diag_out
             assign work_diag[24*(out_index & 3) + 96*(out_index >> 2) +: 24] = diag[out_index];
-        end
-        for (out_index = 0; out_index < 32; out_index = out_index + 1) begin : g_v_out
-            assign work_v[32*out_index +: 16] = v_re[out_index];
-            assign work_v[32*out_index + 16 +: 16] = v_im[out_index];
         end
     endgenerate
 

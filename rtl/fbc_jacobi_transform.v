@@ -1,52 +1,59 @@
 // Jacobi warm-start transform of the next subband on two complex MACs. From the
 // stored eigenbases and the block-normalized leakage G it forms B = V^H G (rx)
-// or V^H G^H (tx), block-normalizes B and takes A = B B^H, 120 issue cycles in
-// all. On one column pair of one side per pass it also makes a first-order
-// orthonormality correction of V, which becomes the start of the next sweep.
+// or V^H G^H (tx), block-normalizes B and takes A = B B^H. The eigenbasis words
+// stream from the memories, each read three cycles ahead of its use. On one
+// column pair of one side per pass it also makes a first-order orthonormality
+// correction of those two columns, which replace the stored ones when the sweep
+// loads that eigenbasis.
 module fbc_jacobi_transform (
     input  wire          clk,
     input  wire          rst_n,
     input  wire          g_load_valid,
     input  wire [1:0]    g_load_row,
     input  wire [127:0]  g_load_data,
-    input  wire          v_load_valid,
-    input  wire          v_load_side,
-    input  wire [2:0]    v_load_word,
-    input  wire [63:0]   v_load_data,
+    output wire          v_read,
+    output wire          v_read_side,
+    output wire [2:0]    v_read_word,
+    input  wire [63:0]   v_stream_rx,
+    input  wire [63:0]   v_stream_tx,
+    input  wire          load_side,
+    input  wire [2:0]    load_word,
+    input  wire [63:0]   load_data,
+    output wire [63:0]   load_corrected,
     input  wire          start,
     input  wire          correct_side,
     input  wire [2:0]    correct_pair,
     output wire          busy,
     output wire          g_released,
     output wire          finished,
-    output wire [191:0]  next_diag,
-    output wire [575:0]  next_off,
-    output wire [1023:0] next_v
+    output wire          rx_ready,
+    output wire [95:0]   next_diag,
+    output wire [287:0]  next_off
 );
 
-    localparam [6:0] LAST_ISSUE = 7'd119;
-    localparam [6:0] FINISH = 7'd123;
+    localparam [7:0] LAST_ISSUE = 8'd129;
+    localparam [7:0] FINISH = 8'd133;
 
     // schedule counter
     reg       running;
-    reg [6:0] count;
+    reg [7:0] count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
-            count <= 7'd0;
+            count <= 8'd0;
         end else if (start) begin
             running <= 1'b1;
-            count <= 7'd0;
+            count <= 8'd0;
         end else if (running) begin
             if (count == FINISH)
                 running <= 1'b0;
-            count <= count + 7'd1;
+            count <= count + 8'd1;
         end
     end
 
     assign busy = running;
-    assign g_released = running && (count == 7'd92);
+    assign g_released = running && (count == 8'd90);
     assign finished = running && (count == FINISH);
 
     // leakage store, index 4a+b
@@ -96,57 +103,56 @@ module fbc_jacobi_transform (
         end
     end
 
-    // phase decode
-    wire       phase_rx_b = count < 7'd32;
-    wire       phase_gram = (count >= 7'd32) && (count < 7'd40);
-    wire       phase_rx_a = (count >= 7'd40) && (count < 7'd60);
-    wire       phase_tx_b = (count >= 7'd60) && (count < 7'd92);
-    wire       phase_fix = (count >= 7'd92) && (count < 7'd100);
-    wire       phase_tx_a = (count >= 7'd100) && (count < 7'd120);
+    // Phase decode. Results land four cycles after their issue, so A follows B
+    // and the correction follows the Gram terms with a gap. Both sides' A go to
+    // one next bank, so the transmit A is issued last: its first result lands
+    // at count 114, after the receive A has gone to the sweep.
+    wire       phase_rx_b = (count >= 8'd3) && (count < 8'd35);
+    wire       phase_rx_a = (count >= 8'd38) && (count < 8'd58);
+    wire       phase_tx_b = (count >= 8'd58) && (count < 8'd90);
+    wire       phase_gram = (count >= 8'd90) && (count < 8'd98);
+    wire       phase_fix = (count >= 8'd102) && (count < 8'd110);
+    wire       phase_tx_a = (count >= 8'd110) && (count < 8'd130);
     wire       phase_b = phase_rx_b || phase_tx_b;
     wire       phase_a = phase_rx_a || phase_tx_a;
     wire       issuing = running && (count <= LAST_ISSUE);
-    wire [6:0] b_offset = phase_tx_b ? (count - 7'd60) : count;
-    wire [6:0] a_offset = phase_tx_a ? (count - 7'd100) : (count - 7'd40);
-    wire [6:0] fix_offset = count - 7'd92;
+    wire [7:0] b_offset = phase_tx_b ? (count - 8'd58) : (count - 8'd3);
+    wire [7:0] a_offset = phase_tx_a ? (count - 8'd110) : (count - 8'd38);
+    wire [7:0] gram_offset = count - 8'd90;
+    wire [7:0] fix_offset = count - 8'd102;
     wire [2:0] a_slot = a_offset[4:2];
-    wire       unused_offset = |{b_offset[6:5], a_offset[6:5], fix_offset[6:3]};
+    wire       unused_offset = |{b_offset[7:5], a_offset[7:5], gram_offset[7:3], fix_offset[7:3]};
+
+    // eigenbasis reads, word {row, half} in the order of the B phases
+    wire       read_rx = running && (count < 8'd32);
+    wire       read_tx = running && (count >= 8'd55) && (count < 8'd87);
+    wire [7:0] read_offset = read_tx ? (count - 8'd55) : count;
+    wire       unused_read = |{read_offset[7:5], read_offset[3:2]};
+
+    assign v_read = read_rx || read_tx;
+    assign v_read_side = read_tx;
+    assign v_read_word = {read_offset[1:0], read_offset[4]};
 
     wire [1:0] correct_p;
     wire [1:0] correct_q;
     assign correct_p = (correct_pair <= 3'd2) ? 2'd0 : ((correct_pair <= 3'd4) ? 2'd1 : 2'd2);
     assign correct_q = (correct_pair == 3'd0) ? 2'd1 : ((correct_pair == 3'd1) || (correct_pair == 3'd3)) ? 2'd2 : 2'd3;
 
-    // eigenvector operands
-    reg       v_side;
-    reg [1:0] v_row;
-    reg [1:0] v_column0;
-    reg [1:0] v_column1;
+    // Columns p and q of the corrected side, kept from the stream, then corrected
+    // in place. Index is the row.
+    reg signed [15:0] pair_p_re [0:3];
+    reg signed [15:0] pair_p_im [0:3];
+    reg signed [15:0] pair_q_re [0:3];
+    reg signed [15:0] pair_q_im [0:3];
 
-    always @(*) begin
-        v_side = correct_side;
-        v_row = count[1:0];
-        v_column0 = correct_p;
-        v_column1 = correct_q;
-        if (phase_b) begin
-            v_side = phase_tx_b;
-            v_row = b_offset[1:0];
-            v_column0 = {b_offset[4], 1'b0};
-            v_column1 = {b_offset[4], 1'b1};
-        end else if (phase_fix) begin
-            v_row = fix_offset[2:1];
-        end
-    end
+    // eigenvector operands, streamed word in the B phases, kept columns otherwise
+    wire [63:0] stream_word = phase_tx_b ? v_stream_tx : v_stream_rx;
+    wire [1:0]  v_row = phase_fix ? fix_offset[2:1] : gram_offset[1:0];
 
-    reg signed [15:0] vn_re [0:31];
-    reg signed [15:0] vn_im [0:31];
-
-    wire [4:0]         v_index0 = {v_side, v_row, v_column0};
-    wire [4:0]         v_index1 = {v_side, v_row, v_column1};
-    wire signed [15:0] v0_re = vn_re[v_index0];
-    wire signed [15:0] v0_im = vn_im[v_index0];
-    wire signed [15:0] v1_re = vn_re[v_index1];
-    wire signed [15:0] v1_im = vn_im[v_index1];
+    wire signed [15:0] v0_re = phase_b ? stream_word[15:0] : pair_p_re[v_row];
+    wire signed [15:0] v0_im = phase_b ? stream_word[31:16] : pair_p_im[v_row];
+    wire signed [15:0] v1_re = phase_b ? stream_word[47:32] : pair_q_re[v_row];
+    wire signed [15:0] v1_im = phase_b ? stream_word[63:48] : pair_q_im[v_row];
 
     // leakage operand, shifted to the block exponent
     wire [1:0]         b_column = b_offset[3:2];
@@ -154,7 +160,9 @@ module fbc_jacobi_transform (
     wire signed [15:0] gn_re = g_re[g_index] <<< g_shift;
     wire signed [15:0] gn_im = g_im[g_index] <<< g_shift;
 
-    // B store, index 4i+column, and its block exponent
+    // B store, one shift register per row. Each row takes its entries in column
+    // order and, in the A phases, turns once every four cycles, so its first
+    // entry is always the column being summed.
     reg signed [17:0] b_re [0:15];
     reg signed [17:0] b_im [0:15];
     reg [16:0]        b_mask;
@@ -196,56 +204,50 @@ module fbc_jacobi_transform (
         end
     endfunction
 
-    // A pairs: (i0,j0) on MAC 0 and (i1,j1) on MAC 1
-    reg [1:0] a_i0;
-    reg [1:0] a_j0;
-    reg [1:0] a_i1;
-    reg [1:0] a_j1;
+    // A entries, both MACs share the row of x: slot 0 (0,0) (0,1), slot 1 (0,2)
+    // (0,3), slot 2 (1,1) (1,2), slot 3 (2,2) (2,3), slot 4 (1,3) (3,3). MAC 0
+    // forms (1,3) as conj(B3) B1, which is the same sum as B1 conj(B3).
+    reg [1:0] x_row;
+    reg [1:0] y0_row;
+    reg [1:0] y1_row;
 
     always @(*) begin
         case (a_slot)
             3'd0: begin
-                a_i0 = 2'd0;
-                a_j0 = 2'd0;
-                a_i1 = 2'd0;
-                a_j1 = 2'd1;
+                x_row = 2'd0;
+                y0_row = 2'd0;
+                y1_row = 2'd1;
             end
             3'd1: begin
-                a_i0 = 2'd0;
-                a_j0 = 2'd2;
-                a_i1 = 2'd0;
-                a_j1 = 2'd3;
+                x_row = 2'd0;
+                y0_row = 2'd2;
+                y1_row = 2'd3;
             end
             3'd2: begin
-                a_i0 = 2'd1;
-                a_j0 = 2'd1;
-                a_i1 = 2'd1;
-                a_j1 = 2'd2;
+                x_row = 2'd1;
+                y0_row = 2'd1;
+                y1_row = 2'd2;
             end
             3'd3: begin
-                a_i0 = 2'd2;
-                a_j0 = 2'd2;
-                a_i1 = 2'd2;
-                a_j1 = 2'd3;
+                x_row = 2'd2;
+                y0_row = 2'd2;
+                y1_row = 2'd3;
             end
             default: begin
-                a_i0 = 2'd1;
-                a_j0 = 2'd3;
-                a_i1 = 2'd3;
-                a_j1 = 2'd3;
+                x_row = 2'd3;
+                y0_row = 2'd1;
+                y1_row = 2'd3;
             end
         endcase
     end
 
-    wire [1:0] a_column = a_offset[1:0];
-    wire signed [15:0] bx0_re = normalize_b(b_re[{a_i0, a_column}], b_amount);
-    wire signed [15:0] bx0_im = normalize_b(b_im[{a_i0, a_column}], b_amount);
-    wire signed [15:0] by0_re = normalize_b(b_re[{a_j0, a_column}], b_amount);
-    wire signed [15:0] by0_im = normalize_b(b_im[{a_j0, a_column}], b_amount);
-    wire signed [15:0] bx1_re = normalize_b(b_re[{a_i1, a_column}], b_amount);
-    wire signed [15:0] bx1_im = normalize_b(b_im[{a_i1, a_column}], b_amount);
-    wire signed [15:0] by1_re = normalize_b(b_re[{a_j1, a_column}], b_amount);
-    wire signed [15:0] by1_im = normalize_b(b_im[{a_j1, a_column}], b_amount);
+    wire [1:0]         a_column = a_offset[1:0];
+    wire signed [15:0] bx_re = normalize_b(b_re[{x_row, 2'd0}], b_amount);
+    wire signed [15:0] bx_im = normalize_b(b_im[{x_row, 2'd0}], b_amount);
+    wire signed [15:0] by0_re = normalize_b(b_re[{y0_row, 2'd0}], b_amount);
+    wire signed [15:0] by0_im = normalize_b(b_im[{y0_row, 2'd0}], b_amount);
+    wire signed [15:0] by1_re = normalize_b(b_re[{y1_row, 2'd0}], b_amount);
+    wire signed [15:0] by1_im = normalize_b(b_im[{y1_row, 2'd0}], b_amount);
 
     // correction coefficients
     reg signed [15:0] k_p;
@@ -269,17 +271,16 @@ module fbc_jacobi_transform (
     reg               first;
     reg               last0;
     reg               last1;
-    reg [3:0]         kind;
-    reg [4:0]         dest0;
-    reg [4:0]         dest1;
+    reg [2:0]         kind;
+    reg [2:0]         dest;
 
     // kinds of result
-    localparam [3:0] KIND_NONE = 4'd0;
-    localparam [3:0] KIND_B = 4'd1;
-    localparam [3:0] KIND_A = 4'd2;
-    localparam [3:0] KIND_NORM = 4'd3;
-    localparam [3:0] KIND_CROSS = 4'd4;
-    localparam [3:0] KIND_FIX = 4'd5;
+    localparam [2:0] KIND_NONE = 3'd0;
+    localparam [2:0] KIND_B = 3'd1;
+    localparam [2:0] KIND_A = 3'd2;
+    localparam [2:0] KIND_NORM = 3'd3;
+    localparam [2:0] KIND_CROSS = 3'd4;
+    localparam [2:0] KIND_FIX = 3'd5;
 
     always @(*) begin
         x0_re = v0_re;
@@ -294,12 +295,11 @@ module fbc_jacobi_transform (
         conj_y0 = 1'b0;
         conj_x1 = 1'b1;
         conj_y1 = 1'b0;
-        first = (count[1:0] == 2'd0);
-        last0 = (count[1:0] == 2'd3);
-        last1 = (count[1:0] == 2'd3);
+        first = (gram_offset[1:0] == 2'd0);
+        last0 = (gram_offset[1:0] == 2'd3);
+        last1 = (gram_offset[1:0] == 2'd3);
         kind = KIND_NONE;
-        dest0 = 5'd0;
-        dest1 = 5'd0;
+        dest = 3'd0;
         if (phase_b) begin
             conj_y0 = phase_tx_b;
             conj_y1 = phase_tx_b;
@@ -307,17 +307,14 @@ module fbc_jacobi_transform (
             last0 = (b_offset[1:0] == 2'd3);
             last1 = (b_offset[1:0] == 2'd3);
             kind = KIND_B;
-            dest0 = {1'b0, v_column0, b_column};
-            dest1 = {1'b0, v_column1, b_column};
+            dest = {2'd0, b_offset[4]};
         end else if (phase_gram) begin
-            if (count < 7'd36) begin
+            if (!gram_offset[2]) begin
                 y0_re = v0_re;
                 y0_im = v0_im;
                 y1_re = v1_re;
                 y1_im = v1_im;
                 kind = KIND_NORM;
-                dest0 = 5'd0;
-                dest1 = 5'd1;
             end else begin
                 y0_re = v1_re;
                 y0_im = v1_im;
@@ -325,31 +322,29 @@ module fbc_jacobi_transform (
                 kind = KIND_CROSS;
             end
         end else if (phase_a) begin
-            x0_re = bx0_re;
-            x0_im = bx0_im;
+            x0_re = bx_re;
+            x0_im = bx_im;
             y0_re = by0_re;
             y0_im = by0_im;
-            x1_re = bx1_re;
-            x1_im = bx1_im;
+            x1_re = bx_re;
+            x1_im = bx_im;
             y1_re = by1_re;
             y1_im = by1_im;
-            conj_x0 = 1'b0;
-            conj_y0 = 1'b1;
+            conj_x0 = a_slot == 3'd4;
+            conj_y0 = a_slot != 3'd4;
             conj_x1 = 1'b0;
             conj_y1 = 1'b1;
             first = (a_column == 2'd0);
             last0 = (a_column == 2'd3);
             last1 = (a_column == 2'd3);
             kind = KIND_A;
-            dest0 = {phase_tx_a, a_i0, a_j0};
-            dest1 = {phase_tx_a, a_i1, a_j1};
+            dest = a_slot;
         end else if (phase_fix) begin
             first = ~fix_offset[0];
             last0 = fix_offset[0];
             last1 = fix_offset[0];
             kind = KIND_FIX;
-            dest0 = {v_side, v_row, v_column0};
-            dest1 = {v_side, v_row, v_column1};
+            dest = {1'b0, v_row};
             if (!fix_offset[0]) begin
                 x0_re = k_p;
                 x0_im = 16'sd0;
@@ -381,49 +376,70 @@ module fbc_jacobi_transform (
         end
     end
 
-    // operand registers
+    // operand registers, with the sums for the three-product form
+    wire signed [16:0] x0_sum = {x0_re[15], x0_re} + {x0_im[15], x0_im};
+    wire signed [16:0] x1_sum = {x1_re[15], x1_re} + {x1_im[15], x1_im};
+    wire signed [16:0] y0_sum = {y0_re[15], y0_re} + {y0_im[15], y0_im};
+    wire signed [16:0] y1_sum = {y1_re[15], y1_re} + {y1_im[15], y1_im};
+    wire signed [16:0] y0_difference = {y0_im[15], y0_im} - {y0_re[15], y0_re};
+    wire signed [16:0] y1_difference = {y1_im[15], y1_im} - {y1_re[15], y1_re};
+    wire               single_conj0 = conj_x0 ^ conj_y0;
+    wire               single_conj1 = conj_x1 ^ conj_y1;
+
     reg signed [15:0] f_x0_re;
     reg signed [15:0] f_x0_im;
+    reg signed [16:0] f_x0_sum;
     reg signed [15:0] f_y0_re;
-    reg signed [15:0] f_y0_im;
+    reg signed [16:0] f_sum0_a;
+    reg signed [16:0] f_sum0_b;
     reg signed [15:0] f_x1_re;
     reg signed [15:0] f_x1_im;
+    reg signed [16:0] f_x1_sum;
     reg signed [15:0] f_y1_re;
-    reg signed [15:0] f_y1_im;
-    reg               f_conj_x0;
-    reg               f_conj_y0;
-    reg               f_conj_x1;
-    reg               f_conj_y1;
+    reg signed [16:0] f_sum1_a;
+    reg signed [16:0] f_sum1_b;
+    reg               f_single_conj0;
+    reg               f_single_conj1;
+    reg               f_negate0;
+    reg               f_negate1;
     reg               f_first;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             f_x0_re <= 16'sd0;
             f_x0_im <= 16'sd0;
+            f_x0_sum <= 17'sd0;
             f_y0_re <= 16'sd0;
-            f_y0_im <= 16'sd0;
+            f_sum0_a <= 17'sd0;
+            f_sum0_b <= 17'sd0;
             f_x1_re <= 16'sd0;
             f_x1_im <= 16'sd0;
+            f_x1_sum <= 17'sd0;
             f_y1_re <= 16'sd0;
-            f_y1_im <= 16'sd0;
-            f_conj_x0 <= 1'b0;
-            f_conj_y0 <= 1'b0;
-            f_conj_x1 <= 1'b0;
-            f_conj_y1 <= 1'b0;
+            f_sum1_a <= 17'sd0;
+            f_sum1_b <= 17'sd0;
+            f_single_conj0 <= 1'b0;
+            f_single_conj1 <= 1'b0;
+            f_negate0 <= 1'b0;
+            f_negate1 <= 1'b0;
             f_first <= 1'b0;
         end else begin
             f_x0_re <= x0_re;
             f_x0_im <= x0_im;
+            f_x0_sum <= x0_sum;
             f_y0_re <= y0_re;
-            f_y0_im <= y0_im;
+            f_sum0_a <= single_conj0 ? y0_sum : y0_difference;
+            f_sum0_b <= single_conj0 ? y0_difference : y0_sum;
             f_x1_re <= x1_re;
             f_x1_im <= x1_im;
+            f_x1_sum <= x1_sum;
             f_y1_re <= y1_re;
-            f_y1_im <= y1_im;
-            f_conj_x0 <= conj_x0;
-            f_conj_y0 <= conj_y0;
-            f_conj_x1 <= conj_x1;
-            f_conj_y1 <= conj_y1;
+            f_sum1_a <= single_conj1 ? y1_sum : y1_difference;
+            f_sum1_b <= single_conj1 ? y1_difference : y1_sum;
+            f_single_conj0 <= single_conj0;
+            f_single_conj1 <= single_conj1;
+            f_negate0 <= conj_x0;
+            f_negate1 <= conj_x1;
             f_first <= first;
         end
     end
@@ -434,48 +450,42 @@ module fbc_jacobi_transform (
     wire signed [35:0] acc1_im;
 
     fbc_jacobi_cmac u_mac0 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .x_re   (f_x0_re),
-        .x_im   (f_x0_im),
-        .y_re   (f_y0_re),
-        .y_im   (f_y0_im),
-        .conj_x (f_conj_x0),
-        .conj_y (f_conj_y0),
-        .first  (f_first),
-        .acc_re (acc0_re),
-        .acc_im (acc0_im)
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .x_re      (f_x0_re),
+        .x_im      (f_x0_im),
+        .x_sum     (f_x0_sum),
+        .y_re      (f_y0_re),
+        .sum_a     (f_sum0_a),
+        .sum_b     (f_sum0_b),
+        .single_conj (f_single_conj0),
+        .negate_im (f_negate0),
+        .first     (f_first),
+        .acc_re    (acc0_re),
+        .acc_im    (acc0_im)
     );
 
     fbc_jacobi_cmac u_mac1 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .x_re   (f_x1_re),
-        .x_im   (f_x1_im),
-        .y_re   (f_y1_re),
-        .y_im   (f_y1_im),
-        .conj_x (f_conj_x1),
-        .conj_y (f_conj_y1),
-        .first  (f_first),
-        .acc_re (acc1_re),
-        .acc_im (acc1_im)
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .x_re      (f_x1_re),
+        .x_im      (f_x1_im),
+        .x_sum     (f_x1_sum),
+        .y_re      (f_y1_re),
+        .sum_a     (f_sum1_a),
+        .sum_b     (f_sum1_b),
+        .single_conj (f_single_conj1),
+        .negate_im (f_negate1),
+        .first     (f_first),
+        .acc_re    (acc1_re),
+        .acc_im    (acc1_im)
     );
 
-    // Result control runs three stages to line up with the accumulators. The
-    // eigenvector entry being corrected travels along for the final subtraction.
-    reg [3:0]         c_kind [1:3];
-    reg               c_last0 [1:3];
-    reg               c_last1 [1:3];
-    reg [4:0]         c_dest0 [1:3];
-    reg [4:0]         c_dest1 [1:3];
-    reg signed [15:0] c_self0_re [1:3];
-    reg signed [15:0] c_self0_im [1:3];
-    reg signed [15:0] c_self1_re [1:3];
-    reg signed [15:0] c_self1_im [1:3];
-    reg signed [15:0] hold_self0_re;
-    reg signed [15:0] hold_self0_im;
-    reg signed [15:0] hold_self1_re;
-    reg signed [15:0] hold_self1_im;
+    // result control, three stages to line up with the accumulators
+    reg [2:0] c_kind [1:3];
+    reg       c_last0 [1:3];
+    reg       c_last1 [1:3];
+    reg [2:0] c_dest [1:3];
 
     integer stage;
 
@@ -485,103 +495,98 @@ module fbc_jacobi_transform (
                 c_kind[stage] <= KIND_NONE;
                 c_last0[stage] <= 1'b0;
                 c_last1[stage] <= 1'b0;
-                c_dest0[stage] <= 5'd0;
-                c_dest1[stage] <= 5'd0;
-                c_self0_re[stage] <= 16'sd0;
-                c_self0_im[stage] <= 16'sd0;
-                c_self1_re[stage] <= 16'sd0;
-                c_self1_im[stage] <= 16'sd0;
+                c_dest[stage] <= 3'd0;
             end
-            hold_self0_re <= 16'sd0;
-            hold_self0_im <= 16'sd0;
-            hold_self1_re <= 16'sd0;
-            hold_self1_im <= 16'sd0;
         end else begin
-            if (phase_fix && !fix_offset[0]) begin
-                hold_self0_re <= v0_re;
-                hold_self0_im <= v0_im;
-                hold_self1_re <= v1_re;
-                hold_self1_im <= v1_im;
-            end
             c_kind[1] <= kind;
             c_last0[1] <= last0;
             c_last1[1] <= last1;
-            c_dest0[1] <= dest0;
-            c_dest1[1] <= dest1;
-            c_self0_re[1] <= hold_self0_re;
-            c_self0_im[1] <= hold_self0_im;
-            c_self1_re[1] <= hold_self1_re;
-            c_self1_im[1] <= hold_self1_im;
+            c_dest[1] <= dest;
             for (stage = 2; stage <= 3; stage = stage + 1) begin
                 c_kind[stage] <= c_kind[stage - 1];
                 c_last0[stage] <= c_last0[stage - 1];
                 c_last1[stage] <= c_last1[stage - 1];
-                c_dest0[stage] <= c_dest0[stage - 1];
-                c_dest1[stage] <= c_dest1[stage - 1];
-                c_self0_re[stage] <= c_self0_re[stage - 1];
-                c_self0_im[stage] <= c_self0_im[stage - 1];
-                c_self1_re[stage] <= c_self1_re[stage - 1];
-                c_self1_im[stage] <= c_self1_im[stage - 1];
+                c_dest[stage] <= c_dest[stage - 1];
             end
         end
     end
-
-    // rounding of results
-    function signed [35:0] round_shift;
-        input signed [35:0] value;
-        input integer       amount;
-        begin
-            round_shift = (value + (36'sd1 <<< (amount - 1))) >>> amount;
-        end
-    endfunction
-
-    function signed [35:0] clamp;
-        input signed [35:0] value;
-        input integer       bits;
-        reg   signed [35:0] top;
-        begin
-            top = (36'sd1 <<< (bits - 1)) - 36'sd1;
-            if (value > top)
-                clamp = top;
-            else if (value < -top - 36'sd1)
-                clamp = -top - 36'sd1;
-            else
-                clamp = value;
-        end
-    endfunction
-
-    wire signed [35:0] b0_re = clamp(round_shift(acc0_re, 14), 18);
-    wire signed [35:0] b0_im = clamp(round_shift(acc0_im, 14), 18);
-    wire signed [35:0] b1_re = clamp(round_shift(acc1_re, 14), 18);
-    wire signed [35:0] b1_im = clamp(round_shift(acc1_im, 14), 18);
-    wire signed [35:0] a0_re = clamp(round_shift(acc0_re, 10), 24);
-    wire signed [35:0] a0_im = clamp(round_shift(acc0_im, 10), 24);
-    wire signed [35:0] a1_re = clamp(round_shift(acc1_re, 10), 24);
-    wire signed [35:0] a1_im = clamp(round_shift(acc1_im, 10), 24);
-    wire signed [35:0] norm0 = clamp(round_shift(acc0_re - 36'sd268435456, 13), 16);
-    wire signed [35:0] norm1 = clamp(round_shift(acc1_re - 36'sd268435456, 13), 16);
-    wire signed [35:0] cross_re = clamp(round_shift(acc0_re, 13), 16);
-    wire signed [35:0] cross_im = clamp(round_shift(acc0_im, 13), 16);
-    wire signed [35:0] fix0_re = clamp({{20{c_self0_re[3][15]}}, c_self0_re[3]} - round_shift(acc0_re, 16), 16);
-    wire signed [35:0] fix0_im = clamp({{20{c_self0_im[3][15]}}, c_self0_im[3]} - round_shift(acc0_im, 16), 16);
-    wire signed [35:0] fix1_re = clamp({{20{c_self1_re[3][15]}}, c_self1_re[3]} - round_shift(acc1_re, 16), 16);
-    wire signed [35:0] fix1_im = clamp({{20{c_self1_im[3][15]}}, c_self1_im[3]} - round_shift(acc1_im, 16), 16);
-
-    wire unused_rounded = |{b0_re[35:18], b0_im[35:18], b1_re[35:18], b1_im[35:18],
-                            a0_re[35:24], a0_im[35:24], a1_re[35:24], a1_im[35:24],
-                            norm0[35:16], norm1[35:16], cross_re[35:16], cross_im[35:16],
-                            fix0_re[35:16], fix0_im[35:16], fix1_re[35:16], fix1_im[35:16]};
 
     wire write_b = (c_kind[3] == KIND_B) && c_last0[3];
     wire write_a = (c_kind[3] == KIND_A) && c_last0[3];
     wire write_norm = (c_kind[3] == KIND_NORM) && c_last0[3];
     wire write_cross = (c_kind[3] == KIND_CROSS) && c_last0[3];
     wire write_fix = (c_kind[3] == KIND_FIX) && c_last0[3];
+    wire [1:0] fix_row = c_dest[3][1:0];
+
+    // Rounding of results, one adder per accumulator part: B by 14 bits to 18,
+    // A by 10 bits to 24, the Gram terms by 13 bits to 16 (the norms less 2^28),
+    // the correction by 16 bits and subtracted from its entry.
+    wire signed [35:0] round_offset =
+        (c_kind[3] == KIND_B) ? 36'sd8192 :
+        (c_kind[3] == KIND_A) ? 36'sd512 :
+        (c_kind[3] == KIND_FIX) ? 36'sd32768 :
+        36'sd4096;
+    wire signed [35:0] round_offset_re = (c_kind[3] == KIND_NORM) ? (36'sd4096 - 36'sd268435456) : round_offset;
+
+    function signed [35:0] round_result;
+        input signed [35:0] value;
+        input [2:0]         result_kind;
+        begin
+            case (result_kind)
+                KIND_B: round_result = value >>> 14;
+                KIND_A: round_result = value >>> 10;
+                KIND_FIX: round_result = value >>> 16;
+                default: round_result = value >>> 13;
+            endcase
+        end
+    endfunction
+
+    function signed [23:0] clamp_result;
+        input signed [35:0] value;
+        input [2:0]         result_kind;
+        reg   signed [35:0] top;
+        begin
+            if (result_kind == KIND_B)
+                top = 36'sd131071;
+            else if (result_kind == KIND_A)
+                top = 36'sd8388607;
+            else
+                top = 36'sd32767;
+            if (value > top)
+                clamp_result = top[23:0];
+            else if (value < -top - 36'sd1)
+                clamp_result = ~top[23:0];
+            else
+                clamp_result = value[23:0];
+        end
+    endfunction
+
+    wire signed [35:0] rounded0_re = round_result(acc0_re + round_offset_re, c_kind[3]);
+    wire signed [35:0] rounded0_im = round_result(acc0_im + round_offset, c_kind[3]);
+    wire signed [35:0] rounded1_re = round_result(acc1_re + round_offset_re, c_kind[3]);
+    wire signed [35:0] rounded1_im = round_result(acc1_im + round_offset, c_kind[3]);
+
+    // correction: the entry is still unchanged in the kept columns
+    wire signed [15:0] self0_re = pair_p_re[fix_row];
+    wire signed [15:0] self0_im = pair_p_im[fix_row];
+    wire signed [15:0] self1_re = pair_q_re[fix_row];
+    wire signed [15:0] self1_im = pair_q_im[fix_row];
+    wire signed [35:0] final0_re = write_fix ? ({{20{self0_re[15]}}, self0_re} - rounded0_re) : rounded0_re;
+    wire signed [35:0] final0_im = write_fix ? ({{20{self0_im[15]}}, self0_im} - rounded0_im) : rounded0_im;
+    wire signed [35:0] final1_re = write_fix ? ({{20{self1_re[15]}}, self1_re} - rounded1_re) : rounded1_re;
+    wire signed [35:0] final1_im = write_fix ? ({{20{self1_im[15]}}, self1_im} - rounded1_im) : rounded1_im;
+
+    wire signed [23:0] result0_re = clamp_result(final0_re, c_kind[3]);
+    wire signed [23:0] result0_im = clamp_result(final0_im, c_kind[3]);
+    wire signed [23:0] result1_re = clamp_result(final1_re, c_kind[3]);
+    wire signed [23:0] result1_im = clamp_result(final1_im, c_kind[3]);
 
     // B store
     wire [16:0] b_write_mask =
-        (b0_re[16:0] ^ {17{b0_re[17]}}) | (b0_im[16:0] ^ {17{b0_im[17]}}) |
-        (b1_re[16:0] ^ {17{b1_re[17]}}) | (b1_im[16:0] ^ {17{b1_im[17]}});
+        (result0_re[16:0] ^ {17{result0_re[17]}}) | (result0_im[16:0] ^ {17{result0_im[17]}}) |
+        (result1_re[16:0] ^ {17{result1_re[17]}}) | (result1_im[16:0] ^ {17{result1_im[17]}});
+    wire        b_turn = phase_a && issuing;
+    wire        unused_result = |{result0_re[23:18], result0_im[23:18], result1_re[23:18], result1_im[23:18]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -591,13 +596,24 @@ module fbc_jacobi_transform (
             end
             b_mask <= 17'd0;
         end else begin
-            if (write_b) begin
-                b_re[c_dest0[3][3:0]] <= b0_re[17:0];
-                b_im[c_dest0[3][3:0]] <= b0_im[17:0];
-                b_re[c_dest1[3][3:0]] <= b1_re[17:0];
-                b_im[c_dest1[3][3:0]] <= b1_im[17:0];
+            for (entry = 0; entry < 16; entry = entry + 1) begin
+                if (b_turn || (write_b && (c_dest[3][0] == entry[3]))) begin
+                    if (entry[1:0] != 2'd3) begin
+                        b_re[entry] <= b_re[entry + 1];
+                        b_im[entry] <= b_im[entry + 1];
+                    end else if (b_turn) begin
+                        b_re[entry] <= b_re[entry - 3];
+                        b_im[entry] <= b_im[entry - 3];
+                    end else if (entry[2]) begin
+                        b_re[entry] <= result1_re[17:0];
+                        b_im[entry] <= result1_im[17:0];
+                    end else begin
+                        b_re[entry] <= result0_re[17:0];
+                        b_im[entry] <= result0_im[17:0];
+                    end
+                end
             end
-            if (running && ((count == 7'd0) || (count == 7'd60)))
+            if (running && ((count == 8'd3) || (count == 8'd58)))
                 b_mask <= 17'd0;
             else if (write_b)
                 b_mask <= b_mask | b_write_mask;
@@ -613,101 +629,136 @@ module fbc_jacobi_transform (
             h_im <= 16'sd0;
         end else begin
             if (write_norm) begin
-                k_p <= norm0[15:0];
-                k_q <= norm1[15:0];
+                k_p <= result0_re[15:0];
+                k_q <= result1_re[15:0];
             end
             if (write_cross) begin
-                h_re <= cross_re[15:0];
-                h_im <= cross_im[15:0];
+                h_re <= result0_re[15:0];
+                h_im <= result0_im[15:0];
             end
         end
     end
 
-    // next covariances, diagonal at side*4+i and upper entries at side*6+pair
-    reg signed [23:0] an_diag [0:7];
-    reg signed [23:0] an_re [0:11];
-    reg signed [23:0] an_im [0:11];
+    // next covariance of one side, upper entries in pair order
+    reg signed [23:0] an_diag [0:3];
+    reg signed [23:0] an_re [0:5];
+    reg signed [23:0] an_im [0:5];
+    reg               rx_written;
 
-    function [3:0] upper_index;
-        input [4:0] code;
-        begin
-            case (code[3:0])
-                4'b0001: upper_index = 4'd0;
-                4'b0010: upper_index = 4'd1;
-                4'b0011: upper_index = 4'd2;
-                4'b0110: upper_index = 4'd3;
-                4'b0111: upper_index = 4'd4;
-                default: upper_index = 4'd5;
-            endcase
-            if (code[4])
-                upper_index = upper_index + 4'd6;
-        end
-    endfunction
-
-    wire       a0_diagonal = c_dest0[3][3:2] == c_dest0[3][1:0];
-    wire       a1_diagonal = c_dest1[3][3:2] == c_dest1[3][1:0];
-    wire [2:0] a0_diag_index = {c_dest0[3][4], c_dest0[3][1:0]};
-    wire [2:0] a1_diag_index = {c_dest1[3][4], c_dest1[3][1:0]};
-    wire [3:0] a0_upper = upper_index(c_dest0[3]);
-    wire [3:0] a1_upper = upper_index(c_dest1[3]);
+    wire [2:0] a_slot_done = c_dest[3];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (entry = 0; entry < 8; entry = entry + 1)
+            for (entry = 0; entry < 4; entry = entry + 1)
                 an_diag[entry] <= 24'sd0;
-            for (entry = 0; entry < 12; entry = entry + 1) begin
+            for (entry = 0; entry < 6; entry = entry + 1) begin
                 an_re[entry] <= 24'sd0;
                 an_im[entry] <= 24'sd0;
             end
         end else if (write_a) begin
-            if (a0_diagonal) begin
-                an_diag[a0_diag_index] <= a0_re[23:0];
-            end else begin
-                an_re[a0_upper] <= a0_re[23:0];
-                an_im[a0_upper] <= a0_im[23:0];
+            case (a_slot_done)
+                3'd0: begin
+                    an_diag[0] <= result0_re;
+                    an_re[0] <= result1_re;
+                    an_im[0] <= result1_im;
+                end
+                3'd1: begin
+                    an_re[1] <= result0_re;
+                    an_im[1] <= result0_im;
+                    an_re[2] <= result1_re;
+                    an_im[2] <= result1_im;
+                end
+                3'd2: begin
+                    an_diag[1] <= result0_re;
+                    an_re[3] <= result1_re;
+                    an_im[3] <= result1_im;
+                end
+                3'd3: begin
+                    an_diag[2] <= result0_re;
+                    an_re[5] <= result1_re;
+                    an_im[5] <= result1_im;
+                end
+                default: begin
+                    an_re[4] <= result0_re;
+                    an_im[4] <= result0_im;
+                    an_diag[3] <= result1_re;
+                end
+            endcase
+        end
+    end
+
+    // the receive A is complete until the transmit A starts to land
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            rx_written <= 1'b0;
+        else if (write_a && (count >= 8'd110))
+            rx_written <= 1'b0;
+        else if (write_a && (a_slot_done == 3'd4))
+            rx_written <= 1'b1;
+        else if (start)
+            rx_written <= 1'b0;
+    end
+
+    assign rx_ready = rx_written;
+
+    // kept columns: filled from the first pass of the stream, corrected in place
+    wire       keep_word = phase_b && (phase_tx_b == correct_side) && (b_offset[3:2] == 2'd0);
+    wire [1:0] keep_row = b_offset[1:0];
+    wire       keep_p = keep_word && (correct_p[1] == b_offset[4]);
+    wire       keep_q = keep_word && (correct_q[1] == b_offset[4]);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (entry = 0; entry < 4; entry = entry + 1) begin
+                pair_p_re[entry] <= 16'sd0;
+                pair_p_im[entry] <= 16'sd0;
+                pair_q_re[entry] <= 16'sd0;
+                pair_q_im[entry] <= 16'sd0;
             end
-            if (a1_diagonal) begin
-                an_diag[a1_diag_index] <= a1_re[23:0];
-            end else begin
-                an_re[a1_upper] <= a1_re[23:0];
-                an_im[a1_upper] <= a1_im[23:0];
+        end else if (write_fix) begin
+            pair_p_re[fix_row] <= result0_re[15:0];
+            pair_p_im[fix_row] <= result0_im[15:0];
+            pair_q_re[fix_row] <= result1_re[15:0];
+            pair_q_im[fix_row] <= result1_im[15:0];
+        end else begin
+            if (keep_p) begin
+                pair_p_re[keep_row] <= correct_p[0] ? stream_word[47:32] : stream_word[15:0];
+                pair_p_im[keep_row] <= correct_p[0] ? stream_word[63:48] : stream_word[31:16];
+            end
+            if (keep_q) begin
+                pair_q_re[keep_row] <= correct_q[0] ? stream_word[47:32] : stream_word[15:0];
+                pair_q_im[keep_row] <= correct_q[0] ? stream_word[63:48] : stream_word[31:16];
             end
         end
     end
 
-    // next eigenbases, loaded from memory and corrected in place
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 32; entry = entry + 1) begin
-                vn_re[entry] <= 16'sd0;
-                vn_im[entry] <= 16'sd0;
-            end
-        end else if (v_load_valid) begin
-            vn_re[{v_load_side, v_load_word[2:1], v_load_word[0], 1'b0}] <= v_load_data[15:0];
-            vn_im[{v_load_side, v_load_word[2:1], v_load_word[0], 1'b0}] <= v_load_data[31:16];
-            vn_re[{v_load_side, v_load_word[2:1], v_load_word[0], 1'b1}] <= v_load_data[47:32];
-            vn_im[{v_load_side, v_load_word[2:1], v_load_word[0], 1'b1}] <= v_load_data[63:48];
-        end else if (write_fix) begin
-            vn_re[c_dest0[3]] <= fix0_re[15:0];
-            vn_im[c_dest0[3]] <= fix0_im[15:0];
-            vn_re[c_dest1[3]] <= fix1_re[15:0];
-            vn_im[c_dest1[3]] <= fix1_im[15:0];
-        end
-    end
+    // eigenbasis word for the sweep, with the corrected columns put in
+    wire [1:0]  load_row = load_word[2:1];
+    wire [1:0]  load_low = {load_word[0], 1'b0};
+    wire [1:0]  load_high = {load_word[0], 1'b1};
+    wire        load_corrected_side = load_side == correct_side;
+    wire [31:0] kept_p = {pair_p_im[load_row], pair_p_re[load_row]};
+    wire [31:0] kept_q = {pair_q_im[load_row], pair_q_re[load_row]};
+    wire [31:0] load_entry_low =
+        (load_corrected_side && (load_low == correct_p)) ? kept_p :
+        (load_corrected_side && (load_low == correct_q)) ? kept_q :
+        load_data[31:0];
+    wire [31:0] load_entry_high =
+        (load_corrected_side && (load_high == correct_p)) ? kept_p :
+        (load_corrected_side && (load_high == correct_q)) ? kept_q :
+        load_data[63:32];
+
+    assign load_corrected = {load_entry_high, load_entry_low};
 
     // outputs
     genvar out_index;
     generate
-        for (out_index = 0; out_index < 8; out_index = out_index + 1) begin : g_diag_out
-            assign next_diag[24*(out_index & 3) + 96*(out_index >> 2) +: 24] = an_diag[out_index];
+        for (out_index = 0; out_index < 4; out_index = out_index + 1) begin : g_diag_out
+            assign next_diag[24*out_index +: 24] = an_diag[out_index];
         end
-        for (out_index = 0; out_index < 12; out_index = out_index + 1) begin : g_off_out
+        for (out_index = 0; out_index < 6; out_index = out_index + 1) begin : g_off_out
             assign next_off[48*out_index +: 24] = an_re[out_index];
             assign next_off[48*out_index + 24 +: 24] = an_im[out_index];
-        end
-        for (out_index = 0; out_index < 32; out_index = out_index + 1) begin : g_v_out
-            assign next_v[32*out_index +: 16] = vn_re[out_index];
-            assign next_v[32*out_index + 16 +: 16] = vn_im[out_index];
         end
     endgenerate
 

@@ -19,20 +19,28 @@ Operation
 A pass is a sequence of 161-cycle slots. In slot s the engine sweeps subband
 s-1 and transforms subband s, so the transform is hidden behind the sweep:
 
-* The transform unit (``fbc_jacobi_transform``) reads the eight eigenbasis
-  words of each side into its own registers and receives G through the leakage
-  read. On two complex multiply-accumulators it computes B = V_rx^H G and
-  B = V_tx^H G^H (64 products per side), block-normalizes B and forms the 10
-  upper entries of A = B B^H (40 products per side). It also makes the
-  orthonormality correction described below. That is 120 issue cycles, and the
-  result is ready 123 cycles after the start.
+* The transform unit (``fbc_jacobi_transform``) receives G through the leakage
+  read and keeps it in registers. The eigenbasis words are not copied. They
+  stream from the memories while B = V_rx^H G and B = V_tx^H G^H are formed on
+  two complex multiply-accumulators (64 products per side), and each word is
+  read four times, once for every column of G. Each complex product takes
+  three real multiplications. B is block-normalized and the
+  10 upper entries of A = B B^H follow (40 products per side). The transform
+  also makes the orthonormality correction described below. It starts at
+  tau 24 of the slot or later, issues over 130 cycles and is ready 133 cycles
+  after the start. Both sides' A go to one next bank. The receive A is formed
+  first and goes to the sweep at tau 137, when the receive sweep no longer
+  needs its A, and the transmit A lands after that.
 * The sweep unit (``fbc_jacobi_sweep``) holds the working A and V of both sides.
-  At the slot boundary the receive side's next A and V are copied in. The
-  transmit side follows 12 cycles later, so the two sides run 12 cycles apart
-  and share one angle unit and one rotator.
-* After the last rotation of a side, its eight eigenbasis words are written
-  back. The chosen columns of both sides go to an eight-word weight buffer,
-  which is written through the weight port while the next subband is swept.
+  The transmit side runs 12 cycles behind the receive side, and the two share
+  one angle unit and one rotator. The transmit A is copied in at tau 12 of the
+  next slot. Both eigenbases are loaded from the memories early in that slot,
+  with the corrected columns put in.
+* At the start of the slot after a sweep, the eight eigenbasis words of each
+  side are written back and the chosen columns of both sides go to an
+  eight-word weight queue. Both read the sweep's V through one row port, which
+  the rotator does not use then. The queue is written through the weight port
+  while the next subband is swept.
 
 Columns keep their position and phase. A rotation tends to the identity as its
 pivot tends to zero, and no column is normalized in phase, so the weights of a
@@ -75,11 +83,20 @@ A' = J^H A J. New entries are computed as u - rnd16(c' u + g w), where
 g = conj(sigma) for column p and -sigma for column q. With c' = 0 and
 sigma = 0 every entry is exactly unchanged. The rotator applies this to the two
 rows of A outside the pivot and to the four rows of V, one complex entry per
-cycle on six real multipliers (17 x 24 bits). After the rotation a_pq is set to
+cycle on five real multipliers. Since c' is at most 1 - 1/sqrt(2), below 2^15
+in Q.16, c' u takes two 16 x 24 products. With g = g_r - j g_i, the complex
+product g w is formed exactly from three, (g_r - g_i) w_re, g_r (w_im - w_re)
+and g_i (w_re + w_im), so the sums of w get a pipeline stage ahead of the
+products and the rotator has four stages. After the rotation a_pq is set to
 zero, and the diagonal moves by t|b|, with a_pp down and a_qq up for x = d - a
 >= 0.
 
-The angle unit (``fbc_jacobi_angle``) is an 18-stage pipeline:
+The angle unit (``fbc_jacobi_angle``) takes 18 cycles per pivot in a fixed
+sequence. The first half finds h with the three squares on one 16 x 16
+multiplier, the second half forms the other seven products on one 18 x 19
+multiplier. Pivots come at least 12 cycles apart, so each half holds one pivot
+at a time and the unit needs no pipeline registers beyond one set per half.
+The steps are:
 
 #. x = d - a. x and b are normalized by one common shift to 16 bits.
 #. r = sqrt(x^2 + 4|b|^2) comes from a 96-entry table rounded up, and
@@ -102,10 +119,12 @@ Rounding V to Q1.14 after every rotation makes V^H V drift from I like a random
 walk. The engine corrects it with one first-order Bjorck step per pass,
 V <- V (I - E/2) with E = V^H V - I, restricted to one column pair of one side.
 The pass number mod 12 selects the side (bit 0) and the pair (the rest, in sweep
-order). The transform computes |v_p|^2, |v_q|^2 and v_p^H v_q from the loaded V
-(12 products) and rewrites columns p and q (16 products). The covariance is
-formed from V before the correction. An exact identity gives E = 0 and is left
-as it is.
+order). The transform keeps columns p and q of that side from the stream,
+computes |v_p|^2, |v_q|^2 and v_p^H v_q (12 products) and corrects the two
+columns in place (16 products). When the sweep loads that eigenbasis in the
+next slot, the corrected columns take the place of the stored ones. The
+covariance is formed from V before the correction. An exact identity gives
+E = 0 and is left as it is.
 
 .. list-table:: Model study (8 subbands x 600 refreshes, slowly changing coupling)
    :header-rows: 1
@@ -120,46 +139,61 @@ as it is.
 Schedule and cycle budget
 -------------------------
 
-A rotation whose pivot is read in cycle t has its diagonal written at t+12 and
-its coefficients latched at t+19. The rotator fetches its outputs in cycles t+20
-to t+31 and writes each three cycles after the fetch. The first output is the
-entry of A that the next pivot of that side reads, so that pivot can be read at
-t+24. A side therefore issues a rotation every 24 cycles. Its last eigenvector
-entry is written at t+34 (t+30 for the last rotation, which has no A rows to
-update).
+A rotation whose pivot is read in cycle t has its diagonal written at t+13 and
+its coefficients latched at t+19. The rotator fetches its operands in cycles
+t+20 to t+31 and writes each result four cycles after the fetch. The first
+result is the entry of A that the next pivot of that side reads. It is written
+in cycle t+24 and is passed straight to that pivot read, so a side issues a
+rotation every 24 cycles. Its last eigenvector entry is written at t+35 (t+31
+for the last rotation, which has no A rows to update). This is 11 cycles more
+than the 24 that the specification allows from pivot read to the last
+eigenvector write. Only the A entries that the next pivot reads are on the
+loop, and meeting 24 would need a second rotator.
 
-.. list-table:: Slot of 161 cycles (cycle tau from the boundary)
+.. list-table:: Slot of 161 cycles (cycle tau from the boundary), sweep of s-1, transform of s
    :header-rows: 1
 
    * - tau
-     - Receive side, subband s-1
+     - Receive side
      - Transmit side
-   * - 0
-     - copy in next A and V
-     - subband s-2: last entries land by tau 2
-   * - 1 to 8
-     - read V of subband s
+   * - 0 to 3
      -
-   * - 4 to 11
+     - subband s-2: last eigenvector entries land
+   * - 0 to 7
+     - write back V of s-2
      -
-     - write back V of subband s-2, weights of s-2 buffered, weight request
+   * - 8 to 11
+     - weights of s-2 queued
+     - pair of s-2 taken at 11
+   * - 9 to 16
+     - read V of s-1, loaded at 12 to 19
+     -
    * - 12
      -
-     - copy in next A and V (subband s-1)
-   * - 13 to 20
+     - copy in next A (s-1)
+   * - 12 to 19
      -
-     - read V of subband s
+     - write back V of s-2
+   * - 20 to 23
+     -
+     - weights of s-2 queued, weight request at 24
+   * - 24 to 31
+     -
+     - read V of s-1, loaded at 27 to 34
    * - 1 + 24k, k = 0..5
      - pivot of rotation k
      -
    * - 13 + 24k, k = 0..5
      -
      - pivot of rotation k
-   * - 152 to 159
-     - write back V of subband s-1
+   * - from 24
+     - the transform of s streams V of s for 32 cycles from its start
+     - and for 32 cycles from 55 cycles after its start
+   * - 137
+     - pair of s-1 taken, next A (s) copied in
      -
    * - 160
-     - boundary: waits for the transform of s and a free weight buffer
+     - boundary: waits for the transform of s and a free weight queue
      -
 
 .. list-table:: Pass budget
@@ -171,19 +205,21 @@ update).
      - 161
    * - 64 slots with sweeps
      - 10,304
-   * - Last transmit write-back and the weight write of subband 63
-     - about 10 plus the weight grant wait
-   * - Measured in the unit testbench with random grant waits
-     - 10,498 and 10,515
+   * - Last write-backs and the weight write of subband 63
+     - about 34 plus the weight grant wait
+   * - Measured in the unit testbench, pass 1 with random grant waits
+     - 10,521
+   * - Pass 2, where four leakage grants also wait 200 cycles
+     - 11,045
    * - Requirement
      - 11,750
 
-The leakage read of subband s is requested 92 cycles into the transform of
-s-1, and that transform ends by cycle 147 of its slot. So a leakage grant can
-wait about 70 cycles before the slot boundary is held. The weight write of a
-subband is requested at cycle 5 and must end by cycle 160, so a weight grant
-can wait about 145 cycles. A longer wait holds the slot boundary, and the pass
-grows by that amount.
+The leakage read of subband s is requested 90 cycles into the transform of
+s-1, and the transform of s must start by tau 27 to end by the boundary. So a
+leakage grant can wait about 70 cycles before the slot boundary is held. The
+weight write of a subband is requested at tau 24 and must end by tau 160, so a
+weight grant can wait about 125 cycles. A longer wait holds the slot boundary,
+and the pass grows by that amount.
 
 Pair choice and tap clearing
 ----------------------------
@@ -192,7 +228,9 @@ After the sweep, the two columns with the smallest diagonal entries form the
 pair, with the lower index first on ties and c_0 < c_1. Each subband keeps a
 3-bit pair record per side in registers, {0,1} after reset. If either side's
 pair differs from its record, ``jac_wt_clear_taps`` is set for that subband's
-weight write, and the records are updated. With G = 0 every pivot is zero, V
+weight write, and the records are updated. The records form a queue in
+subband order that turns once per subband, which works because every pass
+takes all 64 subbands in order. With G = 0 every pivot is zero, V
 stays I and the pair stays {0,1}, so nothing is cleared.
 
 Interfaces and outcomes
@@ -213,8 +251,9 @@ Interfaces and outcomes
        eight cycles of ``jac_wt_valid`` with words 0 to 7, from the cycle after
        the grant. Any wait is tolerated.
    * - Eigenbasis memories
-     - The refresh uses each memory 16 cycles per slot and always has
-       priority. Reads land in a capture register at the macro's output.
+     - The refresh uses each memory 48 cycles per slot (8 loads, 8 write-backs
+       and 32 streamed reads) and always has priority. Reads land in a capture
+       register at the macro's output.
    * - Register port (sel 3, 4)
      - Served in any cycle the refresh leaves that memory free. ``mem_ack``
        comes 3 cycles after the access is issued, with ``mem_rdata``, which is
@@ -239,10 +278,12 @@ When requests meet:
   write-back goes ahead, and its ``jac_wb`` pulse arrives at the register
   block before any read that could see the new words is acknowledged, so the
   register block can mark the read torn.
-* A register-port write to an eigenbasis between the refresh's read and
-  write-back of that subband is overwritten by the write-back.
+* A register-port write to an eigenbasis is overwritten by the next
+  write-back of that subband. If it lands between the transform's reads of
+  the subband and the sweep's load in the next slot, the sweep starts from
+  the written word, while A was formed from the old one.
 * A register-port access that finds its memory busy waits for the next free
-  cycle. The longest wait is 8 cycles.
+  cycle. The longest wait is 32 cycles, during the transform's stream.
 
 Initialisation
 --------------
@@ -262,15 +303,51 @@ random register-port reads, and compares every eigenbasis word, weight word and
 tap-clear flag with ``tests/cases``. Those files are written by
 ``model/gen_jacobi_cases.py`` and include zero couplings, near-equal
 eigenvalues, full-scale entries and ten subbands whose pair changes in pass 2.
-Finally it reads both eigenbases back through the register port. The current
-result is 1037 checks passed and none failed.
+In the second pass four leakage grants wait 200 cycles, so those transforms
+start at a held slot boundary. Finally the testbench reads both eigenbases back
+through the register port. The current result is 1037 checks passed and none
+failed.
 
-A quick count with the open synthesis tool, mapped to the kit's slow library
-without scan, gives about 94,000 cells, 9,303 of them flip-flops. That is far
-above the 13,000 planned. In this flow one 16 x 16 multiplier maps to 1,668
-cells, and the engine has 24 multipliers: 8 in the transform, 6 of 17 x 24 in
-the rotator and 10 smaller ones in the angle unit. The rest is the working and
-next register files of A, V, G and B, and their read multiplexers. No timing
-run has been made. The paths most at risk are the 17 x 24 products in one
-rotator stage, the normalized B operand path in the transform, and the
-leading-one search and shift in stage 6 of the angle unit.
+The synthesis at the slow corner, on the unit alone, counts the cells below.
+The earlier engine had an 18-stage angle pipeline with ten multipliers, a full
+copy of both eigenbases in the transform and a 1,024-bit bus into the sweep,
+two next banks of A, a rotator with six 17 x 24 multipliers, four-product
+multiply-accumulators and B read through four 16-entry multiplexers. The
+present one has the changes described above, and the same arithmetic.
+
+.. list-table:: Cells by module (slow corner, each module's own logic)
+   :header-rows: 1
+
+   * - Module
+     - Earlier
+     - Now
+   * - Transform, without its multiply-accumulators
+     - 19,562
+     - 13,435
+   * - Two multiply-accumulators
+     - 9,839
+     - 8,141
+   * - Angle unit
+     - 12,787
+     - 6,418
+   * - Rotator
+     - 12,509
+     - 10,015
+   * - Sweep, without angle unit and rotator
+     - 12,887
+     - 11,941
+   * - Control, memory ports and weights
+     - 8,255
+     - 6,025
+   * - Engine, flattened
+     - 74,270 (9,322 flip-flops)
+     - 55,390 (6,872 flip-flops)
+
+The timing estimate of the synthesis meets 8.51 ns with about 0.1 ns to
+spare. That is still far above the 25,000 cells the engine may take. Most of
+the rest is in the multipliers (6 of 16 x 17 in the transform, 5 in the
+rotator and 2 in the angle unit, roughly 16,000 cells by the size of each
+alone) and in the register files: the working V of both sides (1,024 bits,
+about 5,500 cells with its multiplexers), the working A of both sides and the
+next A (768 and 384 bits), G and B (512 and 576 bits), the weight queue and
+the pair records.

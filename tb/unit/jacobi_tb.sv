@@ -113,15 +113,20 @@ module jacobi_tb;
     logic [63:0] expect_second [0:1535];
     logic [0:0]  clear_first [0:63];
     logic [0:0]  clear_second [0:63];
+    logic [63:0] expect_second_all [0:18431];
+    logic [0:0]  clear_second_all [0:767];
     logic        use_second = 1'b0;
 
+    // pass 2 is the second pass since reset, so its correction slot is 1
     initial begin
         $readmemh("tests/cases/jacobi_g.hex", leak_first);
         $readmemh("tests/cases/jacobi_g2.hex", leak_second);
         $readmemh("tests/cases/jacobi_pass1.hex", expect_first);
-        $readmemh("tests/cases/jacobi_pass2.hex", expect_second);
+        $readmemh("tests/cases/jacobi_pass2.hex", expect_second_all);
         $readmemh("tests/cases/jacobi_clear1.hex", clear_first);
-        $readmemh("tests/cases/jacobi_clear2.hex", clear_second);
+        $readmemh("tests/cases/jacobi_clear2.hex", clear_second_all);
+        for (int i = 0; i < 1536; i++) expect_second[i] = expect_second_all[1536 + i];
+        for (int i = 0; i < 64; i++) clear_second[i] = clear_second_all[64 + i];
     end
 
     function automatic logic [63:0] leak_word(input int subband, input int index);
@@ -135,7 +140,11 @@ module jacobi_tb;
             if (jac_leak_req && !leak_jac_grant) begin
                 int subband;
                 subband = jac_leak_subband;
-                repeat ($urandom_range(0, 24)) @(negedge clk);
+                // in pass 2 a few grants come late enough to hold the slot boundary
+                if (use_second && (subband % 16 == 7))
+                    repeat (200) @(negedge clk);
+                else
+                    repeat ($urandom_range(0, 24)) @(negedge clk);
                 leak_jac_grant <= 1'b1;
                 @(negedge clk);
                 leak_jac_grant <= 1'b0;
