@@ -227,7 +227,9 @@ What is not checked
 * The refresh arithmetic is checked only against the reference data files and
   only for pass 1 and pass 2. Eigenbases are read back for eight subbands per
   pass to keep the run short; weights of all 64 subbands are checked through
-  the stream.
+  the stream. The orthonormality correction of a pass follows the pass count
+  mod 12, so the reference for pass 2 holds all twelve cases, and the run
+  picks the one for the count it reads from ``PASSES``.
 * The history slot that holds the newest entry may follow either pointer
   convention, since the specification leaves it open.
 * Scan and ``test_mode`` are held off; scan is covered by the shift
@@ -238,4 +240,5 @@ What is not checked
   enough that no vector is dropped, and the runs that allow no loss check
   that ``TX_DROPS`` stays zero.
 
-Failing runs that point at the design are listed in ``tb/pending``.
+Failing runs that point at the design are listed in ``tb/pending``, which is
+empty at present.

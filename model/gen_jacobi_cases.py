@@ -111,13 +111,22 @@ def main():
     state = [(jacobi.identity(), jacobi.identity(), ((0, 1), (0, 1))) for _ in range(64)]
     words1, clears1, state = run_pass(first, state, 0)
     pairs1 = [entry[2] for entry in state]
-    words2, clears2, state = run_pass(second, state, 1)
-    pairs2 = [entry[2] for entry in state]
-
-    changed = [s for s in range(64) if pairs1[s] != pairs2[s]]
-    if not changed:
-        print("no subband changes its pair in pass 2")
-        return 1
+    # The orthonormality correction of a pass depends on the pass count mod
+    # 12, which a test cannot choose, so pass 2 is written for every count.
+    words2 = []
+    clears2 = []
+    changed = []
+    for slot in range(12):
+        words, clears, after = run_pass(second, state, slot)
+        pairs2 = [entry[2] for entry in after]
+        moved = [s for s in range(64) if pairs1[s] != pairs2[s]]
+        if not moved:
+            print("no subband changes its pair in pass 2 at correction slot %d" % slot)
+            return 1
+        words2 += words
+        clears2 += clears
+        if slot == 1:
+            changed = moved
     for s in range(64):
         if kinds[s] == "zero" and (clears1[s] or pairs1[s] != ((0, 1), (0, 1))):
             print("zero coupling moved the pair in subband %d" % s)

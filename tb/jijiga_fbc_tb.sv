@@ -1290,6 +1290,8 @@ module jijiga_fbc_tb;
   logic [63:0] file_g2 [512];
   logic [63:0] file_pass1 [1536];
   logic [63:0] file_pass2 [1536];
+  logic [63:0] file_pass2_all [18432];
+  logic [63:0] file_clear2_all [768];
   logic [63:0] file_clear1 [64];
   logic [63:0] file_clear2 [64];
 
@@ -1308,18 +1310,20 @@ module jijiga_fbc_tb;
     foreach (file_pass2[i]) file_pass2[i] = FILE_EMPTY;
     foreach (file_clear1[i]) file_clear1[i] = FILE_EMPTY;
     foreach (file_clear2[i]) file_clear2[i] = FILE_EMPTY;
+    foreach (file_pass2_all[i]) file_pass2_all[i] = FILE_EMPTY;
+    foreach (file_clear2_all[i]) file_clear2_all[i] = FILE_EMPTY;
     $readmemh("tests/cases/jacobi_g.hex", file_g);
     $readmemh("tests/cases/jacobi_g2.hex", file_g2);
     $readmemh("tests/cases/jacobi_pass1.hex", file_pass1);
-    $readmemh("tests/cases/jacobi_pass2.hex", file_pass2);
+    $readmemh("tests/cases/jacobi_pass2.hex", file_pass2_all);
     $readmemh("tests/cases/jacobi_clear1.hex", file_clear1);
-    $readmemh("tests/cases/jacobi_clear2.hex", file_clear2);
+    $readmemh("tests/cases/jacobi_clear2.hex", file_clear2_all);
     ok = file_loaded("tests/cases/jacobi_g.hex", file_g[511]);
     ok = file_loaded("tests/cases/jacobi_g2.hex", file_g2[511]) && ok;
     ok = file_loaded("tests/cases/jacobi_pass1.hex", file_pass1[1535]) && ok;
-    ok = file_loaded("tests/cases/jacobi_pass2.hex", file_pass2[1535]) && ok;
+    ok = file_loaded("tests/cases/jacobi_pass2.hex", file_pass2_all[18431]) && ok;
     ok = file_loaded("tests/cases/jacobi_clear1.hex", file_clear1[63]) && ok;
-    ok = file_loaded("tests/cases/jacobi_clear2.hex", file_clear2[63]) && ok;
+    ok = file_loaded("tests/cases/jacobi_clear2.hex", file_clear2_all[767]) && ok;
   endtask
 
   // column of V that weight column k equals, or -1
@@ -2195,6 +2199,7 @@ module jijiga_fbc_tb;
     int subset [$];
     int flagged [$];
     int unflagged;
+    int slot2;
     logic [15:0] cycles;
     logic [31:0] value;
 
@@ -2205,6 +2210,13 @@ module jijiga_fbc_tb;
     refresh_on = 1'b0;
     write_settings();
     wait_refresh_idle("refresh");
+
+    // The second pass's orthonormality correction follows the pass count
+    // mod 12, and the case file holds pass 2 for each count.
+    reg_read(REG_PASSES, value);
+    slot2 = (int'(value[15:0]) + 1) % 12;
+    for (int i = 0; i < 1536; i++) file_pass2[i] = file_pass2_all[1536 * slot2 + i];
+    for (int i = 0; i < 64; i++) file_clear2[i] = file_clear2_all[64 * slot2 + i];
 
     // taps grow under LMS
     source_start();

@@ -1,14 +1,9 @@
 #!/bin/sh
-# Builds and runs the Jacobi engine unit testbench from the repository root
-set -e
+# Runs the Jacobi engine unit testbench from the repository root
+set -u
 cd "$(dirname "$0")/.."
 build=build/unit/jacobi
 mkdir -p "$build"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module jacobi_tb -Mdir "$build" -o jacobi_tb \
-    tb/unit/jacobi_tb.sv \
-    rtl/fbc_jacobi.v rtl/fbc_jacobi_transform.v rtl/fbc_jacobi_cmac.v \
-    rtl/fbc_jacobi_sweep.v rtl/fbc_jacobi_angle.v rtl/fbc_jacobi_rotator.v \
-    > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
-"$build/jacobi_tb" | tee "$build/run.log"
+tools/simulate.sh "$build/run.log" jacobi_tb tb/unit/jacobi_tb.sv rtl/fbc_jacobi*.v
+grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -1 || { tail -20 "$build/run.log"; echo "0 passed, 1 failed"; exit 1; }
 grep -q "^[0-9]* passed, 0 failed$" "$build/run.log"
