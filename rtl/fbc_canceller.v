@@ -199,29 +199,52 @@ module fbc_canceller #(
         end
     endgenerate
 
-    // residual and error
-    reg [63:0] r;
-    reg        e_pending;
+    // residual and error; at two lanes y is ready before the FIR sum, so e is
+    // formed straight from the sum, while at three lanes both arrive together
+    wire [63:0] r;
+    wire [63:0] residual;
+    wire        e_load;
+
+    assign r[15:0] = round_sat14(acc0_re[35:0]);
+    assign r[31:16] = round_sat14(acc0_im[35:0]);
+    assign r[47:32] = round_sat14(acc0_re[71:36]);
+    assign r[63:48] = round_sat14(acc0_im[71:36]);
+
+    generate
+        if (LANES == 3) begin : g_r_held
+            reg [63:0] r_held;
+            reg        e_pending;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    r_held <= 64'd0;
+                    e_pending <= 1'b0;
+                end else begin
+                    e_pending <= f_capture;
+                    if (f_capture) begin
+                        r_held <= r;
+                    end
+                end
+            end
+
+            assign residual = r_held;
+            assign e_load = e_pending;
+        end else begin : g_r_direct
+            assign residual = r;
+            assign e_load = f_capture;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            r <= 64'd0;
             e <= 64'd0;
-            e_pending <= 1'b0;
             e_lms <= 64'd0;
         end else begin
-            e_pending <= f_capture;
-            if (f_capture) begin
-                r[15:0] <= round_sat14(acc0_re[35:0]);
-                r[31:16] <= round_sat14(acc0_im[35:0]);
-                r[47:32] <= round_sat14(acc0_re[71:36]);
-                r[63:48] <= round_sat14(acc0_im[71:36]);
-            end
-            if (e_pending) begin
-                e[15:0] <= sat_difference(y[15:0], r[15:0]);
-                e[31:16] <= sat_difference(y[31:16], r[31:16]);
-                e[47:32] <= sat_difference(y[47:32], r[47:32]);
-                e[63:48] <= sat_difference(y[63:48], r[63:48]);
+            if (e_load) begin
+                e[15:0] <= sat_difference(y[15:0], residual[15:0]);
+                e[31:16] <= sat_difference(y[31:16], residual[31:16]);
+                e[47:32] <= sat_difference(y[47:32], residual[47:32]);
+                e[63:48] <= sat_difference(y[63:48], residual[63:48]);
             end
             if (copy) begin
                 e_lms <= e;
@@ -229,18 +252,20 @@ module fbc_canceller #(
         end
     end
 
-    // LMS update pipeline: shift, add to the tap, saturate into the write register
+    // LMS update: shift, then add to the tap and saturate into the port register.
+    // An LMS sum is a single product, below 2^31 in magnitude, so the low 32
+    // bits of the accumulator carry it whole.
     wire [4:0]  shift;
-    wire [35:0] product0_re;
-    wire [35:0] product0_im;
-    wire [35:0] product1_re;
-    wire [35:0] product1_im;
+    wire [31:0] product0_re;
+    wire [31:0] product0_im;
+    wire [31:0] product1_re;
+    wire [31:0] product1_im;
 
     assign shift = 5'd13 + {1'b0, lms_shift};
-    assign product0_re = acc0_re[35:0];
-    assign product0_im = acc0_im[35:0];
-    assign product1_re = acc0_re[71:36];
-    assign product1_im = acc0_im[71:36];
+    assign product0_re = acc0_re[31:0];
+    assign product0_im = acc0_im[31:0];
+    assign product1_re = acc0_re[67:36];
+    assign product1_im = acc0_im[67:36];
 
     reg        u1_valid;
     reg        u1_write;
@@ -248,18 +273,13 @@ module fbc_canceller #(
     reg [1:0]  u1_d;
     reg [5:0]  u1_subband;
     reg [19:0] u1_step [0:3];
-    reg        u2_valid;
-    reg        u2_j;
-    reg [1:0]  u2_d;
-    reg [5:0]  u2_subband;
-    reg [15:0] u2_tap [0:3];
 
     // the shifted products fit 20 bits for every LMS_SHIFT
     // verilator lint_off UNUSEDSIGNAL
-    wire [35:0] shifted0_re;
-    wire [35:0] shifted0_im;
-    wire [35:0] shifted1_re;
-    wire [35:0] shifted1_im;
+    wire [31:0] shifted0_re;
+    wire [31:0] shifted0_im;
+    wire [31:0] shifted1_re;
+    wire [31:0] shifted1_im;
     // verilator lint_on UNUSEDSIGNAL
 
     assign shifted0_re = $signed(product0_re) >>> shift;
@@ -270,9 +290,15 @@ module fbc_canceller #(
     // taps of the pair being updated: lane 0 writes tap j, lane 1 tap 2 + j
     wire [31:0] old0;
     wire [31:0] old1;
+    wire [31:0] new0;
+    wire [31:0] new1;
+    wire        update_write;
 
     assign old0 = tap_capture[{1'b0, u1_j}];
     assign old1 = tap_capture[{1'b1, u1_j}];
+    assign new0 = {tap_update(old0[31:16], u1_step[1]), tap_update(old0[15:0], u1_step[0])};
+    assign new1 = {tap_update(old1[31:16], u1_step[3]), tap_update(old1[15:0], u1_step[2])};
+    assign update_write = u1_valid && u1_write;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -281,13 +307,8 @@ module fbc_canceller #(
             u1_j <= 1'b0;
             u1_d <= 2'd0;
             u1_subband <= 6'd0;
-            u2_valid <= 1'b0;
-            u2_j <= 1'b0;
-            u2_d <= 2'd0;
-            u2_subband <= 6'd0;
             for (p = 0; p < 4; p = p + 1) begin
                 u1_step[p] <= 20'd0;
-                u2_tap[p] <= 16'd0;
             end
         end else begin
             u1_valid <= lms_update;
@@ -299,14 +320,6 @@ module fbc_canceller #(
             u1_step[1] <= shifted0_im[19:0];
             u1_step[2] <= shifted1_re[19:0];
             u1_step[3] <= shifted1_im[19:0];
-            u2_valid <= u1_valid && u1_write;
-            u2_j <= u1_j;
-            u2_d <= u1_d;
-            u2_subband <= u1_subband;
-            u2_tap[0] <= tap_update(old0[15:0], u1_step[0]);
-            u2_tap[1] <= tap_update(old0[31:16], u1_step[1]);
-            u2_tap[2] <= tap_update(old1[15:0], u1_step[2]);
-            u2_tap[3] <= tap_update(old1[31:16], u1_step[3]);
         end
     end
 
@@ -370,6 +383,7 @@ module fbc_canceller #(
                     read_addr[p] <= mem_addr[7:0];
                 end else begin
                     read_enable[p] <= 1'b0;
+                    read_addr[p] <= mem_addr[7:0];
                 end
 
                 // port B
@@ -377,10 +391,10 @@ module fbc_canceller #(
                     write_enable[p] <= !init_count[8];
                     write_addr[p] <= init_count[7:0];
                     write_data[p] <= 32'd0;
-                end else if (u2_valid && (p[0] == u2_j)) begin
+                end else if (update_write && (p[0] == u1_j)) begin
                     write_enable[p] <= 1'b1;
-                    write_addr[p] <= {u2_subband, u2_d};
-                    write_data[p] <= (p < 2) ? {u2_tap[1], u2_tap[0]} : {u2_tap[3], u2_tap[2]};
+                    write_addr[p] <= {u1_subband, u1_d};
+                    write_data[p] <= (p < 2) ? new0 : new1;
                 end else if (clear_pending && clear_go) begin
                     write_enable[p] <= 1'b1;
                     write_addr[p] <= {clear_target, clear_d};
@@ -391,6 +405,8 @@ module fbc_canceller #(
                     write_data[p] <= mem_wdata[31:0];
                 end else begin
                     write_enable[p] <= 1'b0;
+                    write_addr[p] <= mem_addr[7:0];
+                    write_data[p] <= mem_wdata[31:0];
                 end
             end
         end
@@ -428,8 +444,12 @@ module fbc_canceller #(
             for (s = 0; s < 64; s = s + 1) begin
                 pointer[s] <= 2'd0;
             end
-        end else if (hist_push) begin
-            pointer[hist_subband] <= current + 2'd1;
+        end else begin
+            for (s = 0; s < 64; s = s + 1) begin
+                if (hist_push && (hist_subband == s[5:0])) begin
+                    pointer[s] <= pointer[s] + 2'd1;
+                end
+            end
         end
     end
 
@@ -452,6 +472,7 @@ module fbc_canceller #(
             history_enable <= 1'b1;
             history_write <= 1'b0;
             history_addr <= {hist_subband, current - 2'd1 - hist_d};
+            history_wdata <= mem_wdata;
         end else if (hist_push) begin
             history_enable <= 1'b1;
             history_write <= 1'b1;
@@ -465,6 +486,8 @@ module fbc_canceller #(
         end else begin
             history_enable <= 1'b0;
             history_write <= 1'b0;
+            history_addr <= mem_addr[7:0];
+            history_wdata <= mem_wdata;
         end
     end
 

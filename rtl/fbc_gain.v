@@ -65,52 +65,48 @@ module fbc_gain (
         end
     end
 
-    // z = sat16(rnd6(e * g)), in three stages
+    // z = sat16(rnd6(e * g)): product, saturation, write
     wire        multiply;
     reg         m1_valid;
     reg  [1:0]  m1_part;
-    reg  [20:0] m1_low;
-    reg  [19:0] m1_high;
-    reg         m2_valid;
-    reg  [1:0]  m2_part;
     // the rounding bits below bit 6 only carry
     // verilator lint_off UNUSEDSIGNAL
-    reg  [24:0] m2_sum;
+    reg  [24:0] m1_product;
     // verilator lint_on UNUSEDSIGNAL
-
-    wire [15:0] z_part;
+    reg         m2_valid;
+    reg  [1:0]  m2_part;
+    reg  [15:0] m2_z;
 
     assign multiply = (gain_event && gain_vector) || active;
-
-    // saturate to 16 bits
-    assign z_part = (!m2_sum[24] && (m2_sum[23:21] != 3'd0)) ? 16'h7FFF :
-                    (m2_sum[24] && (m2_sum[23:21] != 3'h7)) ? 16'h8000 :
-                    m2_sum[21:6];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             m1_valid <= 1'b0;
             m1_part <= 2'd0;
-            m1_low <= 21'd0;
-            m1_high <= 20'd0;
+            m1_product <= 25'd0;
             m2_valid <= 1'b0;
             m2_part <= 2'd0;
-            m2_sum <= 25'd0;
+            m2_z <= 16'd0;
             z <= 64'd0;
         end else begin
             m1_valid <= multiply;
             m1_part <= current_part;
-            m1_low <= $signed(value) * $signed({1'b0, relay_gain[3:0]}) + 21'sd32;
-            m1_high <= $signed(value) * $signed({1'b0, relay_gain[7:4]});
+            m1_product <= $signed(value) * $signed({1'b0, relay_gain}) + 25'sd32;
             m2_valid <= m1_valid;
             m2_part <= m1_part;
-            m2_sum <= {m1_high[19], m1_high, 4'd0} + {{4{m1_low[20]}}, m1_low};
+            if (!m1_product[24] && (m1_product[23:21] != 3'd0)) begin
+                m2_z <= 16'h7FFF;
+            end else if (m1_product[24] && (m1_product[23:21] != 3'h7)) begin
+                m2_z <= 16'h8000;
+            end else begin
+                m2_z <= m1_product[21:6];
+            end
             if (m2_valid) begin
                 case (m2_part)
-                    2'd0: z[15:0] <= z_part;
-                    2'd1: z[31:16] <= z_part;
-                    2'd2: z[47:32] <= z_part;
-                    default: z[63:48] <= z_part;
+                    2'd0: z[15:0] <= m2_z;
+                    2'd1: z[31:16] <= m2_z;
+                    2'd2: z[47:32] <= m2_z;
+                    default: z[63:48] <= m2_z;
                 endcase
             end
         end
@@ -120,8 +116,7 @@ module fbc_gain (
     reg  [25:0] residual_sum;
     reg  [25:0] leak_sum;
     reg  [6:0]  count;
-    reg  [25:0] residual_frame;
-    reg  [25:0] leak_frame;
+    reg  [5:0]  frame_bits;
     reg         emit;
     wire        early_emit;
     wire [25:0] residual_base;
@@ -131,20 +126,37 @@ module fbc_gain (
     assign residual_base = early_emit ? 26'd0 : residual_sum;
     assign leak_base = early_emit ? 26'd0 : leak_sum;
 
+    // bit lengths of the frame's sums, taken as the frame ends
+    wire        last_emit;
+    wire [25:0] residual_last;
+    wire [5:0]  early_bits;
+    wire [5:0]  last_bits;
+
+    assign last_emit = !(gain_event && (gain_vector || early_emit)) && active && (part == 2'd3) && last_pending;
+    assign residual_last = residual_sum + {10'd0, magnitude};
+    assign early_bits = {1'b0, bit_length(leak_sum)} + {1'b0, bit_length(residual_sum)};
+    assign last_bits = {1'b0, bit_length(leak_sum)} + {1'b0, bit_length(residual_last)};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_bits <= 6'd0;
+        end else if (last_emit) begin
+            frame_bits <= last_bits;
+        end else if (early_emit) begin
+            frame_bits <= early_bits;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             residual_sum <= 26'd0;
             leak_sum <= 26'd0;
             count <= 7'd0;
-            residual_frame <= 26'd0;
-            leak_frame <= 26'd0;
             emit <= 1'b0;
             last_pending <= 1'b0;
         end else begin
             emit <= 1'b0;
             if (early_emit) begin
-                residual_frame <= residual_sum;
-                leak_frame <= leak_sum;
                 emit <= 1'b1;
             end
             if (gain_event && gain_vector) begin
@@ -158,15 +170,13 @@ module fbc_gain (
                 count <= 7'd0;
             end else if (active) begin
                 if (part == 2'd3 && last_pending) begin
-                    residual_frame <= residual_sum + {10'd0, magnitude};
-                    leak_frame <= leak_sum;
                     emit <= 1'b1;
                     residual_sum <= 26'd0;
                     leak_sum <= 26'd0;
                     count <= 7'd0;
                     last_pending <= 1'b0;
                 end else begin
-                    residual_sum <= residual_sum + {10'd0, magnitude};
+                    residual_sum <= residual_last;
                 end
             end
         end
@@ -188,7 +198,7 @@ module fbc_gain (
         end else begin
             g1_valid <= emit;
             if (emit) begin
-                bits <= {1'b0, bit_length(leak_frame)} + {1'b0, bit_length(residual_frame)};
+                bits <= frame_bits;
             end
             rf_gain_valid <= g1_valid;
             if (g1_valid) begin

@@ -1,8 +1,10 @@
 // Complex multiply-accumulate lanes of the datapath.
 // Each lane loads one operand pair per cycle from the spatial unit or the
-// canceller, forms a*b or a*conj(b) in three stages (16x8 partial products,
-// complex sum, accumulate) and keeps two accumulators. The schedule decides
-// when a sum is started, which accumulator takes it and when it is read.
+// canceller and forms a*b or a*conj(b) from three real products instead of
+// four. The operand register takes the factor sums that the three-product
+// form needs, stage 1 the 17x16 products, stage 2 the complex result and
+// stage 3 the accumulator. Accumulator 1 exists only on the spatial lane at
+// three lanes, the one lane that keeps two sums.
 module fbc_lanes #(
     parameter integer LANES = 2
 ) (
@@ -13,7 +15,10 @@ module fbc_lanes #(
     input  wire [LANES-1:0]      op_source,
     input  wire [LANES-1:0]      op_conj,
     input  wire [LANES-1:0]      op_clear,
+    // only the lane with a second accumulator reads its select
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [LANES-1:0]      op_acc_select,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire [32*LANES-1:0]   spatial_a,
     input  wire [32*LANES-1:0]   spatial_b,
     input  wire [32*LANES-1:0]   canceller_a,
@@ -30,159 +35,188 @@ module fbc_lanes #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
 
-            // operand registers
-            reg        op_valid;
-            reg        op_conj_q;
-            reg        op_clear_q;
-            reg        op_acc_q;
-            reg [15:0] a_re;
-            reg [15:0] a_im;
-            reg [15:0] b_re;
-            reg [15:0] b_im;
-
+            // operand registers, with the factor sums of the three-product form
+            // a*b:       re = br (ar + ai) - ai (br + bi), im = br (ar + ai) + ar (bi - br)
+            // a*conj(b): re = br (ar + ai) - ai (br - bi), im = br (ar + ai) - ar (br + bi)
             wire [31:0] next_a;
             wire [31:0] next_b;
+            wire [16:0] wide_ar;
+            wire [16:0] wide_ai;
+            wire [16:0] wide_br;
+            wire [16:0] wide_bi;
 
             assign next_a = op_source[lane] ? canceller_a[32*lane +: 32] : spatial_a[32*lane +: 32];
             assign next_b = op_source[lane] ? canceller_b[32*lane +: 32] : spatial_b[32*lane +: 32];
+            assign wide_ar = {next_a[15], next_a[15:0]};
+            assign wide_ai = {next_a[31], next_a[31:16]};
+            assign wide_br = {next_b[15], next_b[15:0]};
+            assign wide_bi = {next_b[31], next_b[31:16]};
+
+            reg               op_valid;
+            reg               op_conj_q;
+            reg               op_clear_q;
+            reg signed [15:0] a_re;
+            reg signed [15:0] a_im;
+            reg signed [15:0] b_re;
+            reg signed [16:0] a_sum;
+            reg signed [16:0] b_second;
+            reg signed [16:0] b_third;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     op_valid <= 1'b0;
                     op_conj_q <= 1'b0;
                     op_clear_q <= 1'b0;
-                    op_acc_q <= 1'b0;
-                    a_re <= 16'd0;
-                    a_im <= 16'd0;
-                    b_re <= 16'd0;
-                    b_im <= 16'd0;
+                    a_re <= 16'sd0;
+                    a_im <= 16'sd0;
+                    b_re <= 16'sd0;
+                    a_sum <= 17'sd0;
+                    b_second <= 17'sd0;
+                    b_third <= 17'sd0;
                 end else begin
                     op_valid <= op_load[lane];
                     op_conj_q <= op_conj[lane];
                     op_clear_q <= op_clear[lane];
-                    op_acc_q <= op_acc_select[lane];
                     a_re <= next_a[15:0];
                     a_im <= next_a[31:16];
                     b_re <= next_b[15:0];
-                    b_im <= next_b[31:16];
+                    a_sum <= wide_ar + wide_ai;
+                    if (op_conj[lane]) begin
+                        b_second <= wide_br - wide_bi;
+                        b_third <= wide_br + wide_bi;
+                    end else begin
+                        b_second <= wide_br + wide_bi;
+                        b_third <= wide_bi - wide_br;
+                    end
                 end
             end
 
-            // stage 1: partial products, b split into a signed high byte and an unsigned low byte
+            // stage 1: the three real products
             reg               s1_valid;
             reg               s1_conj;
             reg               s1_clear;
-            reg               s1_acc;
-            reg signed [24:0] rr_lo;
-            reg signed [23:0] rr_hi;
-            reg signed [24:0] ii_lo;
-            reg signed [23:0] ii_hi;
-            reg signed [24:0] ri_lo;
-            reg signed [23:0] ri_hi;
-            reg signed [24:0] ir_lo;
-            reg signed [23:0] ir_hi;
+            reg signed [32:0] product_first;
+            reg signed [32:0] product_second;
+            reg signed [32:0] product_third;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     s1_valid <= 1'b0;
                     s1_conj <= 1'b0;
                     s1_clear <= 1'b0;
-                    s1_acc <= 1'b0;
-                    rr_lo <= 25'sd0;
-                    rr_hi <= 24'sd0;
-                    ii_lo <= 25'sd0;
-                    ii_hi <= 24'sd0;
-                    ri_lo <= 25'sd0;
-                    ri_hi <= 24'sd0;
-                    ir_lo <= 25'sd0;
-                    ir_hi <= 24'sd0;
+                    product_first <= 33'sd0;
+                    product_second <= 33'sd0;
+                    product_third <= 33'sd0;
                 end else begin
                     s1_valid <= op_valid;
                     s1_conj <= op_conj_q;
                     s1_clear <= op_clear_q;
-                    s1_acc <= op_acc_q;
-                    rr_lo <= $signed(a_re) * $signed({1'b0, b_re[7:0]});
-                    rr_hi <= $signed(a_re) * $signed(b_re[15:8]);
-                    ii_lo <= $signed(a_im) * $signed({1'b0, b_im[7:0]});
-                    ii_hi <= $signed(a_im) * $signed(b_im[15:8]);
-                    ri_lo <= $signed(a_re) * $signed({1'b0, b_im[7:0]});
-                    ri_hi <= $signed(a_re) * $signed(b_im[15:8]);
-                    ir_lo <= $signed(a_im) * $signed({1'b0, b_re[7:0]});
-                    ir_hi <= $signed(a_im) * $signed(b_re[15:8]);
+                    product_first <= a_sum * b_re;
+                    product_second <= b_second * a_im;
+                    product_third <= b_third * a_re;
                 end
             end
 
-            // stage 2: complex product, a*b or a*conj(b)
-            wire signed [32:0] prod_rr;
-            wire signed [32:0] prod_ii;
-            wire signed [32:0] prod_ri;
-            wire signed [32:0] prod_ir;
-
-            assign prod_rr = $signed({rr_hi[23], rr_hi, 8'd0}) + $signed({{8{rr_lo[24]}}, rr_lo});
-            assign prod_ii = $signed({ii_hi[23], ii_hi, 8'd0}) + $signed({{8{ii_lo[24]}}, ii_lo});
-            assign prod_ri = $signed({ri_hi[23], ri_hi, 8'd0}) + $signed({{8{ri_lo[24]}}, ri_lo});
-            assign prod_ir = $signed({ir_hi[23], ir_hi, 8'd0}) + $signed({{8{ir_lo[24]}}, ir_lo});
-
-            reg               s2_valid;
-            reg               s2_clear;
-            reg               s2_acc;
-            reg signed [32:0] s2_re;
-            reg signed [32:0] s2_im;
+            // stage 2: complex product; its parts fit 33 bits, so the sums wrap there
+            reg        s2_valid;
+            reg        s2_clear;
+            reg [32:0] s2_re;
+            reg [32:0] s2_im;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     s2_valid <= 1'b0;
                     s2_clear <= 1'b0;
-                    s2_acc <= 1'b0;
-                    s2_re <= 33'sd0;
-                    s2_im <= 33'sd0;
+                    s2_re <= 33'd0;
+                    s2_im <= 33'd0;
                 end else begin
                     s2_valid <= s1_valid;
                     s2_clear <= s1_clear;
-                    s2_acc <= s1_acc;
+                    s2_re <= product_first - product_second;
                     if (s1_conj) begin
-                        s2_re <= prod_rr + prod_ii;
-                        s2_im <= prod_ir - prod_ri;
+                        s2_im <= product_first - product_third;
                     end else begin
-                        s2_re <= prod_rr - prod_ii;
-                        s2_im <= prod_ri + prod_ir;
+                        s2_im <= product_first + product_third;
                     end
                 end
             end
 
-            // stage 3: accumulate
-            reg signed [35:0] sum0_re;
-            reg signed [35:0] sum0_im;
-            reg signed [35:0] sum1_re;
-            reg signed [35:0] sum1_im;
+            // stage 3: accumulate; a sum of eight products stays below 2^34 in magnitude
+            wire [34:0] term_re;
+            wire [34:0] term_im;
 
-            wire signed [35:0] base_re;
-            wire signed [35:0] base_im;
+            assign term_re = {{2{s2_re[32]}}, s2_re};
+            assign term_im = {{2{s2_im[32]}}, s2_im};
 
-            assign base_re = s2_clear ? 36'sd0 : (s2_acc ? sum1_re : sum0_re);
-            assign base_im = s2_clear ? 36'sd0 : (s2_acc ? sum1_im : sum0_im);
+            reg [34:0] sum0_re;
+            reg [34:0] sum0_im;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    sum0_re <= 36'sd0;
-                    sum0_im <= 36'sd0;
-                    sum1_re <= 36'sd0;
-                    sum1_im <= 36'sd0;
-                end else if (s2_valid) begin
-                    if (s2_acc) begin
-                        sum1_re <= base_re + {{3{s2_re[32]}}, s2_re};
-                        sum1_im <= base_im + {{3{s2_im[32]}}, s2_im};
+            if ((LANES == 3) && (lane == 2)) begin : g_two_sums
+                reg         op_acc;
+                reg         s1_acc;
+                reg         s2_acc;
+                reg  [34:0] sum1_re;
+                reg  [34:0] sum1_im;
+                wire [34:0] base_re;
+                wire [34:0] base_im;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        op_acc <= 1'b0;
+                        s1_acc <= 1'b0;
+                        s2_acc <= 1'b0;
                     end else begin
-                        sum0_re <= base_re + {{3{s2_re[32]}}, s2_re};
-                        sum0_im <= base_im + {{3{s2_im[32]}}, s2_im};
+                        op_acc <= op_acc_select[lane];
+                        s1_acc <= op_acc;
+                        s2_acc <= s1_acc;
                     end
                 end
+
+                assign base_re = s2_clear ? 35'd0 : (s2_acc ? sum1_re : sum0_re);
+                assign base_im = s2_clear ? 35'd0 : (s2_acc ? sum1_im : sum0_im);
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        sum0_re <= 35'd0;
+                        sum0_im <= 35'd0;
+                        sum1_re <= 35'd0;
+                        sum1_im <= 35'd0;
+                    end else if (s2_valid) begin
+                        if (s2_acc) begin
+                            sum1_re <= base_re + term_re;
+                            sum1_im <= base_im + term_im;
+                        end else begin
+                            sum0_re <= base_re + term_re;
+                            sum0_im <= base_im + term_im;
+                        end
+                    end
+                end
+
+                assign acc1_re[36*lane +: 36] = {sum1_re[34], sum1_re};
+                assign acc1_im[36*lane +: 36] = {sum1_im[34], sum1_im};
+            end else begin : g_one_sum
+                wire [34:0] base_re;
+                wire [34:0] base_im;
+
+                assign base_re = s2_clear ? 35'd0 : sum0_re;
+                assign base_im = s2_clear ? 35'd0 : sum0_im;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        sum0_re <= 35'd0;
+                        sum0_im <= 35'd0;
+                    end else if (s2_valid) begin
+                        sum0_re <= base_re + term_re;
+                        sum0_im <= base_im + term_im;
+                    end
+                end
+
+                assign acc1_re[36*lane +: 36] = 36'd0;
+                assign acc1_im[36*lane +: 36] = 36'd0;
             end
 
-            assign acc0_re[36*lane +: 36] = sum0_re;
-            assign acc0_im[36*lane +: 36] = sum0_im;
-            assign acc1_re[36*lane +: 36] = sum1_re;
-            assign acc1_im[36*lane +: 36] = sum1_im;
+            assign acc0_re[36*lane +: 36] = {sum0_re[34], sum0_re};
+            assign acc0_im[36*lane +: 36] = {sum0_im[34], sum0_im};
         end
     endgenerate
 

@@ -129,13 +129,13 @@ module fbc_sched #(
     localparam [6:0] PUSH_AT      = L2 ? 7'd48 : 7'd31;
 
     // a vector holds its subband's taps and history until its last tap write
-    localparam [6:0] LAST_WRITE   = L2 ? 7'd58 : 7'd42;
+    localparam [6:0] LAST_WRITE   = L2 ? 7'd57 : 7'd41;
 
     // slot-based decodes
     localparam [4:0] SLOT_LAST    = L2 ? 5'd23 : 5'd15;
     localparam [4:0] SLOT_POP     = L2 ? 5'd22 : 5'd14;
     localparam [4:0] SLOT_WT_GO   = L2 ? 5'd2 : 5'd14;
-    localparam [4:0] SLOT_LEAK_GO = 5'd8;
+    localparam [4:0] SLOT_LEAK_GO = 5'd11;
     localparam [4:0] SLOT_CLEAR   = 5'd9;
     localparam [4:0] SLOT_BUS_WT  = L2 ? 5'd18 : 5'd15;
     localparam [4:0] SLOT_BUS_HIS = L2 ? 5'd12 : 5'd1;
@@ -385,67 +385,55 @@ module fbc_sched #(
     reg txf_sof_next;
     reg [5:0] txf_subband_next;
 
+    // fields other than the strobes are read only with their strobe, so they
+    // fall to zero in between
     always @(*) begin
         at = 7'd0;
         i = 3'd0;
-        lane_load_next = lane_load;
-        lane_source_next = lane_source;
-        lane_conj_next = lane_conj;
-        lane_clear_next = lane_clear;
-        lane_acc_select_next = lane_acc_select;
-        sp_op_transmit_next = sp_op_transmit;
-        sp_op_antenna_next = sp_op_antenna;
-        sp_op_k_next = sp_op_k;
-        sp_op_delay_next = sp_op_delay;
-        wt_read_next = wt_read;
-        wt_word_next = wt_word;
-        wt_subband_next = wt_subband;
-        y_capture_next = y_capture;
-        t_sum_next = t_sum;
-        t_antenna_next = t_antenna;
-        t_probe_next = t_probe;
-        copy_next = copy;
-        cn_op_lms_next = cn_op_lms;
-        cn_op_j_next = cn_op_j;
-        hist_read_next = hist_read;
-        hist_d_next = hist_d;
-        hist_push_next = hist_push;
-        hist_zero_next = hist_zero;
-        hist_subband_next = hist_subband;
-        tap_read_next = tap_read;
-        tap_subband_next = tap_subband;
-        tap_d_next = tap_d;
-        f_capture_next = f_capture;
-        lms_update_next = lms_update;
-        lms_j_next = lms_j;
-        lms_d_next = lms_d;
-        lms_subband_next = lms_subband;
-        lms_write_next = lms_write;
-        trk_read_next = trk_read;
-        trk_antenna_next = trk_antenna;
-        trk_subband_next = trk_subband;
-        gain_event_next = gain_event;
-        gain_vector_next = gain_vector;
-        gain_sof_next = gain_sof;
-        gain_last_next = gain_last;
-        gain_close_next = gain_close;
-        txf_valid_next = txf_valid;
-        txf_sof_next = txf_sof;
-        txf_subband_next = txf_subband;
         lane_load_next = {LANES{1'b0}};
+        lane_source_next = {LANES{1'b0}};
+        lane_conj_next = {LANES{1'b0}};
         lane_clear_next = {LANES{1'b0}};
+        lane_acc_select_next = {LANES{1'b0}};
+        sp_op_transmit_next = 1'b0;
+        sp_op_antenna_next = 2'd0;
+        sp_op_k_next = 1'b0;
+        sp_op_delay_next = 1'b0;
         wt_read_next = 1'b0;
+        wt_word_next = 3'd0;
+        wt_subband_next = 6'd0;
         y_capture_next = 1'b0;
         t_sum_next = 1'b0;
+        t_antenna_next = 2'd0;
+        t_probe_next = 8'd0;
         copy_next = 1'b0;
+        cn_op_lms_next = 1'b0;
+        cn_op_j_next = 1'b0;
         hist_read_next = 1'b0;
+        hist_d_next = 2'd0;
         hist_push_next = 1'b0;
+        hist_zero_next = 1'b0;
+        hist_subband_next = 6'd0;
         tap_read_next = 2'd0;
+        tap_subband_next = 12'd0;
+        tap_d_next = 4'd0;
         f_capture_next = 1'b0;
         lms_update_next = 1'b0;
+        lms_j_next = 1'b0;
+        lms_d_next = 2'd0;
+        lms_subband_next = 6'd0;
+        lms_write_next = 1'b0;
         trk_read_next = 1'b0;
+        trk_antenna_next = 2'd0;
+        trk_subband_next = 6'd0;
         gain_event_next = 1'b0;
+        gain_vector_next = 1'b0;
+        gain_sof_next = 1'b0;
+        gain_last_next = 1'b0;
+        gain_close_next = 1'b0;
         txf_valid_next = 1'b0;
+        txf_sof_next = 1'b0;
+        txf_subband_next = 6'd0;
 
         for (k = 0; k < 3; k = k + 1) begin
             at = offset[k];

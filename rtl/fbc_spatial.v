@@ -36,7 +36,10 @@ module fbc_spatial #(
     input  wire                 sp_op_delay,
     // verilator lint_on UNUSEDSIGNAL
     input  wire                 y_capture,
+    // at two lanes the spread outputs shift in every cycle
+    // verilator lint_off UNUSEDSIGNAL
     input  wire                 t_sum,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire [1:0]           t_antenna,
     input  wire [7:0]           t_probe,
     input  wire                 copy,
@@ -86,13 +89,13 @@ module fbc_spatial #(
     // rounding drops the low bits
     // verilator lint_off UNUSEDSIGNAL
     function [15:0] round_sat14;
-        input [35:0] value;
-        reg   [35:0] rounded;
+        input [32:0] value;
+        reg   [32:0] rounded;
         begin
-            rounded = value + 36'd8192;
-            if (!rounded[35] && (rounded[34:29] != 6'd0)) begin
+            rounded = value + 33'd8192;
+            if (!rounded[32] && (rounded[31:29] != 3'd0)) begin
                 round_sat14 = 16'h7FFF;
-            end else if (rounded[35] && (rounded[34:29] != 6'h3F)) begin
+            end else if (rounded[32] && (rounded[31:29] != 3'h7)) begin
                 round_sat14 = 16'h8000;
             end else begin
                 round_sat14 = rounded[29:14];
@@ -101,11 +104,11 @@ module fbc_spatial #(
     endfunction
 
     function [15:0] sat_shift14;
-        input [36:0] value;
+        input [33:0] value;
         begin
-            if (!value[36] && (value[35:29] != 7'd0)) begin
+            if (!value[33] && (value[32:29] != 4'd0)) begin
                 sat_shift14 = 16'h7FFF;
-            end else if (value[36] && (value[35:29] != 7'h7F)) begin
+            end else if (value[33] && (value[32:29] != 4'hF)) begin
                 sat_shift14 = 16'h8000;
             end else begin
                 sat_shift14 = value[29:14];
@@ -172,23 +175,24 @@ module fbc_spatial #(
         end
     endgenerate
 
-    // combined streams y
-    wire [35:0] y0_re;
-    wire [35:0] y0_im;
-    wire [35:0] y1_re;
-    wire [35:0] y1_im;
+    // combined streams y; a sum of four products with 14-bit samples is at most
+    // 2^31 in magnitude, so 33 bits of the accumulator carry it whole
+    wire [32:0] y0_re;
+    wire [32:0] y0_im;
+    wire [32:0] y1_re;
+    wire [32:0] y1_im;
 
     generate
         if (LANES == 2) begin : g_y_two
-            assign y0_re = acc0_re[35:0];
-            assign y0_im = acc0_im[35:0];
-            assign y1_re = acc0_re[71:36];
-            assign y1_im = acc0_im[71:36];
+            assign y0_re = acc0_re[32:0];
+            assign y0_im = acc0_im[32:0];
+            assign y1_re = acc0_re[68:36];
+            assign y1_im = acc0_im[68:36];
         end else begin : g_y_three
-            assign y0_re = acc0_re[107:72];
-            assign y0_im = acc0_im[107:72];
-            assign y1_re = acc1_re[107:72];
-            assign y1_im = acc1_im[107:72];
+            assign y0_re = acc0_re[104:72];
+            assign y0_im = acc0_im[104:72];
+            assign y1_re = acc1_re[104:72];
+            assign y1_im = acc1_im[104:72];
         end
     endgenerate
 
@@ -212,59 +216,79 @@ module fbc_spatial #(
         end
     end
 
-    // spread sum with rounding and probe, then saturation
-    wire [35:0] spread_re;
-    wire [35:0] spread_im;
+    // spread sum with rounding and probe, saturated as it is taken; a spread
+    // sum of two products stays below 2^32 in magnitude
+    wire [32:0] spread_re;
+    wire [32:0] spread_im;
 
     generate
         if (LANES == 2) begin : g_t_two
-            assign spread_re = acc0_re[35:0] + acc0_re[71:36];
-            assign spread_im = acc0_im[35:0] + acc0_im[71:36];
+            assign spread_re = acc0_re[32:0] + acc0_re[68:36];
+            assign spread_im = acc0_im[32:0] + acc0_im[68:36];
         end else begin : g_t_three
-            assign spread_re = acc0_re[107:72];
-            assign spread_im = acc0_im[107:72];
+            assign spread_re = acc0_re[104:72];
+            assign spread_im = acc0_im[104:72];
         end
     endgenerate
 
     wire [8:0]  level;
     wire [22:0] probe_re;
     wire [22:0] probe_im;
+    wire [33:0] sum_re;
+    wire [33:0] sum_im;
+    wire [31:0] t_next;
 
     assign level = {1'b0, probe_level};
     assign probe_re = t_probe[2*t_antenna] ? {-level, 14'd0} : {level, 14'd0};
     assign probe_im = t_probe[2*t_antenna+1] ? {-level, 14'd0} : {level, 14'd0};
-
-    reg  [36:0] sum_re;
-    reg  [36:0] sum_im;
-    reg         sum_valid;
-    reg  [1:0]  sum_antenna;
-    reg  [31:0] t_out [0:3];
+    assign sum_re = {spread_re[32], spread_re} + {{11{probe_re[22]}}, probe_re} + 34'd8192;
+    assign sum_im = {spread_im[32], spread_im} + {{11{probe_im[22]}}, probe_im} + 34'd8192;
+    assign t_next = {sat_shift14(sum_im), sat_shift14(sum_re)};
 
     integer a;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sum_re <= 37'd0;
-            sum_im <= 37'd0;
-            sum_valid <= 1'b0;
-            sum_antenna <= 2'd0;
-            for (a = 0; a < 4; a = a + 1) begin
-                t_out[a] <= 32'd0;
-            end
-        end else begin
-            sum_valid <= t_sum;
-            if (t_sum) begin
-                sum_re <= {spread_re[35], spread_re} + {{14{probe_re[22]}}, probe_re} + 37'd8192;
-                sum_im <= {spread_im[35], spread_im} + {{14{probe_im[22]}}, probe_im} + 37'd8192;
-                sum_antenna <= t_antenna;
-            end
-            if (sum_valid) begin
-                t_out[sum_antenna] <= {sat_shift14(sum_im), sat_shift14(sum_re)};
-            end
-        end
-    end
+    generate
+        if (LANES == 2) begin : g_out_shift
+            reg [31:0] t_out [0:4];
 
-    assign txf_data = {t_out[3], t_out[2], t_out[1], t_out[0]};
+            // The four antennas come on consecutive cycles and are read only in
+            // the tx push cycle two cycles after the last, so a free-running
+            // shift register of five lines them up in its lower four places.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    for (a = 0; a < 5; a = a + 1) begin
+                        t_out[a] <= 32'd0;
+                    end
+                end else begin
+                    for (a = 0; a < 4; a = a + 1) begin
+                        t_out[a] <= t_out[a+1];
+                    end
+                    t_out[4] <= t_next;
+                end
+            end
+
+            assign txf_data = {t_out[3], t_out[2], t_out[1], t_out[0]};
+        end else begin : g_out_select
+            reg [31:0] t_out [0:3];
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    for (a = 0; a < 4; a = a + 1) begin
+                        t_out[a] <= 32'd0;
+                    end
+                end else if (t_sum) begin
+                    case (t_antenna)
+                        2'd0: t_out[0] <= t_next;
+                        2'd1: t_out[1] <= t_next;
+                        2'd2: t_out[2] <= t_next;
+                        default: t_out[3] <= t_next;
+                    endcase
+                end
+            end
+
+            assign txf_data = {t_out[3], t_out[2], t_out[1], t_out[0]};
+        end
+    endgenerate
 
     // initialisation: columns 0 and 1 of the identity on both sides
     reg  [9:0] init_count;
@@ -336,6 +360,7 @@ module fbc_spatial #(
             weights_enable <= 1'b1;
             weights_write <= 1'b0;
             weights_addr <= {wt_subband, wt_word};
+            weights_wdata <= mem_wdata;
         end else if (bus_start) begin
             weights_enable <= 1'b1;
             weights_write <= mem_write;
@@ -344,6 +369,8 @@ module fbc_spatial #(
         end else begin
             weights_enable <= 1'b0;
             weights_write <= 1'b0;
+            weights_addr <= mem_addr[8:0];
+            weights_wdata <= mem_wdata;
         end
     end
 

@@ -1,11 +1,12 @@
 // Leakage tracker: averages G = <x q^H> per subband in the two leakage memories.
-// For each vector it reads the four rows of its subband, correlates the
-// received antennas with the probe sent PROBE_DELAY frames earlier (a sign
-// pattern, so only adders), moves each entry 2^-k of the way to the new
-// correlation and writes the rows back, one row per cycle. Between updates it
-// gives the refresh engine four consecutive row reads and serves register-port
-// access to memory selects 1 and 2. It also reports the diagonal's magnitude
-// to the gain unit.
+// For each vector it correlates the received antennas with the probe sent
+// PROBE_DELAY frames earlier (a sign pattern, so only adders) and moves each
+// entry 2^-k of the way to the new correlation. One word is updated per cycle:
+// the four rows of leak0 are read and written back first, and each leak0 write
+// cycle also issues the read of the same row of leak1, so the leak1 rows follow
+// four cycles behind on the same datapath. Between updates it gives the refresh
+// engine four consecutive row reads, serves register-port access to memory
+// selects 1 and 2 and reports the diagonal's magnitude to the gain unit.
 module fbc_tracker (
     input  wire         clk,
     input  wire         rst_n,
@@ -15,12 +16,12 @@ module fbc_tracker (
     output reg          leak0_enable,
     output reg          leak0_write,
     output reg  [7:0]   leak0_addr,
-    output reg  [63:0]  leak0_wdata,
+    output wire [63:0]  leak0_wdata,
     input  wire [63:0]  leak0_rdata,
     output reg          leak1_enable,
     output reg          leak1_write,
     output reg  [7:0]   leak1_addr,
-    output reg  [63:0]  leak1_wdata,
+    output wire [63:0]  leak1_wdata,
     input  wire [63:0]  leak1_rdata,
 
     // schedule
@@ -70,163 +71,189 @@ module fbc_tracker (
         end
     end
 
-    // row pipeline: issue, wait, correlate, difference, write
+    // word pipeline: issue, wait, correlate, update, write; second marks leak1
     reg       q1_valid;
+    reg       q1_second;
     reg [1:0] q1_antenna;
     reg [5:0] q1_subband;
     reg       q2_valid;
+    reg       q2_second;
     reg [1:0] q2_antenna;
     reg [5:0] q2_subband;
     reg       q3_valid;
+    reg       q3_second;
     reg [1:0] q3_antenna;
     reg [5:0] q3_subband;
     reg       q4_valid;
+    reg       q4_second;
     reg [1:0] q4_antenna;
     reg [5:0] q4_subband;
     reg       q5_valid;
+    reg       q5_second;
     reg [1:0] q5_antenna;
+    wire      second_read;
+
+    assign second_read = q4_valid && !q4_second;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             q1_valid <= 1'b0;
+            q1_second <= 1'b0;
             q1_antenna <= 2'd0;
             q1_subband <= 6'd0;
             q2_valid <= 1'b0;
+            q2_second <= 1'b0;
             q2_antenna <= 2'd0;
             q2_subband <= 6'd0;
             q3_valid <= 1'b0;
+            q3_second <= 1'b0;
             q3_antenna <= 2'd0;
             q3_subband <= 6'd0;
             q4_valid <= 1'b0;
+            q4_second <= 1'b0;
             q4_antenna <= 2'd0;
             q4_subband <= 6'd0;
             q5_valid <= 1'b0;
+            q5_second <= 1'b0;
             q5_antenna <= 2'd0;
         end else begin
-            q1_valid <= trk_read;
-            q1_antenna <= trk_antenna;
-            q1_subband <= trk_subband;
+            q1_valid <= trk_read || second_read;
+            q1_second <= !trk_read;
+            if (trk_read) begin
+                q1_antenna <= trk_antenna;
+                q1_subband <= trk_subband;
+            end else begin
+                q1_antenna <= q4_antenna;
+                q1_subband <= q4_subband;
+            end
             q2_valid <= q1_valid;
+            q2_second <= q1_second;
             q2_antenna <= q1_antenna;
             q2_subband <= q1_subband;
             q3_valid <= q2_valid;
+            q3_second <= q2_second;
             q3_antenna <= q2_antenna;
             q3_subband <= q2_subband;
             q4_valid <= q3_valid;
+            q4_second <= q3_second;
             q4_antenna <= q3_antenna;
             q4_subband <= q3_subband;
             q5_valid <= q4_valid;
+            q5_second <= q4_second;
             q5_antenna <= q4_antenna;
         end
     end
 
-    // correlation with the delayed probe: c[b] = x_a * conj(u_b), u_b = +-1 +-j
+    // correlation with the delayed probe: c[b] = x_a * conj(u_b), u_b = +-1 +-j,
+    // so every part of c is one of +-(xI + xQ) and +-(xI - xQ)
     wire [27:0] x_raw;
-    reg  [15:0] x_re;
-    reg  [15:0] x_im;
+    wire [15:0] x_re;
+    wire [15:0] x_im;
+    reg  [15:0] x_sum;
+    reg  [15:0] x_difference;
 
     assign x_raw = x[28*q1_antenna +: 28];
+    assign x_re = {{2{x_raw[13]}}, x_raw[13:0]};
+    assign x_im = {{2{x_raw[27]}}, x_raw[27:14]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            x_re <= 16'd0;
-            x_im <= 16'd0;
-        end else if (q1_valid) begin
-            x_re <= {{2{x_raw[13]}}, x_raw[13:0]};
-            x_im <= {{2{x_raw[27]}}, x_raw[27:14]};
+            x_sum <= 16'd0;
+            x_difference <= 16'd0;
+        end else begin
+            x_sum <= x_re + x_im;
+            x_difference <= x_re - x_im;
         end
     end
 
-    reg [15:0] c_re [0:3];
-    reg [15:0] c_im [0:3];
+    // the word of leak0 holds transmit antennas 0 and 1, that of leak1 2 and 3
+    wire [15:0] x_sum_negated;
+    wire [15:0] x_difference_negated;
+    wire [3:0]  signs;
+    reg  [15:0] c_re [0:1];
+    reg  [15:0] c_im [0:1];
+
+    assign x_sum_negated = -x_sum;
+    assign x_difference_negated = -x_difference;
+    assign signs = q2_second ? trk_probe[7:4] : trk_probe[3:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (b = 0; b < 4; b = b + 1) begin
+            for (b = 0; b < 2; b = b + 1) begin
                 c_re[b] <= 16'd0;
                 c_im[b] <= 16'd0;
             end
-        end else if (q2_valid) begin
-            for (b = 0; b < 4; b = b + 1) begin
-                c_re[b] <= (trk_probe[2*b] ? -x_re : x_re) + (trk_probe[2*b+1] ? -x_im : x_im);
-                c_im[b] <= (trk_probe[2*b] ? -x_im : x_im) - (trk_probe[2*b+1] ? -x_re : x_re);
+        end else begin
+            for (b = 0; b < 2; b = b + 1) begin
+                case (signs[2*b +: 2])
+                    2'b00: begin
+                        c_re[b] <= x_sum;
+                        c_im[b] <= x_difference_negated;
+                    end
+                    2'b10: begin
+                        c_re[b] <= x_difference;
+                        c_im[b] <= x_sum;
+                    end
+                    2'b01: begin
+                        c_re[b] <= x_difference_negated;
+                        c_im[b] <= x_sum_negated;
+                    end
+                    default: begin
+                        c_re[b] <= x_sum_negated;
+                        c_im[b] <= x_difference;
+                    end
+                endcase
             end
         end
     end
 
-    // G' = G + ((c - G) >>> k)
-    wire [15:0] g_old [0:7];
-    wire [16:0] difference [0:7];
-    reg  [16:0] step [0:7];
-    reg  [15:0] g_held [0:7];
+    // G' = G + ((c - G) >>> k), held for the write one cycle later
+    wire [63:0] word_old;
+    reg  [15:0] g_new [0:3];
 
-    assign g_old[0] = capture0[15:0];
-    assign g_old[1] = capture0[31:16];
-    assign g_old[2] = capture0[47:32];
-    assign g_old[3] = capture0[63:48];
-    assign g_old[4] = capture1[15:0];
-    assign g_old[5] = capture1[31:16];
-    assign g_old[6] = capture1[47:32];
-    assign g_old[7] = capture1[63:48];
+    assign word_old = q3_second ? capture1 : capture0;
 
     genvar n;
 
     generate
-        for (n = 0; n < 8; n = n + 1) begin : g_entry
+        for (n = 0; n < 4; n = n + 1) begin : g_entry
+            wire [15:0] g_old;
             wire [15:0] c_part;
+            wire [16:0] difference;
+            // G' lies between G and c, so the step fits 16 bits
+            // verilator lint_off UNUSEDSIGNAL
+            wire [16:0] step;
+            // verilator lint_on UNUSEDSIGNAL
 
+            assign g_old = word_old[16*n +: 16];
             assign c_part = n[0] ? c_im[n >> 1] : c_re[n >> 1];
-            assign difference[n] = {c_part[15], c_part} - {g_old[n][15], g_old[n]};
+            assign difference = {c_part[15], c_part} - {g_old[15], g_old};
+            assign step = $signed(difference) >>> track_shift;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    step[n] <= 17'd0;
-                    g_held[n] <= 16'd0;
-                end else if (q3_valid) begin
-                    step[n] <= $signed(difference[n]) >>> track_shift;
-                    g_held[n] <= g_old[n];
+                    g_new[n] <= 16'd0;
+                end else begin
+                    g_new[n] <= g_old + step[15:0];
                 end
             end
         end
     endgenerate
 
-    wire [15:0] g_new [0:7];
-
-    generate
-        for (n = 0; n < 8; n = n + 1) begin : g_sum
-            assign g_new[n] = g_held[n] + step[n][15:0];
-        end
-    endgenerate
-
-    // diagonal magnitude |re G'[a][a]| + |im G'[a][a]| summed over the four rows
-    reg  [15:0] diagonal_re;
-    reg  [15:0] diagonal_im;
+    // diagonal magnitude |re G'[a][a]| + |im G'[a][a]| summed over the four rows;
+    // rows 0 and 1 find it in leak0, rows 2 and 3 in leak1
+    reg  [63:0] write_data;
     reg  [18:0] level_sum;
+    wire [15:0] diagonal_re;
+    wire [15:0] diagonal_im;
     wire [15:0] magnitude_re;
     wire [15:0] magnitude_im;
     wire [18:0] level_next;
+    wire        diagonal;
 
-    always @(*) begin
-        case (q5_antenna)
-            2'd0: begin
-                diagonal_re = leak0_wdata[15:0];
-                diagonal_im = leak0_wdata[31:16];
-            end
-            2'd1: begin
-                diagonal_re = leak0_wdata[47:32];
-                diagonal_im = leak0_wdata[63:48];
-            end
-            2'd2: begin
-                diagonal_re = leak1_wdata[15:0];
-                diagonal_im = leak1_wdata[31:16];
-            end
-            default: begin
-                diagonal_re = leak1_wdata[47:32];
-                diagonal_im = leak1_wdata[63:48];
-            end
-        endcase
-    end
-
+    assign diagonal = q5_valid && (q5_second == q5_antenna[1]);
+    assign diagonal_re = q5_antenna[0] ? write_data[47:32] : write_data[15:0];
+    assign diagonal_im = q5_antenna[0] ? write_data[63:48] : write_data[31:16];
     assign magnitude_re = diagonal_re[15] ? -diagonal_re : diagonal_re;
     assign magnitude_im = diagonal_im[15] ? -diagonal_im : diagonal_im;
     assign level_next = ((q5_antenna == 2'd0) ? 19'd0 : level_sum) + {3'd0, magnitude_re} + {3'd0, magnitude_im};
@@ -235,7 +262,7 @@ module fbc_tracker (
         if (!rst_n) begin
             level_sum <= 19'd0;
             leak_level <= 19'd0;
-        end else if (q5_valid) begin
+        end else if (diagonal) begin
             level_sum <= level_next;
             if (q5_antenna == 2'd3) begin
                 leak_level <= level_next;
@@ -282,12 +309,13 @@ module fbc_tracker (
 
     assign leak_jac_data = {capture1, capture0};
 
-    // memory ports
+    // memory ports; at three lanes a refresh read may take the register-port
+    // slot, and the access then waits for the next interval
     reg  [8:0] init_count;
     wire       bus_start;
     wire       bus_second;
 
-    assign bus_start = bus_leak_go && mem_req && ((mem_sel == 4'd1) || (mem_sel == 4'd2)) && init_done;
+    assign bus_start = bus_leak_go && mem_req && ((mem_sel == 4'd1) || (mem_sel == 4'd2)) && init_done && !jac_active;
     assign bus_second = mem_sel[1];
 
     always @(posedge clk or negedge rst_n) begin
@@ -297,38 +325,31 @@ module fbc_tracker (
             leak0_enable <= 1'b0;
             leak0_write <= 1'b0;
             leak0_addr <= 8'd0;
-            leak0_wdata <= 64'd0;
             leak1_enable <= 1'b0;
             leak1_write <= 1'b0;
             leak1_addr <= 8'd0;
-            leak1_wdata <= 64'd0;
         end else if (!init_done) begin
             leak0_enable <= !init_count[8];
             leak0_write <= 1'b1;
             leak0_addr <= init_count[7:0];
-            leak0_wdata <= 64'd0;
             leak1_enable <= !init_count[8];
             leak1_write <= 1'b1;
             leak1_addr <= init_count[7:0];
-            leak1_wdata <= 64'd0;
             init_count <= init_count + 9'd1;
             init_done <= init_count[8];
         end else if (trk_read) begin
             leak0_enable <= 1'b1;
             leak0_write <= 1'b0;
             leak0_addr <= {trk_subband, trk_antenna};
-            leak1_enable <= 1'b1;
+            leak1_enable <= 1'b0;
             leak1_write <= 1'b0;
-            leak1_addr <= {trk_subband, trk_antenna};
         end else if (q4_valid) begin
-            leak0_enable <= 1'b1;
+            leak0_enable <= !q4_second;
             leak0_write <= 1'b1;
             leak0_addr <= {q4_subband, q4_antenna};
-            leak0_wdata <= {g_new[3], g_new[2], g_new[1], g_new[0]};
             leak1_enable <= 1'b1;
-            leak1_write <= 1'b1;
+            leak1_write <= q4_second;
             leak1_addr <= {q4_subband, q4_antenna};
-            leak1_wdata <= {g_new[7], g_new[6], g_new[5], g_new[4]};
         end else if (jac_active) begin
             leak0_enable <= 1'b1;
             leak0_write <= 1'b0;
@@ -340,11 +361,9 @@ module fbc_tracker (
             leak0_enable <= !bus_second;
             leak0_write <= mem_write;
             leak0_addr <= mem_addr[7:0];
-            leak0_wdata <= mem_wdata;
             leak1_enable <= bus_second;
             leak1_write <= mem_write;
             leak1_addr <= mem_addr[7:0];
-            leak1_wdata <= mem_wdata;
         end else begin
             leak0_enable <= 1'b0;
             leak0_write <= 1'b0;
@@ -352,6 +371,22 @@ module fbc_tracker (
             leak1_write <= 1'b0;
         end
     end
+
+    // write data, one register for both memories, taken only in a write cycle
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_data <= 64'd0;
+        end else if (!init_done) begin
+            write_data <= 64'd0;
+        end else if (q4_valid) begin
+            write_data <= {g_new[3], g_new[2], g_new[1], g_new[0]};
+        end else begin
+            write_data <= mem_wdata;
+        end
+    end
+
+    assign leak0_wdata = write_data;
+    assign leak1_wdata = write_data;
 
     // register-port answer
     wire bus_read_start;

@@ -70,7 +70,11 @@ vector of the same subband, because subbands otherwise arrive in order.
 Lanes
 ~~~~~
 
-Each lane has an operand register and three stages.
+Each lane has an operand register and three stages. A complex product takes
+three real products instead of four, from sums of the factors:
+
+* a*b = (br (ar + ai) - ai (br + bi)) + j(br (ar + ai) + ar (bi - br))
+* a*conj(b) = (br (ar + ai) - ai (br - bi)) + j(br (ar + ai) - ar (br + bi))
 
 .. list-table::
    :header-rows: 1
@@ -78,20 +82,24 @@ Each lane has an operand register and three stages.
    * - Stage
      - Work
    * - operands
-     - a and b (16-bit I and Q each) from the spatial unit or the canceller,
-       and the controls (conjugate b, start a new sum, accumulator 0 or 1)
+     - a and b from the spatial unit or the canceller, kept as ar, ai, br and
+       the three 17-bit factor sums of the form above, and the controls
+       (conjugate b, start a new sum, accumulator 0 or 1)
    * - 1
-     - eight partial products: each of the four real products a_x * b_y is
-       split into a_x times the signed high byte and the unsigned low byte of
-       b_y
+     - the three 17x16 real products, 33 bits each, exact
    * - 2
-     - a*b = (ar br - ai bi) + j(ar bi + ai br), or a*conj(b) = (ar br + ai bi)
-       + j(ai br - ar bi), 33 bits each, exact
+     - the real and imaginary parts of the complex product, 33 bits each
    * - 3
-     - accumulate into accumulator 0 or 1 (36 bits each), or start from zero
+     - accumulate into accumulator 0 or 1, or start from zero
 
 A product whose operands are registered in cycle c is in its accumulator in
 cycle c+3. The consumers read the accumulators in fixed cycles.
+
+Every part of a complex product of 16-bit factors is below 2^31 in
+magnitude, so a sum of eight (the longest, in the FIR) fits the 35 bits that
+an accumulator keeps, and the lane presents it sign-extended to 36 bits. Only
+the spatial lane at three lanes ever selects accumulator 1, so the other
+lanes have none and present zero in its place.
 
 Schedule
 ~~~~~~~~
@@ -112,12 +120,12 @@ the same memory cannot disturb it.
    * - weight reads, receive words 0 to 3
      - 2, 3, 4, 5
      - 2, 4, 6, 8
-   * - leakage reads, rows a = 0 to 3 (both memories)
-     - 2 to 5
-     - 2 to 5
-   * - leakage writes, rows 0 to 3
-     - 6 to 9
-     - 6 to 9
+   * - leakage reads, rows a = 0 to 3, leak0 then leak1
+     - 2 to 5, 6 to 9
+     - 2 to 5, 6 to 9
+   * - leakage writes, rows 0 to 3, leak0 then leak1
+     - 6 to 9, 10 to 13
+     - 6 to 9, 10 to 13
    * - history reads d = 0 to 3 for the FIR
      - 6, 8, 10, 12
      - 2, 4, 6, 8
@@ -136,7 +144,7 @@ the same memory cannot disturb it.
      - 11
      - 15
    * - r rounded (end of cycle), e formed (end of cycle)
-     - 19, 20
+     - 19, 19 (e straight from the sum)
      - 15, 16
    * - gain: z parts multiplied, z complete
      - 21 to 24, 27
@@ -151,9 +159,9 @@ the same memory cannot disturb it.
      - lanes 0 and 1 (k = lane), cycles 41 to 44, a = 0 to 3, the two lanes
        summed
      - lane 2, cycles 29 to 36, a = 0,0,1,1..., k = 0,1 accumulated
-   * - t_a rounded with probe and saturated
-     - 46 to 49
-     - 35, 37, 39, 41
+   * - t_a rounded with probe and saturated (end of cycle)
+     - 44 to 47
+     - 33, 35, 37, 39
    * - history reads d = 0 to 3 for the LMS
      - 42, 44, 46, 48
      - 26, 28, 30, 32
@@ -164,8 +172,8 @@ the same memory cannot disturb it.
      - 47 to 54
      - 31 to 38
    * - tap writes h', memories j and 2+j
-     - 51 to 58
-     - 35 to 42
+     - 50 to 57
+     - 34 to 41
    * - history push
      - 50
      - 33
@@ -189,8 +197,8 @@ II) free for other users:
      - 11 to 14
      - 11 to 14
    * - refresh engine leak reads (4 rows)
-     - 11 to 14, grant in slot 10, data in 13 to 16
-     - same
+     - 14 to 17, grant in slot 13, data in 16 to 19
+     - 14, 15, 0, 1, grant in slot 13, data in 0 to 3
    * - register port, weights
      - 20
      - 1
@@ -202,9 +210,12 @@ II) free for other users:
      - 12 and 15
    * - register port, leakage memories
      - 18
-     - 15
+     - 15, unless a refresh read has it
 
-At three lanes the weight reads fall on every other slot, so there is no run of
+At three lanes the refresh engine's leak reads run into the first two slots of
+the next interval, ahead of the next tracker read, and they take the leakage
+slot of the register port, whose access then waits one interval. At three
+lanes the weight reads also fall on every other slot, so there is no run of
 eight free cycles. A granted weight write then costs one skipped pop, and the
 pop interval is 32 cycles once per refreshed subband (measured 16 to 32).
 
@@ -221,7 +232,8 @@ entries, y, r, e, z and t are 16-bit. sat16 clamps, and rnd_s(v) = (v +
   stream j of the history entry d+1 places before the newest, zero after
   initialisation. e_k = sat16(y_k - r_k).
 * z_k = sat16(rnd6(e_k g)), g = ``RELAY_GAIN`` unsigned. The gain unit forms
-  it on one 16x8 multiplier, as (e g_hi) 16 + (e g_lo + 32), in three stages.
+  it on one 16x8 multiplier, one part per cycle, in three stages (e g + 32,
+  saturation, write).
 * t_a = sat16(rnd14(sum over k of W_tx[a][k] z_k) + q_a). We fold the probe
   into the rounding sum as (sum + 2^13 + q_a 2^14) >>> 14, which is exact.
 * LMS: h' = sat16(h + rnd_{14+m}(e_k conj(zh_j[d]))), m = ``LMS_SHIFT``, from
@@ -249,20 +261,24 @@ with L = ``PROBE_LEVEL``.
 Tracker
 -------
 
-For each vector of a subband, unless paused, the tracker reads the four rows
-a of that subband from both leakage memories, one row per cycle, and writes
-them back four cycles later. For transmit antenna b it uses the delayed probe
-u_b = s_I + j s_Q from P(f - d, s), d = ``PROBE_DELAY``:
+For each vector of a subband, unless paused, the tracker updates the four rows
+a of that subband one memory word per cycle. It reads the rows of leak0 in
+cycles 2 to 5 and writes them back four cycles later. Each of those write
+cycles also reads the same row of leak1, and the leak1 rows follow through the
+same four-entry datapath four cycles behind. For transmit antenna b it uses the
+delayed probe u_b = s_I + j s_Q from P(f - d, s), d = ``PROBE_DELAY``:
 
 * c[a][b] = x_a conj(u_b), so Re c = x_I s_I + x_Q s_Q and Im c = x_Q s_I -
-  x_I s_Q. Only adders are needed.
+  x_I s_Q. Every part is one of +-(x_I + x_Q) and +-(x_I - x_Q), so the
+  tracker forms the sum and the difference once per row and picks from them.
 * G' = G + ((c - G) >>> k), k = ``TRACK_SHIFT``, floor shift, kept to 16 bits.
   G' always lies between G and c, so nothing is lost.
 
 The tracker pauses (no read, no write) for a vector popped while
 ``tracker_enable`` = 0 or ``txf_peer_down`` = 1. It also sums |Re G'[a][a]| +
 |Im G'[a][a]| over the four rows of each update into ``leak_level`` (19 bits),
-which holds its value while the tracker pauses.
+taking rows 0 and 1 from leak0 and rows 2 and 3 from leak1. ``leak_level``
+takes the new sum in cycle 14 and holds its value while the tracker pauses.
 
 Gain
 ----
@@ -302,7 +318,7 @@ Arbitration
    * - refresh weight write against vector weight reads
      - granted in slot 4 (slot 0 with a skipped pop at three lanes) when no
        vector of that subband is between its first weight read and its last
-       tap write (stages whose offset is at most 58, or 42 at three lanes)
+       tap write (stages whose offset is at most 57, or 41 at three lanes)
      - a vector of the subband popped before the grant uses only old weights
        and taps, every later one only new ones. The request waits one
        interval per conflicting vector.
@@ -313,16 +329,18 @@ Arbitration
        update can write back a cleared tap. The next vector of that subband
        reads its taps in the next interval at the earliest.
    * - refresh leak reads against tracker updates
-     - granted in slot 10, reads in slots 11 to 14, while the tracker uses
-       slots 2 to 9 only
+     - granted in slot 13, reads in slots 14 to 17 (14, 15, 0 and 1 at three
+       lanes), while the tracker uses slots 2 to 13 only
      - every update is complete before any refresh read, so the four rows
        are never torn. They include every vector popped before the grant.
    * - register-port access against the datapath
      - each memory has its own slot per interval (table above)
-     - the answer comes within II + 3 cycles. A write lands between two
-       vectors' accesses to that word. A vector in flight may have read the
-       old value for its FIR and the new one for its LMS write-back, which
-       then overwrites a written tap with its update of the written value.
+     - the answer comes within II + 3 cycles, or 2 II + 3 for a leakage
+       memory at three lanes when a refresh read takes its slot. A write
+       lands between two vectors' accesses to that word. A vector in flight
+       may have read the old value for its FIR and the new one for its LMS
+       write-back, which then overwrites a written tap with its update of
+       the written value.
    * - pop against a vector of the same subband in flight
      - the pop waits one interval per conflicting stage
      - no hazard on taps, history or leakage
