@@ -6,6 +6,7 @@
 module fbc_cdc_fifo #(
     parameter integer WIDTH = 8
 ) (
+    input  wire             test_enable,
     input  wire             wr_clk,
     input  wire             wr_rst_n,
     input  wire             wr_valid,
@@ -31,6 +32,7 @@ module fbc_cdc_fifo #(
     ) u_write (
         .clk           (wr_clk),
         .rst_n         (wr_rst_n),
+        .test_enable   (test_enable),
         .valid         (wr_valid),
         .ready         (wr_ready),
         .data          (wr_data),

@@ -4,6 +4,7 @@ module fbc_cdc_fifo_write #(
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_enable,
     input  wire               valid,
     output wire               ready,
     input  wire [WIDTH-1:0]   data,
@@ -24,7 +25,6 @@ module fbc_cdc_fifo_write #(
     wire             flush;
     wire             full;
     wire             push;
-    integer          i;
 
     // up flag and flush
     fbc_cdc_link u_link (
@@ -70,16 +70,28 @@ module fbc_cdc_fifo_write #(
         end
     end
 
-    // storage
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (i = 0; i < 8; i = i + 1) begin
-                entry[i] <= {WIDTH{1'b0}};
+    // storage, one gated clock per entry, forced on in test mode
+    genvar e;
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : g_entry
+            wire gated_clk;
+
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (push && (ptr[2:0] == e)),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    entry[e] <= {WIDTH{1'b0}};
+                end else begin
+                    entry[e] <= data;
+                end
             end
-        end else if (push) begin
-            entry[ptr[2:0]] <= data;
         end
-    end
+    endgenerate
 
     genvar g;
     generate

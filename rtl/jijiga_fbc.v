@@ -226,6 +226,7 @@ module jijiga_fbc #(
     fbc_cdc_fifo #(
         .WIDTH (119)
     ) u_rx_fifo (
+        .test_enable  (test_mode),
         .wr_clk       (rx_clk_m),
         .wr_rst_n     (rx_rst_sync_n),
         .wr_valid     (rxp_valid),
@@ -244,6 +245,7 @@ module jijiga_fbc #(
     fbc_cdc_fifo #(
         .WIDTH (135)
     ) u_tx_fifo (
+        .test_enable  (test_mode),
         .wr_clk       (core_clk_g),
         .wr_rst_n     (core_rst_region_n[3]),
         .wr_valid     (txf_valid),

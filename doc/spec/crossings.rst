@@ -146,8 +146,11 @@ Stream crossings
 ----------------
 
 Both stream crossings are eight-entry asynchronous FIFOs with 4-bit Gray
-pointers. The entries live in the write half. The pointer synchronizers have
-three flops and the up-flag synchronizers two.
+pointers. The entries live in the write half, each on its own gated clock
+that opens only for the push into that entry, because the kit has no flop
+with an enable and a multiplexer per bit would double the storage. The gates'
+test enable is ``test_mode``, so every entry shifts in scan. The pointer
+synchronizers have three flops and the up-flag synchronizers two.
 
 Each half has an up flag beside its pointer and runs only while its own flag
 and the peer's synchronized flag are both up. A reset of a half clears its

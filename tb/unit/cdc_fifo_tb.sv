@@ -39,6 +39,7 @@ module cdc_fifo_tb;
     fbc_cdc_fifo #(
         .WIDTH (WIDTH)
     ) dut (
+        .test_enable  (1'b0),
         .wr_clk       (wr_clk),
         .wr_rst_n     (wr_rst_n),
         .wr_valid     (wr_valid),

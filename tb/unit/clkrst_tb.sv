@@ -53,6 +53,7 @@ module clkrst_tb;
     wire         unused_tx_down;
 
     fbc_cdc_fifo #(.WIDTH(8)) u_rx_fifo (
+        .test_enable (1'b0),
         .wr_clk (rx_clk_m), .wr_rst_n (rx_rst_sync_n), .wr_valid (1'b0), .wr_ready (unused_rx_ready),
         .wr_data (8'd0), .wr_peer_down (unused_rx_down),
         .rd_clk (core_clk_g), .rd_rst_n (core_rst_region_n[0]), .rd_valid (unused_rx_valid), .rd_ready (1'b0),
@@ -60,6 +61,7 @@ module clkrst_tb;
     );
 
     fbc_cdc_fifo #(.WIDTH(8)) u_tx_fifo (
+        .test_enable (1'b0),
         .wr_clk (core_clk_g), .wr_rst_n (core_rst_region_n[3]), .wr_valid (1'b0), .wr_ready (unused_tx_ready),
         .wr_data (8'd0), .wr_peer_down (txf_peer_down),
         .rd_clk (tx_clk_m), .rd_rst_n (tx_rst_sync_n), .rd_valid (unused_tx_valid), .rd_ready (1'b0),
