@@ -1,0 +1,112 @@
+# jijiga_fbc implementation flow
+
+PROJECT_ROOT := $(CURDIR)
+export PROJECT_ROOT
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow/config.mk
+
+THREADS ?= 8
+export THREADS
+
+# The kept lane count builds where sign-off looks; others beside it.
+BUILD ?= build/$(DESIGN_NAME)$(if $(filter-out 2,$(LANES)),-lanes$(LANES))
+SYNTH_DIR = $(BUILD)/synth
+FLOORPLAN_DIR = $(BUILD)/floorplan
+PLACE_DIR = $(BUILD)/place
+GROUTE_DIR = $(BUILD)/groute
+
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export RTL_FILES
+
+NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+FLOORPLAN_DB = $(FLOORPLAN_DIR)/floorplan.odb
+PLACE_DB = $(PLACE_DIR)/place.odb
+GROUTE_DB = $(GROUTE_DIR)/groute.odb
+export NETLIST FLOORPLAN_DB PLACE_DB GROUTE_DB
+
+KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
+LAYOUT_SCRIPTS = $(KIT_VIEWS) flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+
+.PHONY: synth floorplan place groute equivalence early check-floorplan picture clean FORCE
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB)
+groute: $(GROUTE_DB)
+
+# A stage's input digest is rewritten only when its content changes, so the
+# stage runs again only then.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call digest,$(RTL_FILES) $(FUNC_SDC) $(SLOW_LIB_FILES) $(TECH_LEF) $(SYNTH_TOOL_FILES),LANES=$(LANES) $(SYNTH_TOOL_VERSION))
+
+$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
+	$(call digest,$(NETLIST) $(FUNC_SDC) $(LAYOUT_SCRIPTS) $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
+
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call digest,$(FLOORPLAN_DB) $(FUNC_SDC) $(LAYOUT_SCRIPTS) $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
+
+$(GROUTE_DIR)/inputs.sha: $(PLACE_DB) FORCE
+	$(call digest,$(PLACE_DB) $(FUNC_SDC) $(KIT_VIEWS) flow/config.mk flow/groute.tcl $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
+
+include tools/tools.mk
+
+# sign-off's early checks on the placed design
+early: $(PLACE_DB)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE_DIR)/place.def
+
+# floorplan and scan targets
+CHECK_FLOORPLAN_DEF ?= $(FLOORPLAN_DIR)/floorplan.def
+CHECK_PLACE_DEF ?= $(PLACE_DIR)/place.def
+
+check-floorplan: $(PLACE_DB)
+	FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACE_DEF=$(CHECK_PLACE_DEF) \
+	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+# pictures of the placed design and of global-route congestion
+picture: $(GROUTE_DB)
+	mkdir -p $(BUILD)/picture
+	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_DIR=$(BUILD)/picture \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/picture.log; exit 1; }
+	klayout -zz -r scripts/congestion_map.py -rd def=$(PLACE_DIR)/place.def -rd report=$(GROUTE_DIR)/congestion.rpt \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd out=$(BUILD)/picture/congestion.png
+
+clean:
+	rm -rf $(BUILD)
+
+# tests in the simulator
+.PHONY: bench unit reset-x tests ci
+
+bench:
+	sh tests/run_bench.sh
+
+unit:
+	bash tests/unit_crossings.sh
+	sh tests/unit_datapath.sh
+	sh tests/unit_jacobi.sh
+
+reset-x:
+	NETLIST=$(if $(wildcard $(NETLIST)),$(NETLIST)) sh tests/reset_x.sh
+
+tests: bench unit reset-x
+
+# What every landing must pass: the sign-off's function checks, the own
+# tests, the flow through placement with its equivalence proof, the early
+# sign-off on the placed design and the floorplan check.
+SIGNOFF_CI_OUT = build/signoff/ci
+
+ci: tools-present
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_CI_OUT)
+	$(MAKE) tests
+	$(MAKE) place
+	$(MAKE) equivalence EQ_STAGE=place
+	$(MAKE) early
+	$(MAKE) check-floorplan

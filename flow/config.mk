@@ -1,0 +1,55 @@
+# jijiga_fbc layout settings, by stage
+
+# design
+export DESIGN_NAME = jijiga_fbc
+export LANES ?= 2
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/jijiga_fbc.func.sdc
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/jijiga_fbc.shift.sdc
+
+# kit views, slow corner: the flow platform's where it has them, as sign-off
+# reads them, else the PDK's
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(call view,lef,$(m).lef,sg13g2_sram))
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(call view,lib,$(m)_slow_1p08V_125C.lib,sg13g2_sram))
+export SETRC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+# floorplan
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 10
+export PLACE_SITE = CoreSite
+
+# macros
+export MACRO_HALO = 40
+export MACRO_CORRIDOR = 400
+export MIDDLE_ROW_SPREAD = 50
+export MACRO_WEST_SPACE = 100
+export TAP_CHANNEL = 120
+export CHANNEL_J_SHARE = 0.6
+
+# power grid
+export PDN_CORE_PITCH = 75.6
+export PDN_MACRO_PITCH = 30.24
+
+# scan
+export SCAN_FLOP = sg13g2_sdfrbpq_1
+export SCAN_LOCKUP = sg13g2_dllrq_1
+export SCAN_CHAINS = 8
+export SCAN_LENGTH_SPREAD = 0.05
+
+# placement
+export PLACE_DENSITY = 0.62
+export CELL_PAD_IN_SITES = 1
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_sdfbbp_1 \
+                        sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*
+
+# global route
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1

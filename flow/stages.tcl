@@ -1,0 +1,97 @@
+# Layout stages; STAGE names the stage, which reads the one before
+
+set stage $::env(STAGE)
+set out $::env(STAGE_DIR)
+set flow $::env(PROJECT_ROOT)/flow
+file mkdir $out
+set_thread_count $::env(THREADS)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+}
+
+proc save_stage {out name} {
+    write_db $out/$name.odb
+    write_def $out/$name.def
+    write_verilog $out/$name.v
+}
+
+proc report_stage {out name} {
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/$name.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 3 > $out/$name.hold.rpt
+    report_checks -path_delay max -group_path_count 1 -format end -digits 3 > $out/$name.summary
+    report_checks -path_delay min -group_path_count 1 -format end -digits 3 >> $out/$name.summary
+    report_worst_slack -max -digits 3 >> $out/$name.summary
+    report_worst_slack -min -digits 3 >> $out/$name.summary
+    report_tns -digits 3 >> $out/$name.summary
+    report_design_area >> $out/$name.summary
+}
+
+switch $stage {
+    floorplan {
+        read_verilog $::env(NETLIST)
+        link_design $::env(DESIGN_NAME)
+        read_sdc $::env(FUNC_SDC)
+        source $flow/floorplan.tcl
+        source $flow/macros.tcl
+        source $flow/scan.tcl
+        scan_swap_flops
+        source $flow/pins.tcl
+        source $flow/pdn.tcl
+        save_stage $out floorplan
+        report_design_area > $out/floorplan.summary
+    }
+    place {
+        read_db $::env(FLOORPLAN_DB)
+        read_sdc $::env(FUNC_SDC)
+        source $::env(SETRC_TCL)
+        set_dont_use $::env(DONT_USE_CELLS)
+        set_placement_padding -global -right $::env(CELL_PAD_IN_SITES)
+
+        global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 \
+            -density $::env(PLACE_DENSITY)
+        source $flow/scan.tcl
+        scan_enable_tree
+
+        estimate_parasitics -placement
+        repair_design
+        detailed_placement
+        estimate_parasitics -placement
+        # A copied register would be on no chain and in no RTL.
+        repair_timing -setup -copy_registers off
+        detailed_placement
+
+        # chains, on the repaired placement
+        scan_stitch_chains
+        detailed_placement
+        estimate_parasitics -placement
+        repair_design
+        detailed_placement
+        check_placement
+
+        # every supply pin must reach the grid
+        check_power_grid -net VDD
+        check_power_grid -net VSS
+
+        estimate_parasitics -placement
+        save_stage $out place
+        report_stage $out place
+    }
+    groute {
+        read_db $::env(PLACE_DB)
+        read_sdc $::env(FUNC_SDC)
+        source $::env(SETRC_TCL)
+        source $flow/groute.tcl
+        estimate_parasitics -global_routing
+        save_stage $out groute
+        report_stage $out groute
+    }
+    default {
+        error "unknown stage $stage"
+    }
+}

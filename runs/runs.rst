@@ -1,0 +1,54 @@
+Runs
+====
+
+Layout runs of the block, newest last. WNS, TNS and hold are the worst setup
+slack, total negative setup slack and worst hold slack at the slow corner,
+with 5% OCV and the clock uncertainties, ideal clocks and wires estimated
+from the global routes (from the placement where the run stopped there).
+Overflow is the global router's count of tracks over the adjusted capacity.
+No run has reached detailed routing, so no DRC count exists yet. Area is the
+design area, macros included, and the cell count is that of synthesis at two
+lanes.
+
+=====================  ======  ===========  ========  ========  ==========  ========  ===  =============
+Run                    cells   stage        WNS (ns)  TNS (ns)  hold (ns)   overflow  DRC  area (um2)
+=====================  ======  ===========  ========  ========  ==========  ========  ===  =============
+first-synthesis        122690  synthesis    (+0.17)   n/a       n/a         n/a       n/a  2,929,727
+placement-repair 1     122690  global rt.   -4.707    -1645.6   -0.574      2,677     n/a  3,321,795
+placement-repair 2     122690  global rt.   +0.167    0         -0.628      6,699     n/a  3,271,444
+global-route 3         122543  global rt.   +0.212    0         -0.604      608       n/a  3,259,904
+global-route 4         122543  global rt.   +0.471    0         -0.624      3,376     n/a  3,287,676
+global-route 5         115863  global rt.   +0.388    0         -0.628      3,442     n/a  3,129,915
+global-route 6         115230  global rt.   +0.019    0         -0.629      11,057    n/a  3,122,268
+global-route 7         111747  global rt.   +0.486    0         -0.614      5,330     n/a  3,041,498
+global-route 8         111747  global rt.   +0.562    0         -0.635      871       n/a  3,047,220
+global-route 9         111747  global rt.   +0.468    0         -0.624      480       n/a  3,044,920
+global-route 10        111747  global rt.   +0.549    0         -0.634      121       n/a  3,031,083
+global-route 11        111747  global rt.   +0.258    0         -0.654      58        n/a  3,021,175
+global-route 12        111747  global rt.   +0.259    0         -0.656      22        n/a  3,040,476
+global-route 13        107138  global rt.   +0.649    0         -0.630      3         n/a  2,962,717
+global-route 14        106278  global rt.   +0.464    0         -0.635      4         n/a  2,955,992
+global-route 15        106278  global rt.   +0.452    0         -0.635      0         n/a  2,960,140
+global-route 16        106526  global rt.   +0.440    0         -0.600      1         n/a  2,967,430
+global-route 17        106278  global rt.   +0.550    0         -0.617      1         n/a  2,958,413
+global-route 18        104473  global rt.   +0.596    0         -0.591      0         n/a  2,924,690
+global-route 19        102853  global rt.   +0.557    0         -0.609      5         n/a  2,903,649
+global-route 20        102853  global rt.   +0.355    0         -0.618      13        n/a  2,903,397
+global-route 21        102853  global rt.   -0.388    -9.98     -0.607      2         n/a  2,903,649
+global-route 22        102853  global rt.   -0.419    -11.62    -0.608      0         n/a  2,903,649
+global-route 23        97642   global rt.   +0.086    0         -0.651      0         n/a  2,825,475
+global-route 24        95205   global rt.   +0.051    0         -0.644      0         n/a  2,800,511
+global-route 25        95331   global rt.   +0.627    0         -0.655      0         n/a  2,789,487
+global-route 26        89822   global rt.   +0.341    0         -0.659      3         n/a  2,743,987
+global-route 27        89822   global rt.   +0.090    0         -0.647      2         n/a  2,744,388
+last                   89822   global rt.   +0.075    0         -0.653      0         n/a  2,747,772
+=====================  ======  ===========  ========  ========  ==========  ========  ===  =============
+
+The synthesis figure in brackets is synthesis's own estimate. Run 15 left
+248 scan flops off the chains (see the scan record), and the runs up to 17
+offered Metal1 to the global router, whose estimate then gave those wires
+almost no capacitance, so their setup figures read about 0.9 ns too well.
+At placement the last run has -0.024 ns of setup slack (TNS -0.035 ns, one
+refresh engine path), inside the target of -0.43 ns. Hold is not repaired
+at this stage: every worst hold path ends at an SRAM data or address input,
+which asks 0.93 ns of hold against ideal clocks.
