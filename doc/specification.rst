@@ -12,8 +12,9 @@ four transmit antennas with transmit weights. In the background a leakage
 tracker measures the coupling with a low-level probe, and a Jacobi engine turns
 the measurement into new receive and transmit weights for all 64 subbands.
 
-The block is one flat level built for IHP SG13G2 at 117.5 MHz, with about
-31,500 cells and ten SRAMs. The parts of this specification are:
+The block is one flat level built for IHP SG13G2 at 117.5 MHz, with ten
+SRAMs. It was planned at about 31,500 cells, and synthesis gives about 90,000
+(see Size below). The parts of this specification are:
 
 * :doc:`interface` for the ports, the packet protocol, the registers and the
   memory windows, and the outcome wherever requests meet,
@@ -272,6 +273,48 @@ The power grid is on Metal5 and TopMetal1 with followpins on Metal1, and
 Metal5 straps cross each SRAM's Metal4 supply pins. Signals route on Metal1 to
 Metal5. Static IR drop is at most 3% on each rail.
 
+Size
+----
+
+The plan estimated about 31,500 cells, with 3,200 for a multiplier lane and
+13,000 for the refresh engine. The kit has no full-adder cell, so a 16x16
+multiplier costs about 1,700 cells here, and the first synthesis counted
+122,690 cells at two lanes (128,856 at three). Two lanes is kept. After the
+refresh engine, the datapath and the stream crossings were made smaller
+without changing their arithmetic, synthesis counts the following (each unit
+alone, slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ``fbc_jacobi``
+     - 55,390
+   * - ``fbc_lanes`` (two lanes)
+     - 9,200
+   * - ``fbc_canceller``
+     - 4,192
+   * - ``fbc_tracker``
+     - 2,884
+   * - ``fbc_spatial``
+     - 2,325
+   * - ``fbc_gain``
+     - 1,583
+   * - ``fbc_sched``
+     - 795
+   * - ``fbc_cdc_fifo``, rx and tx
+     - 2,268 and 2,563
+   * - ports, packet port, request crossing, registers, clocks and resets
+     - about 3,300
+   * - Whole block, flat, with buffers
+     - 89,822
+
+The planned size is therefore about 90,000 cells. That is over the
+specification's ceiling of 63,000, which stays an open item. Most of the
+refresh engine is its multipliers (about 16,000 cells) and the working
+covariances and eigenbases of both sides in registers.
+
 Test
 ----
 
@@ -319,5 +362,5 @@ Targets
      - 3% per rail
      - sign-off
    * - Size
-     - about 31,500 cells, ceiling 63,000
-     - first synthesis and sign-off
+     - planned about 31,500 cells, ceiling 63,000
+     - synthesis and sign-off
