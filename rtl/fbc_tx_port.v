@@ -16,6 +16,7 @@ module fbc_tx_port (
 );
 
     reg  started;
+    reg  [1:0] quiet;
     wire skip;
     wire take;
     wire load;
@@ -30,13 +31,22 @@ module fbc_tx_port (
         if (!rst_n) begin
             started <= 1'b0;
             txs_valid <= 1'b0;
+            quiet <= 2'd3;
             idle <= 1'b1;
         end else begin
             if (load) begin
                 started <= 1'b1;
             end
             txs_valid <= load | (txs_valid & ~txs_ready);
-            idle <= ~fifo_valid & ~txs_valid;
+            // The crossing offers queued vectors one every three cycles at
+            // most, so a gap of up to two cycles between two of them is not
+            // idle. Idle rises only after four quiet cycles in a row.
+            if (fifo_valid || txs_valid) begin
+                quiet <= 2'd0;
+            end else if (quiet != 2'd3) begin
+                quiet <= quiet + 2'd1;
+            end
+            idle <= ~fifo_valid & ~txs_valid & (quiet == 2'd3);
         end
     end
 
