@@ -34,7 +34,7 @@ same twelve plusargs entries.
    * - Plusargs
      - Simulated core cycles
    * - ``+test=workload``
-     - about 80,000
+     - about 94,000
    * - ``+test=reset_core``
      - about 30,000
    * - ``+test=reset_rx``
@@ -46,15 +46,15 @@ same twelve plusargs entries.
    * - ``+test=clock_stop``
      - about 25,000
    * - ``+test=sup_stop``
-     - about 31,000
+     - about 38,000
    * - ``+test=stops4 +seed=1``, ``+test=stops4 +seed=2``
-     - about 15,000 each
+     - about 20,000 and 16,000
    * - ``+test=refresh``
-     - about 355,000
+     - about 395,000
    * - ``+test=eig_read``
      - about 60,000
    * - ``+test=pkt``
-     - about 22,000
+     - about 35,000
 
 All twelve runs take about 10 s together on the simulator at RTL.
 
@@ -71,7 +71,8 @@ Test plan
      - Covers
    * - ``workload``
      - Random register settings, ``rxs_valid`` held high and ``txs_ready``
-       high for six frames with refresh passes back to back, then one
+       high for six frames with refresh passes back to back and
+       ``GAIN_LIMIT`` at 255, then a lower ``GAIN_LIMIT`` and one
        ``refresh_once`` pass under traffic, then four frames with the tracker
        on and random weights and taps written into six subbands, then a
        transmitter stalled for 2,000 to 4,000 core cycles.
@@ -80,7 +81,8 @@ Test plan
        11,750, ``PASSES`` stepping by one, leakage, taps and history read back
        against the model, no ``TX_DROPS`` while the transmitter is ready,
        ``STATUS`` clear of ``rx_down``, ``tx_down`` and ``parked``,
-       ``rf_gain`` within ``GAIN_LIMIT``. With the transmitter stalled the
+       ``rf_gain`` at every frame end against the model (below), also for
+       frames whose vectors were dropped. With the transmitter stalled the
        receive rate must stay within 36 cycles per vector and ``TX_DROPS``
        must equal the number of vectors the scoreboard saw dropped.
      - Throughput and refresh targets, R4, per-vector arithmetic, R2 (tracker
@@ -100,7 +102,8 @@ Test plan
        release) and one subband order error, with random transmitter stalls.
      - ``rxs_ready`` low while ``rx_rst_n`` is low, the first sof accepted
        after the release being the first vector through, no gap inside a
-       transmitted frame, no corrupted vector, resumption within two frames.
+       transmitted frame, no corrupted vector, resumption within two frames,
+       ``rf_gain`` of every frame including the ones cut short.
      - Each reset alone, R4 resynchronization, R9.
    * - ``reset_tx``
      - Four tx resets in mid-traffic, one of them while a vector is stalled
@@ -116,7 +119,8 @@ Test plan
      - ``pkt_in_ready`` and ``pkt_out_valid`` low in reset, the first request
        answered with ``0x00`` and the right data, no stale response, the
        register holding the old or the new value, streams untouched (no
-       loss allowed), tracker leakage read back against the model.
+       loss allowed), tracker leakage read back against the model,
+       ``rf_gain`` of every frame under the old or the new ``GAIN_LIMIT``.
      - Each reset alone, packet protocol on reset.
    * - ``clock_stop``
      - Four short clock gaps that must not be detected, stops of ``rx_clk``,
@@ -129,28 +133,37 @@ Test plan
    * - ``sup_stop``
      - Supervisor stops mid-frame, with the channelizer idle between frames,
        with a slow transmitter, after an ``rx_clk`` stop mid-frame, with rx
-       and tx clock stops and reset pulses inside the stop, and with a core
-       reset inside the stop; packet reads issued while stopped.
+       and tx clock stops and reset pulses inside the stop, with a core
+       reset inside the stop, and twice with the transmitter stalled through
+       the drain wait (one vector left, then three); packet reads issued
+       while stopped.
      - Four-phase handshake order, acknowledge within two frames, rx stopping
        after subband 63, every accepted vector transmitted before the
        acknowledge, ports held while stopped, the stalled vector kept, no
        lost or repeated vector outside the rx-stop case, a request waiting
-       for the restart, ``sup_stop_ack`` staying high through a core reset.
+       for the restart, ``sup_stop_ack`` staying high through a core reset,
+       the acknowledge within 30 core cycles of the last transmit transfer.
      - R5, R6, R7, M3, idle-channelizer case.
    * - ``stops4`` (two seeds)
      - Four stops and restarts at random phases, drawn from rx, tx and both
-       clock stops and supervisor stops, at least one of each kind.
+       clock stops and supervisor stops, at least one of each kind. Each
+       supervisor stop stalls the transmitter on the last vector through the
+       drain wait.
      - No vector lost, repeated or corrupted outside the stop windows, each
-       domain whole again within two frames.
+       domain whole again within two frames, the acknowledge within 30 core
+       cycles of the last transmit transfer.
      - Stop and restart target.
    * - ``refresh``
      - Loads the leakage of ``jacobi_g.hex``, runs pass 1 under traffic,
-       loads ``jacobi_g2.hex`` and runs pass 2 while quiet.
+       loads ``jacobi_g2.hex`` and runs pass 2 while quiet. After a core
+       reset it loads the two cases of ``refresh_rounding.hex`` and runs
+       one more pass from the identity.
      - Eigenbases and weights of a subset of subbands against
        ``jacobi_pass1.hex`` and ``jacobi_pass2.hex``, every subband's
        weights through the stream, each subband switching once from the old
        set to the new one, taps cleared in the subbands of
-       ``jacobi_clear2.hex`` after LMS made them non-zero, other taps kept.
+       ``jacobi_clear2.hex`` after LMS made them non-zero, other taps kept,
+       ``rf_gain`` of every frame, all 24 words of the two rounding cases.
      - R1 (with the reference data), R3.
    * - ``eig_read``
      - Eigenbasis reads across a write-back, after a write-back, with no
@@ -161,10 +174,13 @@ Test plan
      - M1.
    * - ``pkt``
      - Reset values, register fields, every memory window, back-pressure and
-       gaps in requests, unmapped addresses, bad commands, a core reset.
+       gaps in requests, requests back to back across eight supervisor stops
+       (memory reads, tap writes and read-back, a register read after a
+       memory access), unmapped addresses, bad commands, a core reset.
      - Response framing and status, held half 0 on 64-bit windows and
-       immediate commit on taps, no effect of refused writes, ``pkt_in_ready``
-       low from the last request byte until the last response byte.
+       immediate commit on taps, no effect of refused writes, every answer
+       across a stop its own, ``pkt_in_ready`` low from the last request byte
+       until the last response byte.
      - Packet protocol.
 
 How outputs are checked
@@ -201,6 +217,26 @@ write has completed, which keeps the leakage at zero and the weights at
 identity, and compare vectors accepted after the reset with a fresh model.
 The same is done in the stop with a core reset inside.
 
+The gain word is checked in ``workload``, ``reset_rx``, ``reset_cfg`` and
+``refresh``, where every vector the core pops also reaches the scoreboard.
+The model keeps the two frame sums of the datapath specification: |Re e| +
+|Im e| of both streams, and the tracker's diagonal level after the vector's
+own update (held while the tracker is off, zero after a core reset). A frame
+ends after subband 63 and, with vectors summed, just before a vector with the
+frame start flag. Every ``rf_gain_valid`` pulse is queued with the
+``GAIN_LIMIT`` in force, and with the value of a write under way. When the
+model ends a frame, the oldest pulse must be there and hold min(GAIN_LIMIT,
+255 - 4 (bitlength(L) + bitlength(R))), so a missing, extra or late pulse
+fails, and no pulse may be left over at the end. ``rf_gain`` may change only
+with ``rf_gain_valid``, which is never high for two cycles in a row.
+
+The stop acknowledge bound of 30 core cycles after the last transmit transfer
+is the sum of the steps that follow it: the idle flag (one tx cycle), its
+synchronizer (three core cycles), the hold and release flops, the peers'
+flag synchronizers (three), the gate and acknowledge flops, and the
+acknowledge synchronizer on ``cfg_clk`` (up to three cfg cycles), 26 core
+cycles in all. The current design takes 22 to 24.
+
 Figures
 -------
 
@@ -222,8 +258,13 @@ last byte, so the register check is slightly looser than the port check.
 What is not checked
 -------------------
 
-* ``rf_gain`` is checked only against ``GAIN_LIMIT``, because its value is not
-  specified bit for bit.
+* ``rf_gain`` is checked against ``GAIN_LIMIT`` only in the runs with
+  transmit disturbances, core resets or stops, because vectors popped there
+  may never reach the scoreboard. Its timing is checked only as coming
+  before the frame's last vector leaves the transmit port. The specification
+  gives the cycle (six after the frame's last error term) only for a frame
+  that ends with subband 63, and does not say when the pulse of a frame cut
+  short comes, nor the reset value of the leakage level (taken as zero).
 * The refresh arithmetic is checked only against the reference data files and
   only for pass 1 and pass 2. Eigenbases are read back for eight subbands per
   pass to keep the run short; weights of all 64 subbands are checked through
@@ -233,12 +274,22 @@ What is not checked
 * The history slot that holds the newest entry may follow either pointer
   convention, since the specification leaves it open.
 * Scan and ``test_mode`` are held off; scan is covered by the shift
-  simulation.
+  simulation. The test-mode bypass of the clock monitors' toggle reset is
+  therefore not exercised, and in test mode the domain resets ignore the
+  monitors, so no port would show it.
+* The reset of a clock monitor's edge flop cannot be seen at the ports. The
+  core reset synchronizer keeps the monitor in reset over at least one
+  ``core_clk`` edge, in which the flop takes the cleared synchronizer's value
+  anyway.
 * Word indices beyond a memory's size are not tested as unmapped, because the
   specification does not say how they decode.
 * Outside the stalled-transmitter phase of ``workload``, stalls are kept short
   enough that no vector is dropped, and the runs that allow no loss check
   that ``TX_DROPS`` stays zero.
 
-Failing runs that point at the design are listed in ``tb/pending``, which is
-empty at present.
+Failing runs that point at the design are listed in ``tb/pending``. At
+present ``sup_stop`` fails in its stop with three vectors stalled: the
+transmit idle flag rises for one cycle between two vectors that the crossing
+delivers after the stall, the stop takes it as idle once the drain wait is
+over, and the last vector of the frame is lost in the tx reset. The check
+runs last in ``sup_stop`` and reports the loss once.

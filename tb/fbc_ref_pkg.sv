@@ -68,6 +68,27 @@ package fbc_ref_pkg;
     return v[7:0] ^ v[15:8];
   endfunction
 
+  function automatic longint magnitude(longint value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic int bit_length(longint value);
+    int n;
+    n = 0;
+    while (value > 0) begin
+      value = value >> 1;
+      n++;
+    end
+    return n;
+  endfunction
+
+  // rf_gain of a frame from its bit length total
+  function automatic int gain_word(int bits, int limit);
+    int raw;
+    raw = 255 - 4 * bits;
+    return (raw > limit) ? limit : raw;
+  endfunction
+
   function automatic logic [63:0] identity_weight(int antenna);
     logic [63:0] w;
     w = 64'd0;
@@ -86,6 +107,13 @@ package fbc_ref_pkg;
     longint      hist_im [64][2][4];
     int          pushes [64];
 
+    // frame sums of the gain unit, and the bit length totals of ended frames
+    longint      leak_level;
+    longint      residual_sum;
+    longint      leak_sum;
+    int          frame_vectors;
+    int          frame_bits [$];
+
     // results of the last step, kept for diagnostics
     longint      last_y_re [2];
     longint      last_y_im [2];
@@ -101,6 +129,11 @@ package fbc_ref_pkg;
     // contents after a core reset and its initialisation
     function void init();
       frame = 0;
+      leak_level = 0;
+      residual_sum = 0;
+      leak_sum = 0;
+      frame_vectors = 0;
+      frame_bits.delete();
       for (int s = 0; s < 64; s++) begin
         for (int i = 0; i < 4; i++) begin
           weights[8 * s + i] = identity_weight(i);
@@ -132,6 +165,18 @@ package fbc_ref_pkg;
       hist_re = other.hist_re;
       hist_im = other.hist_im;
       pushes = other.pushes;
+      leak_level = other.leak_level;
+      residual_sum = other.residual_sum;
+      leak_sum = other.leak_sum;
+      frame_vectors = other.frame_vectors;
+      frame_bits = other.frame_bits;
+    endfunction
+
+    function void end_frame();
+      frame_bits.push_back(bit_length(leak_sum) + bit_length(residual_sum));
+      residual_sum = 0;
+      leak_sum = 0;
+      frame_vectors = 0;
     endfunction
 
     function bit taps_nonzero(int subband);
@@ -263,6 +308,9 @@ package fbc_ref_pkg;
       end
 
       if (commit) begin
+        // a frame start ends a frame cut short
+        if (v.sof && frame_vectors > 0) end_frame();
+
         // LMS on the history before this vector's push
         if (v.settings.lms && !tx_down) begin
           for (int k = 0; k < 2; k++) begin
@@ -315,7 +363,18 @@ package fbc_ref_pkg;
               else leak1[4 * s + a] = word;
             end
           end
+          leak_level = 0;
+          for (int a = 0; a < 4; a++) begin
+            word = (a < 2) ? leak0[4 * s + a] : leak1[4 * s + a];
+            leak_level += magnitude(s16(word[32 * (a & 1) +: 16])) + magnitude(s16(word[32 * (a & 1) + 16 +: 16]));
+          end
         end
+
+        // frame sums
+        for (int k = 0; k < 2; k++) residual_sum += magnitude(e_re[k]) + magnitude(e_im[k]);
+        leak_sum += leak_level;
+        frame_vectors++;
+        if (s == 63) end_frame();
 
         frame = fnum;
       end

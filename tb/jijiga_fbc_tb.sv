@@ -40,6 +40,7 @@ module jijiga_fbc_tb;
   localparam longint TWO_FRAMES_CYCLES  = 2 * 64 * 36;
   localparam longint STOP_ACK_CYCLES    = 2 * 64 * 36;
   localparam longint RELEASE_CYCLES     = 1000;
+  localparam longint ACK_AFTER_TX_CYCLES = 30;
 
   // Bench count of a refresh pass against PASS_CYCLES: one write crossing,
   // one STATUS poll round trip and the response bytes fit in this margin.
@@ -407,6 +408,7 @@ module jijiga_fbc_tb;
   int         tx_last_subband = -1;
   longint     tx_count = 0;
   real        tx_last_time = 0.0;
+  longint     tx_last_cycle = 0;
 
   fbc_model   model;
   fbc_model   fresh;
@@ -459,6 +461,7 @@ module jijiga_fbc_tb;
 
   function automatic void accept_match(int index, int fnum);
     void'(model.step(rx_q[index], fnum, 1'b0, 1'b1));
+    check_gain_frames();
     if (rx_q[index].sof && index >= resync_from) resync_from = -1;
     note_resume(index);
     sb_ptr = index + 1;
@@ -645,6 +648,7 @@ module jijiga_fbc_tb;
       if (sup_stop_ack && sup_stop_req) fail("tx vector sent while the core is stopped");
       tx_count++;
       tx_last_time = $realtime;
+      tx_last_cycle = core_cycle;
       check_tx(v);
     end
     tx_prev_stall = txs_valid && !txs_ready;
@@ -717,6 +721,8 @@ module jijiga_fbc_tb;
 
   // a core reset restarts the model; vectors accepted after it use the fresh one
   function automatic void note_core_reset();
+    gain_limit_now = 200;
+    gain_limit_next = 200;
     fresh.init();
     fresh_pending = 1'b1;
     fresh_time = $realtime;
@@ -742,20 +748,94 @@ module jijiga_fbc_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // rf gain ceiling
+  // rf gain
 
-  int     gain_ceiling = 200;
+  // GAIN_LIMIT in force, and the value a write under way may have set
+  int     gain_limit_now = 200;
+  int     gain_limit_next = 200;
+
+  // In runs where every popped vector reaches the scoreboard, each pulse is
+  // queued and matched in order with the frames the model sees end. A
+  // frame's pulse always comes before the vector that ends it leaves the
+  // transmit port.
+  bit     gain_exact = 1'b0;
+  int     pulse_value [$];
+  int     pulse_limit_now [$];
+  int     pulse_limit_next [$];
   longint rf_gain_updates = 0;
+  int     gain_frames = 0;
+  int     gain_clamped = 0;
+  int     gain_low = 255;
+  int     gain_high = 0;
   bit     core_rst_seen = 1'b0;
+  bit     gain_valid_prev = 1'b0;
+  logic [7:0] gain_prev = 8'd0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n && core_rst_seen && rf_gain_valid) fail("rf_gain_valid high during core reset");
+    if (core_rst_n && !core_rst_seen) begin
+      if (rf_gain_valid && gain_valid_prev) fail("rf_gain_valid high for two cycles in a row");
+      if (rf_gain != gain_prev && !rf_gain_valid) fail($sformatf("rf_gain changed from %0d to %0d without rf_gain_valid", gain_prev, rf_gain));
+    end
     core_rst_seen = !core_rst_n;
+    gain_valid_prev = rf_gain_valid;
+    gain_prev = rf_gain;
     if (core_rst_n && rf_gain_valid) begin
       rf_gain_updates++;
-      if (int'(rf_gain) > gain_ceiling) fail($sformatf("rf_gain %0d above GAIN_LIMIT %0d", rf_gain, gain_ceiling));
+      if (int'(rf_gain) > gain_limit_now && int'(rf_gain) > gain_limit_next) begin
+        fail($sformatf("rf_gain %0d above GAIN_LIMIT %0d", rf_gain, gain_limit_now));
+      end
+      if (gain_exact) begin
+        pulse_value.push_back(int'(rf_gain));
+        pulse_limit_now.push_back(gain_limit_now);
+        pulse_limit_next.push_back(gain_limit_next);
+      end
     end
   end
+
+  task automatic write_gain_limit(int value);
+    gain_limit_next = value;
+    reg_write(REG_GAIN_LIMIT, value);
+    gain_limit_now = value;
+  endtask
+
+  // frames the model has seen end, against the pulses so far
+  function automatic void check_gain_frames();
+    while (model.frame_bits.size() > 0) begin
+      int bits;
+      int value;
+      int expect_now;
+      int expect_next;
+      bits = model.frame_bits.pop_front();
+      if (!gain_exact) continue;
+      gain_frames++;
+      if (pulse_value.size() == 0) begin
+        fail($sformatf("frame %0d ended (bit lengths %0d) with no rf_gain_valid pulse before its last vector left the transmit port",
+                       gain_frames, bits));
+        continue;
+      end
+      value = pulse_value.pop_front();
+      expect_now = gain_word(bits, pulse_limit_now.pop_front());
+      expect_next = gain_word(bits, pulse_limit_next.pop_front());
+      if (value != expect_now && value != expect_next) begin
+        fail($sformatf("rf_gain %0d at the end of frame %0d, expected %0d (bit lengths %0d)", value, gain_frames, expect_now, bits));
+      end
+      if (255 - 4 * bits > value) gain_clamped++;
+      if (value < gain_low) gain_low = value;
+      if (value > gain_high) gain_high = value;
+    end
+  endfunction
+
+  // after the last frame has left, no pulse may be left over
+  task automatic check_gain_done(string where);
+    wait_core_cycles(100);
+    check_gain_frames();
+    if (!gain_exact) return;
+    if (model.frame_vectors != 0) fail($sformatf("%s: the stream stopped inside a frame", where));
+    if (pulse_value.size() != 0) fail($sformatf("%s: %0d rf_gain_valid pulses with no frame ended", where, pulse_value.size()));
+    if (gain_frames == 0) fail($sformatf("%s: no frame end checked against rf_gain", where));
+    $display("[%0t] rf_gain checked at %0d frame ends, values %0d to %0d, %0d at GAIN_LIMIT", $realtime, gain_frames, gain_low, gain_high, gain_clamped);
+  endtask
 
   // ---------------------------------------------------------------------
   // supervisor handshake monitor
@@ -1294,6 +1374,7 @@ module jijiga_fbc_tb;
   logic [63:0] file_clear2_all [768];
   logic [63:0] file_clear1 [64];
   logic [63:0] file_clear2 [64];
+  logic [63:0] file_rounding [66];
 
   function automatic bit file_loaded(string name, logic [63:0] last);
     if (last == FILE_EMPTY) begin
@@ -1312,18 +1393,21 @@ module jijiga_fbc_tb;
     foreach (file_clear2[i]) file_clear2[i] = FILE_EMPTY;
     foreach (file_pass2_all[i]) file_pass2_all[i] = FILE_EMPTY;
     foreach (file_clear2_all[i]) file_clear2_all[i] = FILE_EMPTY;
+    foreach (file_rounding[i]) file_rounding[i] = FILE_EMPTY;
     $readmemh("tests/cases/jacobi_g.hex", file_g);
     $readmemh("tests/cases/jacobi_g2.hex", file_g2);
     $readmemh("tests/cases/jacobi_pass1.hex", file_pass1);
     $readmemh("tests/cases/jacobi_pass2.hex", file_pass2_all);
     $readmemh("tests/cases/jacobi_clear1.hex", file_clear1);
     $readmemh("tests/cases/jacobi_clear2.hex", file_clear2_all);
+    $readmemh("tests/cases/refresh_rounding.hex", file_rounding);
     ok = file_loaded("tests/cases/jacobi_g.hex", file_g[511]);
     ok = file_loaded("tests/cases/jacobi_g2.hex", file_g2[511]) && ok;
     ok = file_loaded("tests/cases/jacobi_pass1.hex", file_pass1[1535]) && ok;
     ok = file_loaded("tests/cases/jacobi_pass2.hex", file_pass2_all[18431]) && ok;
     ok = file_loaded("tests/cases/jacobi_clear1.hex", file_clear1[63]) && ok;
     ok = file_loaded("tests/cases/jacobi_clear2.hex", file_clear2_all[767]) && ok;
+    ok = file_loaded("tests/cases/refresh_rounding.hex", file_rounding[65]) && ok;
   endtask
 
   // column of V that weight column k equals, or -1
@@ -1373,8 +1457,8 @@ module jijiga_fbc_tb;
     int picked [$];
 
     bring_up();
-    gain_ceiling = rand_range(100, 255);
-    reg_write(REG_GAIN_LIMIT, gain_ceiling);
+    gain_exact = 1'b1;
+    write_gain_limit(255);
     src_settings = random_settings(1'b1, 1'b0);
     refresh_on = 1'b1;
     write_settings();
@@ -1394,6 +1478,9 @@ module jijiga_fbc_tb;
     if (value[5:0] != 6'b000011 && value[5:0] != 6'b000001) begin
       fail($sformatf("STATUS %02h during plain traffic", value[5:0]));
     end
+
+    // a ceiling below the frames' gain words from here on
+    write_gain_limit(rand_range(120, 170));
 
     // one pass under traffic, counted by the bench and by PASS_CYCLES
     refresh_on = 1'b0;
@@ -1488,6 +1575,17 @@ module jijiga_fbc_tb;
     $display("[%0t] TX_DROPS %0d, bench saw %0d vectors dropped", $realtime, value[15:0], drops_seen);
     if (drops_seen == 0) fail("a stalled transmitter dropped no vector");
     if (int'(value[15:0]) != drops_seen) fail($sformatf("TX_DROPS %0d, but %0d vectors were dropped", value[15:0], drops_seen));
+
+    // supervisor stops with the last vector stalled through the drain wait
+    source_start();
+    run_frames(1);
+    for (int n = 0; n < 3; n++) begin
+      wait_ns(rand_range(0, 12000) + 0.41);
+      stalled_stop(1, $sformatf("workload stop %0d, last vector stalled", n));
+      run_frames(1);
+    end
+    quiesce("workload stops");
+    check_gain_done("workload");
   endtask
 
   // history of one subband against the model; the slot of the newest
@@ -1572,6 +1670,7 @@ module jijiga_fbc_tb;
     logic [31:0] value;
 
     bring_up();
+    gain_exact = 1'b1;
     src_settings = random_settings(1'b1, 1'b0);
     refresh_on = 1'b1;
     write_settings();
@@ -1644,6 +1743,7 @@ module jijiga_fbc_tb;
     quiesce("reset_rx");
     reg_read(REG_TX_DROPS, value);
     if (value[15:0] != 16'd0) fail($sformatf("TX_DROPS %0d", value[15:0]));
+    check_gain_done("reset_rx");
   endtask
 
   // tx reset mid-frame, and while the sink stalls
@@ -1730,7 +1830,7 @@ module jijiga_fbc_tb;
     write_settings();
     wait_refresh_idle("reset_cfg");
     tx_mode = TX_RANDOM;
-    gain_ceiling = 200;
+    gain_exact = 1'b1;
     old_limit = 200;
     source_start();
     run_frames(1);
@@ -1738,8 +1838,8 @@ module jijiga_fbc_tb;
     for (int cut = 0; cut < 9; cut++) begin
       int in_base;
       int out_base;
-      new_limit = rand_range(120, 255);
-      if (int'(new_limit) < gain_ceiling) gain_ceiling = int'(new_limit);
+      new_limit = rand_range(64, 255);
+      gain_limit_next = int'(new_limit);
       in_base = pkt_in_taken;
       out_base = pkt_out_taken;
       fork
@@ -1776,7 +1876,8 @@ module jijiga_fbc_tb;
       end
       if (value[7:0] == old_limit[7:0] || value[7:0] == new_limit[7:0]) begin
         old_limit = value;
-        gain_ceiling = int'(value[7:0]);
+        gain_limit_now = int'(value[7:0]);
+        gain_limit_next = gain_limit_now;
       end
       run_frames(1);
     end
@@ -1795,6 +1896,7 @@ module jijiga_fbc_tb;
     end
     reg_read(REG_TX_DROPS, value);
     if (value[15:0] != 16'd0) fail($sformatf("TX_DROPS %0d", value[15:0]));
+    check_gain_done("reset_cfg");
   endtask
 
   // both clocks stopped together, restarted in either order
@@ -1897,6 +1999,47 @@ module jijiga_fbc_tb;
         wait_resume();
       end
     join
+  endtask
+
+  // Stop with the transmitter stalled from the moment only the given
+  // number of accepted vectors is still to be sent until well after the
+  // drain wait. The acknowledge must follow the last transfer within
+  // ACK_AFTER_TX_CYCLES, and nothing may be left behind.
+  task automatic stalled_stop(int queued, string what);
+    longint latency;
+    int window;
+    window = -1;
+    fork
+      sup_request();
+      begin
+        while (!(sup_stop_req && rx_q.size() > 0 && rx_q[rx_q.size() - 1].subband == 6'd63
+                 && core_cycle - rx_cycle[rx_cycle.size() - 1] > 60 && rx_q.size() - sb_ptr <= queued)) begin
+          @(posedge core_clk);
+        end
+        tx_mode = TX_LOW;
+        wait_core_cycles(rand_range(200, 350));
+        tx_mode = TX_ALWAYS;
+      end
+    join
+    latency = core_cycle - tx_last_cycle;
+    $display("[%0t] %s: acknowledge %0d core cycles after the last transmit transfer", $realtime, what, latency);
+    if (latency > ACK_AFTER_TX_CYCLES) begin
+      fail($sformatf("%s: acknowledged %0d core cycles after the last transfer, more than %0d", what, latency, ACK_AFTER_TX_CYCLES));
+    end
+    check_stopped(1'b1, what);
+
+    // Vectors left behind are reported once. The core has processed them,
+    // so the model commits them as well and the frame at the pins may end
+    // early.
+    if (!drained()) begin
+      window = open_window();
+      while (!drained()) accept_match(sb_ptr, model.next_frame(rx_q[sb_ptr].sof));
+    end
+    wait_ns(rand_range(300, 1000));
+    sup_release();
+    expect_resume(what, sup_req_fall_time, 0.0);
+    wait_resume();
+    if (window >= 0) close_window(window);
   endtask
 
   task automatic test_sup_stop();
@@ -2037,6 +2180,13 @@ module jijiga_fbc_tb;
     wait_resume();
     run_frames(2);
 
+    // transmitter stalled through the drain wait, first with one vector
+    // left, then with three, which must all be sent before the acknowledge
+    stalled_stop(1, "stop with the last vector stalled");
+    run_frames(1);
+    stalled_stop(3, "stop with three vectors stalled");
+    run_frames(1);
+
     quiesce("sup_stop");
     reg_read(REG_TX_DROPS, value);
     if (value[15:0] != 16'd0) fail($sformatf("TX_DROPS %0d", value[15:0]));
@@ -2072,14 +2222,7 @@ module jijiga_fbc_tb;
         0: clock_stop_event(1'b1, rand_range(1000, 5000), $sformatf("stop %0d: rx_clk", n));
         1: clock_stop_event(1'b0, rand_range(1000, 5000), $sformatf("stop %0d: tx_clk", n));
         2: both_clocks_stop();
-        default: begin
-          sup_request();
-          check_stopped(1'b1, $sformatf("stop %0d: supervisor", n));
-          wait_ns(rand_range(500, 3000));
-          sup_release();
-          expect_resume($sformatf("stop %0d: supervisor", n), sup_req_fall_time, 0.0);
-          wait_resume();
-        end
+        default: stalled_stop(1, $sformatf("stop %0d: supervisor, last vector stalled", n));
       endcase
       run_frames(1);
     end
@@ -2126,6 +2269,13 @@ module jijiga_fbc_tb;
   endtask
 
   task automatic compare_pass(logic [63:0] file [1536], int s, string which);
+    logic [63:0] record [24];
+    for (int i = 0; i < 24; i++) record[i] = file[24 * s + i];
+    compare_record(record, s, which);
+  endtask
+
+  // eigenbases and weights of one subband against 24 expected words
+  task automatic compare_record(logic [63:0] record [24], int s, string which);
     logic [63:0] word;
     int wrong;
     string first;
@@ -2135,10 +2285,10 @@ module jijiga_fbc_tb;
       int sel;
       sel = (i < 8) ? SEL_EIG_RX : (i < 16) ? SEL_EIG_TX : SEL_WEIGHTS;
       mem_read64(sel, 8 * s + (i % 8), word);
-      if (word != file[24 * s + i]) begin
+      if (word != record[i]) begin
         if (wrong == 0) begin
           first = $sformatf("%s word %0d reads %016h, expected %016h",
-                            (i < 8) ? "eig_rx" : (i < 16) ? "eig_tx" : "weights", i % 8, word, file[24 * s + i]);
+                            (i < 8) ? "eig_rx" : (i < 16) ? "eig_tx" : "weights", i % 8, word, record[i]);
         end
         wrong++;
       end
@@ -2206,6 +2356,7 @@ module jijiga_fbc_tb;
     load_files(ok);
     if (!ok) return;
     bring_up();
+    gain_exact = 1'b1;
     src_settings = random_settings(1'b1, 1'b0);
     refresh_on = 1'b0;
     write_settings();
@@ -2289,6 +2440,31 @@ module jijiga_fbc_tb;
     source_start();
     run_frames(2);
     quiesce("refresh after pass 2");
+    check_gain_done("refresh");
+
+    // Two leakage matrices whose refresh from the identity depends on the
+    // lowest bits of the transform's sums. A core reset gives the identity.
+    core_rst_n = 1'b0;
+    note_core_reset();
+    wait_ns(300.0);
+    core_rst_n = 1'b1;
+    wait_init("refresh rounding cases");
+    write_control();
+    wait_refresh_idle("refresh rounding cases");
+    for (int c = 0; c < 2; c++) begin
+      int s;
+      s = int'(file_rounding[33 * c][5:0]);
+      for (int a = 0; a < 4; a++) begin
+        mem_write64(SEL_LEAK0, 4 * s + a, file_rounding[33 * c + 1 + a]);
+        mem_write64(SEL_LEAK1, 4 * s + a, file_rounding[33 * c + 5 + a]);
+      end
+    end
+    one_pass("rounding cases", cycles);
+    for (int c = 0; c < 2; c++) begin
+      logic [63:0] record [24];
+      for (int i = 0; i < 24; i++) record[i] = file_rounding[33 * c + 9 + i];
+      compare_record(record, int'(file_rounding[33 * c][5:0]), "rounding case");
+    end
   endtask
 
   // eigenbasis read racing the refresh write-back
@@ -2395,6 +2571,68 @@ module jijiga_fbc_tb;
     if (longint'(value[15:0]) > longint'(base_cycles) + TORN_PASS_MARGIN) fail($sformatf("pass with a cfg reset took %0d core cycles", value[15:0]));
   endtask
 
+  // Memory and register requests back to back while the supervisor stops
+  // and restarts the core. The read that opens each round is sent at an
+  // offset from the stop request that moves by 8 core cycles a round, so
+  // that some round has a memory access in flight as the core clock stops.
+  // The requests that follow wait for the restart, and every answer must
+  // still be its own.
+  task automatic requests_across_stops();
+    logic [63:0] weight;
+    logic [63:0] leak;
+    logic [63:0] history;
+    logic [31:0] value;
+    logic [31:0] tap;
+    int weight_word;
+    int leak_word;
+    int history_word;
+    int tap_word;
+
+    weight_word = rand_range(0, 511);
+    leak_word = rand_range(0, 255);
+    history_word = rand_range(0, 255);
+    tap_word = rand_range(0, 255);
+    weight = {rand32(), rand32()};
+    leak = {rand32(), rand32()};
+    history = {rand32(), rand32()};
+    mem_write64(SEL_WEIGHTS, weight_word, weight);
+    mem_write64(SEL_LEAK1, leak_word, leak);
+    mem_write64(SEL_HISTORY, history_word, history);
+    for (int round = 0; round < 12; round++) begin
+      int offset;
+      int half;
+      offset = 8 * round - 48;
+      half = round % 2;
+      @(posedge cfg_clk);
+      fork
+        begin
+          wait_core_cycles((offset < 0) ? -offset : 0);
+          sup_request();
+          wait_ns(rand_range(200, 600));
+          sup_release();
+        end
+        begin
+          wait_core_cycles((offset > 0) ? offset : 0);
+          reg_read(mem_address(SEL_WEIGHTS, weight_word, half), value);
+          if (value != weight[32 * half +: 32]) fail($sformatf("round %0d: weights word %0d read %08h across a stop", round, weight_word, value));
+          reg_read(mem_address(SEL_LEAK1, leak_word, 1 - half), value);
+          if (value != leak[32 * (1 - half) +: 32]) fail($sformatf("round %0d: leak1 word %0d read %08h across a stop", round, leak_word, value));
+          tap = rand32();
+          mem_write_taps(round % 4, tap_word, tap);
+          mem_write_taps((round + 1) % 4, tap_word, ~tap);
+          reg_read(REG_PROBE_LEVEL, value);
+          if (value[7:0] != src_settings.level) fail($sformatf("round %0d: PROBE_LEVEL read %0d across a stop", round, value[7:0]));
+          reg_read(mem_address(SEL_HISTORY, history_word, half), value);
+          if (value != history[32 * half +: 32]) fail($sformatf("round %0d: history word %0d read %08h across a stop", round, history_word, value));
+          mem_read_taps(round % 4, tap_word, value);
+          if (value != tap) fail($sformatf("round %0d: taps%0d word %0d read %08h, written %08h", round, round % 4, tap_word, value, tap));
+          mem_read_taps((round + 1) % 4, tap_word, value);
+          if (value != ~tap) fail($sformatf("round %0d: taps%0d word %0d read %08h, written %08h", round, (round + 1) % 4, tap_word, value, ~tap));
+        end
+      join
+    end
+  endtask
+
   // packet protocol corners
   task automatic test_pkt();
     logic [31:0] value;
@@ -2448,10 +2686,9 @@ module jijiga_fbc_tb;
     reg_read(REG_RELAY_GAIN, value);
     if (value[7:0] != src_settings.gain) fail("RELAY_GAIN read back wrong");
     value = rand_range(0, 255);
-    reg_write(REG_GAIN_LIMIT, value);
+    write_gain_limit(int'(value[7:0]));
     reg_read(REG_GAIN_LIMIT, low);
     if (low[7:0] != value[7:0]) fail("GAIN_LIMIT read back wrong");
-    gain_ceiling = int'(value[7:0]);
 
     // memory windows, with back-pressure and gaps in requests
     pkt_out_stall = 50;
@@ -2500,6 +2737,7 @@ module jijiga_fbc_tb;
     if (value != ID_VALUE) fail("ID read through a long stall wrong");
     pkt_out_stall = 0;
     pkt_in_gaps = 1'b0;
+    requests_across_stops();
 
     // unmapped addresses leave everything as it was
     unmapped[0] = 16'h000C;
@@ -2520,7 +2758,7 @@ module jijiga_fbc_tb;
     reg_read(REG_PROBE_LEVEL, value);
     if (value[7:0] != src_settings.level) fail("a write to an unmapped address changed PROBE_LEVEL");
     reg_read(REG_GAIN_LIMIT, value);
-    if (int'(value[7:0]) != gain_ceiling) fail("a write to an unmapped address changed GAIN_LIMIT");
+    if (int'(value[7:0]) != gain_limit_now) fail("a write to an unmapped address changed GAIN_LIMIT");
 
     // bad commands, then a good request
     foreach (bytes[n]) bytes[n] = 8'd0;
