@@ -37,6 +37,12 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.sha
 $(GROUTE_DB): $(GROUTE_DIR)/inputs.sha
 	$(call layout_stage,groute,$(GROUTE_DIR))
 
+$(CTS_DB): $(CTS_DIR)/inputs.sha
+	$(call layout_stage,cts,$(CTS_DIR))
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha
+	$(call layout_stage,route,$(FINAL_DIR))
+
 # Equivalence of the last layout netlist with the RTL. The checker refuses
 # paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one folder below. Scan is held off and the
