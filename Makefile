@@ -16,6 +16,8 @@ SYNTH_DIR = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
 GROUTE_DIR = $(BUILD)/groute
+CTS_DIR = $(BUILD)/cts
+FINAL_DIR = $(BUILD)/final
 
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 export RTL_FILES
@@ -24,17 +26,23 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOORPLAN_DB = $(FLOORPLAN_DIR)/floorplan.odb
 PLACE_DB = $(PLACE_DIR)/place.odb
 GROUTE_DB = $(GROUTE_DIR)/groute.odb
-export NETLIST FLOORPLAN_DB PLACE_DB GROUTE_DB
+CTS_DB = $(CTS_DIR)/cts.odb
+FINAL_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
+export NETLIST FLOORPLAN_DB PLACE_DB GROUTE_DB CTS_DB
 
 KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
 LAYOUT_SCRIPTS = $(KIT_VIEWS) flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 
-.PHONY: synth floorplan place groute equivalence early check-floorplan picture clean FORCE
+.PHONY: synth floorplan place groute cts route gds equivalence early check-floorplan picture clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 groute: $(GROUTE_DB)
+cts: $(CTS_DB)
+route: $(FINAL_DB)
+gds: $(FINAL_GDS)
 
 # A stage's input digest is rewritten only when its content changes, so the
 # stage runs again only then.
@@ -56,7 +64,21 @@ $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
 $(GROUTE_DIR)/inputs.sha: $(PLACE_DB) FORCE
 	$(call digest,$(PLACE_DB) $(FUNC_SDC) $(KIT_VIEWS) flow/config.mk flow/groute.tcl $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
 
+$(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
+	$(call digest,$(PLACE_DB) $(FUNC_SDC) $(KIT_VIEWS) $(FAST_LIB_FILES) flow/config.mk flow/cts.tcl $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
+
+$(FINAL_DIR)/inputs.sha: $(CTS_DB) FORCE
+	$(call digest,$(CTS_DB) $(FUNC_SDC) $(KIT_VIEWS) $(FAST_LIB_FILES) flow/config.mk flow/groute.tcl flow/route.tcl $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
+
 include tools/tools.mk
+
+# GDS of the routed block with the kit's cells and SRAMs merged
+KIT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(call view,gds,$(m).gds,sg13g2_sram))
+
+$(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def=$(FINAL_DIR)/$(DESIGN_NAME).def -rd out=$@ \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(KIT_GDS)" \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 
 # sign-off's early checks on the placed design
 early: $(PLACE_DB)

@@ -53,3 +53,21 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1
+
+# fast corner, for hold and removal after the tree
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(call view,lib,$(m)_fast_1p32V_m55C.lib,sg13g2_sram))
+
+# clock tree
+export CTS_BUFFER_DISTANCE = 600
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.4
+export CTS_ROOT_OFFSET = 40
+export HOLD_SLACK_MARGIN = 0.1
+
+# detailed route
+export CLOCK_TRUNK_LAYERS = Metal4-Metal5
+export ROUTE_THREADS = 8
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

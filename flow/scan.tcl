@@ -258,7 +258,7 @@ proc scan_stitch_chains {} {
                     # Lockup latch on the launching clock, open while it is low.
                     set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$position"]
                     set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_${chain}_$position"]
-                    set tie_net [odb::dbNet_create $block "scan_lockup_tie_${chain}_$position"]
+                    set tie_net [odb::dbNet_create $block "scan_lockup_high_${chain}_$position"]
                     set latch_net [odb::dbNet_create $block "scan_lockup_q_${chain}_$position"]
                     [$tie findITerm L_HI] connect $tie_net
                     [$latch findITerm RESET_B] connect $tie_net

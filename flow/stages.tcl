@@ -11,8 +11,20 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty $lib
+
+# From the tree on, hold and removal are repaired at the fast corner too.
+if {$stage in {cts route}} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(SLOW_LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 proc save_stage {out name} {
@@ -24,6 +36,17 @@ proc save_stage {out name} {
 proc report_stage {out name} {
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/$name.setup.rpt
     report_checks -path_delay min -group_path_count 5 -digits 3 > $out/$name.hold.rpt
+    if {[info exists ::clock_tree_built]} {
+        report_checks -path_delay min -group_path_count 5 -digits 3 -corner fast > $out/$name.hold_fast.rpt
+        report_checks -path_delay max -group_path_count 1 -format end -digits 3 -corner slow > $out/$name.summary
+        report_checks -path_delay min -group_path_count 1 -format end -digits 3 -corner slow >> $out/$name.summary
+        report_checks -path_delay min -group_path_count 1 -format end -digits 3 -corner fast >> $out/$name.summary
+        report_worst_slack -max -digits 3 >> $out/$name.summary
+        report_worst_slack -min -digits 3 >> $out/$name.summary
+        report_tns -digits 3 >> $out/$name.summary
+        report_design_area >> $out/$name.summary
+        return
+    }
     report_checks -path_delay max -group_path_count 1 -format end -digits 3 > $out/$name.summary
     report_checks -path_delay min -group_path_count 1 -format end -digits 3 >> $out/$name.summary
     report_worst_slack -max -digits 3 >> $out/$name.summary
@@ -90,6 +113,26 @@ switch $stage {
         estimate_parasitics -global_routing
         save_stage $out groute
         report_stage $out groute
+    }
+    cts {
+        read_db $::env(PLACE_DB)
+        read_sdc $::env(FUNC_SDC)
+        source $::env(SETRC_TCL)
+        set_dont_use $::env(DONT_USE_CELLS)
+        source $flow/cts.tcl
+        save_stage $out cts
+        report_stage $out cts
+    }
+    route {
+        read_db $::env(CTS_DB)
+        set ::clock_tree_built 1
+        read_sdc $::env(FUNC_SDC)
+        source $::env(SETRC_TCL)
+        set_dont_use $::env(DONT_USE_CELLS)
+        source $flow/route.tcl
+        save_stage $out $::env(DESIGN_NAME)
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+        report_stage $out route
     }
     default {
         error "unknown stage $stage"

@@ -6,7 +6,8 @@ slack, total negative setup slack and worst hold slack at the slow corner,
 with 5% OCV and the clock uncertainties, ideal clocks and wires estimated
 from the global routes (from the placement where the run stopped there).
 Overflow is the global router's count of tracks over the adjusted capacity.
-No run has reached detailed routing, so no DRC count exists yet. Area is the
+The DRC count is the detailed router's. Routed runs read hold at the worse of
+the slow and fast corners, with propagated clocks and extracted wires. Area is the
 design area, macros included, and the cell count is that of synthesis at two
 lanes.
 
@@ -42,6 +43,8 @@ global-route 25        95331   global rt.   +0.627    0         -0.655      0   
 global-route 26        89822   global rt.   +0.341    0         -0.659      3         n/a  2,743,987
 global-route 27        89822   global rt.   +0.090    0         -0.647      2         n/a  2,744,388
 last                   89822   global rt.   +0.075    0         -0.653      0         n/a  2,747,772
+clock-tree-route 1     89822   routed       +0.050    0         -0.643      0         0    2,789,931
+clock-tree-route 2     89822   routed       -0.262    -0.454    +0.091      0         0    2,791,503
 =====================  ======  ===========  ========  ========  ==========  ========  ===  =============
 
 The synthesis figure in brackets is synthesis's own estimate. Run 15 left
