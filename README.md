@@ -17,8 +17,10 @@ plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures come from commit `44355e3` (`make ci` from a clean clone, 12 minutes)
-unless a row names another run. Nothing is signed off yet: the block has not
+Bench, coverage, mutant, synthesis and placement figures come from commit
+`44355e3` (`make ci` from a clean clone, 12 minutes); routed figures from the
+run named in their row, on the RTL of commit `44355e3` (before the transmit
+port fix of `b35017a`). Nothing is signed off yet: the block has not
 been routed to GDS in a committed run, and the sign-off command has not been
 run whole on it.
 
@@ -36,7 +38,10 @@ run whole on it.
 | Constraints | clean early sign-off | lock, sdc, constrained, exceptions pass | `make early` |
 | Coverage | 90% lines and branches | 98.5% lines, 97.3% branches | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 90.0% | sign-off `mutants` |
-| Timing at slow and fast, both modes, trees, IR drop, DRC, LVS | sign-off | not run yet | |
+| Routed setup and hold, func mode | met at slow, hold at slow and fast | core WNS -0.071 ns, a crossing bound -0.262 ns; hold +0.222 ns slow, +0.091 ns fast | layout tool on extracted wires, `runs/clock-tree-route.rst` run 2 |
+| Core clock tree | insertion 3.0 ns, skew 0.6 ns | 2.08 to 2.43 ns, skew 0.345 ns | tree builder's report, run 2 (no own per-register report yet) |
+| Router DRC, overflow | none | 0, 0 | `runs/clock-tree-route.rst` run 2 |
+| Sign-off timing in both modes, IR drop, DRC, LVS, crossings | sign-off | not run yet | `signoff/pending` |
 
 ## What is open
 
@@ -50,12 +55,17 @@ run whole on it.
   rotated rows that the next pivot needs, but the last eigenvector write
   lands 35 cycles after the pivot read. The refresh budget is met; see
   [doc/spec/jacobi.rst](doc/spec/jacobi.rst).
-* Clock trees, routing, GDS and the whole sign-off run are the next stage;
-  the floorplan, grid, scan chains and placement are in place. The shift
-  mode is held only to the early sign-off so far.
-* The bench checks `rf_gain` only against `GAIN_LIMIT`, and the four-state
-  reset check cannot see a missing core reset on the RTL, since Verilog's
-  `if` treats an unknown condition as false.
+* The block is routed and streamed to GDS (`make` stages `cts` and `route`),
+  but the whole sign-off has not been run on it, so nothing is signed off.
+  The own scripts still missing are the tree report per register, the scan
+  shift simulation through every chain and the four-state reset check on the
+  final netlist. The shift mode is held only to the early sign-off so far.
+  Every open item stands in `signoff/pending`.
+* Routed setup misses by 0.071 ns on a refresh engine path and by 0.262 ns on
+  the supervisor request into its synchronizer (a bound of two core periods).
+* The four-state reset check cannot see a missing core reset on the RTL,
+  since Verilog's `if` treats an unknown condition as false; it fails on a
+  held cfg reset.
 
 ## Building and testing
 
