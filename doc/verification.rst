@@ -56,7 +56,8 @@ same twelve plusargs entries.
    * - ``+test=pkt``
      - about 35,000
 
-All twelve runs take about 10 s together on the simulator at RTL.
+All twelve runs take about 10 s together in Verilator, as the sign-off runs
+them, and about 40 s in ``tests/run_bench.sh``.
 
 Test plan
 ---------
@@ -142,7 +143,7 @@ Test plan
        acknowledge, ports held while stopped, the stalled vector kept, no
        lost or repeated vector outside the rx-stop case, a request waiting
        for the restart, ``sup_stop_ack`` staying high through a core reset,
-       the acknowledge within 30 core cycles of the last transmit transfer.
+       the acknowledge within 34 core cycles of the last transmit transfer.
      - R5, R6, R7, M3, idle-channelizer case.
    * - ``stops4`` (two seeds)
      - Four stops and restarts at random phases, drawn from rx, tx and both
@@ -150,7 +151,7 @@ Test plan
        supervisor stop stalls the transmitter on the last vector through the
        drain wait.
      - No vector lost, repeated or corrupted outside the stop windows, each
-       domain whole again within two frames, the acknowledge within 30 core
+       domain whole again within two frames, the acknowledge within 34 core
        cycles of the last transmit transfer.
      - Stop and restart target.
    * - ``refresh``
@@ -230,12 +231,12 @@ model ends a frame, the oldest pulse must be there and hold min(GAIN_LIMIT,
 fails, and no pulse may be left over at the end. ``rf_gain`` may change only
 with ``rf_gain_valid``, which is never high for two cycles in a row.
 
-The stop acknowledge bound of 30 core cycles after the last transmit transfer
-is the sum of the steps that follow it: the idle flag (one tx cycle), its
-synchronizer (three core cycles), the hold and release flops, the peers'
-flag synchronizers (three), the gate and acknowledge flops, and the
-acknowledge synchronizer on ``cfg_clk`` (up to three cfg cycles), 26 core
-cycles in all. The current design takes 22 to 24.
+The stop acknowledge bound of 34 core cycles after the last transmit transfer
+is the sum of the steps that follow it, with two cycles of margin: the idle
+flag (four quiet tx cycles), its synchronizer (three core cycles), the hold
+and release flops, the peers' flag synchronizers (three), the gate and
+acknowledge flops, and the acknowledge synchronizer on ``cfg_clk`` (up to
+three cfg cycles), 32 core cycles in all. The current design takes 26 to 30.
 
 Figures
 -------
@@ -287,9 +288,8 @@ What is not checked
   enough that no vector is dropped, and the runs that allow no loss check
   that ``TX_DROPS`` stays zero.
 
-Failing runs that point at the design are listed in ``tb/pending``. At
-present ``sup_stop`` fails in its stop with three vectors stalled: the
-transmit idle flag rises for one cycle between two vectors that the crossing
-delivers after the stall, the stop takes it as idle once the drain wait is
-over, and the last vector of the frame is lost in the tx reset. The check
-runs last in ``sup_stop`` and reports the loss once.
+Failing runs that point at the design are listed in ``tb/pending``, which is
+empty at present. The stop with three vectors stalled in ``sup_stop`` once
+found the transmit idle flag rising for one cycle between two vectors that
+the crossing delivered after the stall, which lost the last vector of the
+frame. It reports such a loss once and lets the run go on.

@@ -40,7 +40,7 @@ module jijiga_fbc_tb;
   localparam longint TWO_FRAMES_CYCLES  = 2 * 64 * 36;
   localparam longint STOP_ACK_CYCLES    = 2 * 64 * 36;
   localparam longint RELEASE_CYCLES     = 1000;
-  localparam longint ACK_AFTER_TX_CYCLES = 30;
+  localparam longint ACK_AFTER_TX_CYCLES = 34;
 
   // Bench count of a refresh pass against PASS_CYCLES: one write crossing,
   // one STATUS poll round trip and the response bytes fit in this margin.
