@@ -34,7 +34,9 @@ export NETLIST FLOORPLAN_DB PLACE_DB GROUTE_DB CTS_DB
 KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
 LAYOUT_SCRIPTS = $(KIT_VIEWS) flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 
-.PHONY: synth floorplan place groute cts route gds equivalence early check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place groute cts route gds equivalence early check-floorplan picture clean FORCE
+
+all: gds
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -92,10 +94,10 @@ check-floorplan: $(PLACE_DB)
 	FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACE_DEF=$(CHECK_PLACE_DEF) \
 	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
-# pictures of the placed design and of global-route congestion
-picture: $(GROUTE_DB)
+# pictures of the routed block and of global-route congestion
+picture: $(FINAL_DB) $(GROUTE_DB)
 	mkdir -p $(BUILD)/picture
-	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_DIR=$(BUILD)/picture \
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_DIR=$(BUILD)/picture \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture.log; exit 1; }
 	klayout -zz -r scripts/congestion_map.py -rd def=$(PLACE_DIR)/place.def -rd report=$(GROUTE_DIR)/congestion.rpt \
@@ -117,6 +119,17 @@ unit:
 
 reset-x:
 	NETLIST=$(if $(wildcard $(NETLIST)),$(NETLIST)) sh tests/reset_x.sh
+
+# checks of the routed block
+.PHONY: layout-checks scan-shift reset-x-final
+
+layout-checks: scan-shift reset-x-final
+
+scan-shift: $(FINAL_DB)
+	NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v sh tests/scan_shift.sh
+
+reset-x-final: $(FINAL_DB)
+	NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v sh tests/reset_x.sh
 
 tests: bench unit reset-x
 

@@ -256,6 +256,45 @@ must be low, and a ``STATUS`` read issued at that moment must show
 ``rx_down`` (or ``tx_down``). The core samples the read some cycles after its
 last byte, so the register check is slightly looser than the port check.
 
+Checks of the layout netlist
+----------------------------
+
+Three checks of our own run on the routed netlist (``make layout-checks``),
+because the sign-off neither traces scan chains nor simulates the netlist.
+
+``tests/scan_shift.sh`` first traces every chain with
+``scripts/scan_chains.py``, from ``scan_out[i]`` back through buffers, delay
+cells, inverters, lockup latches and scan data pins to ``scan_in[i]``. It
+fails if a chain ends anywhere else, forks, loops or shares a flop, if any
+scan flop lies on no chain, or if a chain is more than ``SCAN_LENGTH_SPREAD``
+(5%) from the mean length. The testbench (``tests/scan_shift_tb.sv``) then
+holds ``test_mode`` and ``scan_en`` high with every reset pin released,
+clocks ``core_clk`` at 40 ns and shifts a different pseudo-random sequence
+into each of the eight chains. Each ``scan_out`` must repeat its input exactly
+the traced length later, with no unknown bit before that. The simulation has
+no delays, so hold on the chains and the phase of the lockup latches are left
+to timing analysis, and capture is left to the equivalence proof.
+
+We saw it fail on three broken copies of a layout netlist. With the scan data
+nets of two flops on chains 2 and 5 swapped, the tracer reported
+``chain 2: reaches input port scan_in[5] after 1755 flops`` and a spread of
+6.06%, and the simulation alone, given the good lengths, found 121 wrong bits
+on each of the two chains. With one link tied low, the tracer reported the
+chain ending on a tie and 900 flops on no chain. With one flop's scan enable
+tied low, the tracer passed and the simulation found 130 wrong bits on
+chain 5.
+
+``tests/reset_x.sh`` with ``NETLIST`` set runs the four-state reset check of
+the RTL on the routed netlist as well, with the kit's cell and SRAM models.
+Every control output must be known from 500 ns after the resets release,
+sampled every 100 ns for 20 us. ``scan_out`` is not a control output: in the
+netlist it carries the last flop of a chain, which in function mode holds
+data, and the first run found it unknown there (the last flop of chain 0
+captures SRAM read words). On the netlist the check fails with a reset pin
+held inactive (``+hold_reset=core`` gave 600 of 1,200 samples unknown),
+which the RTL run cannot show, because there an unknown ``if`` condition is
+taken as false.
+
 What is not checked
 -------------------
 
@@ -274,8 +313,8 @@ What is not checked
   picks the one for the count it reads from ``PASSES``.
 * The history slot that holds the newest entry may follow either pointer
   convention, since the specification leaves it open.
-* Scan and ``test_mode`` are held off; scan is covered by the shift
-  simulation. The test-mode bypass of the clock monitors' toggle reset is
+* Scan and ``test_mode`` are held off in the bench; shifting is checked on
+  the layout netlist (see above), capture is not simulated. The test-mode bypass of the clock monitors' toggle reset is
   therefore not exercised, and in test mode the domain resets ignore the
   monitors, so no port would show it.
 * The reset of a clock monitor's edge flop cannot be seen at the ports. The

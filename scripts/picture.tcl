@@ -1,4 +1,4 @@
-# Picture of the placed design.
+# Picture of a placed or routed layout
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

@@ -93,6 +93,8 @@ module reset_x_tb;
         cfg_rst_n = 1'b1;
 
         // a few cycles of each clock after release, then every 100 ns for 20 us
+        // scan_out is left out: in the layout netlist it is the last flop of
+        // a chain, which in function mode holds data (SRAM read words).
         #500;
         repeat (200) begin
             check_known("rxs_ready", {{120{1'b0}}, rxs_ready});
@@ -101,7 +103,6 @@ module reset_x_tb;
             check_known("pkt_out_valid", {{120{1'b0}}, pkt_out_valid});
             check_known("sup_stop_ack", {{120{1'b0}}, sup_stop_ack});
             check_known("rf_gain_valid", {{120{1'b0}}, rf_gain_valid});
-            check_known("scan_out", {{120{1'b0}}, scan_out});
             if (txs_valid === 1'b1) begin
                 check_known("txs_sof", {{120{1'b0}}, txs_sof});
                 check_known("txs_subband", {{120{1'b0}}, txs_subband});
