@@ -6,7 +6,8 @@ EQCHECK ?= eqcheck
 
 SYNTH_TOOL_FILES = $(PROJECT_ROOT)/tools/synth.tcl
 SYNTH_TOOL_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
-LAYOUT_TOOL_FILES = $(PROJECT_ROOT)/flow/stages.tcl
+LAYOUT_TOOL_FILES = $(PROJECT_ROOT)/flow/stages.tcl $(PROJECT_ROOT)/tools/route_hooks.tcl
+export ROUTE_HOOKS = $(PROJECT_ROOT)/tools/route_hooks.tcl
 LAYOUT_TOOL_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
 
 STDCELL_SLOW_LIB = $(firstword $(SLOW_LIB_FILES))
