@@ -108,10 +108,13 @@ foreach other {rx_clk tx_clk} {
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks $other] -to [get_clocks core_clk]
 }
 # The packet crossing holds its word while a toggle passes a two-stage
-# synchronizer, and the supervisor request enters from a pin with 16 ns
-# spent outside. Two core periods bound both.
+# synchronizer. Two core periods bound it.
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# The supervisor request is a lone level into a synchronizer, and its input
+# delay already holds the supervisor's 16 ns and the mean cfg tree latency.
+# One core period on top of those bounds only how late the stop is seen.
+set_max_delay [expr {16.0 + $core_period}] -ignore_clock_latency -from [get_ports sup_stop_req] -to [get_clocks core_clk]
 # The clocks are unrelated, so a hold check between them means nothing.
 foreach other {rx_clk tx_clk cfg_clk} {
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $other]
