@@ -1,5 +1,8 @@
 # jijiga_fbc layout settings, by stage
 
+# Layout results repeat exactly only at one thread count.
+export LAYOUT_THREADS = 8
+
 # design
 export DESIGN_NAME = jijiga_fbc
 export LANES ?= 2
@@ -42,10 +45,13 @@ export SCAN_FLOP = sg13g2_sdfrbpq_1
 export SCAN_LOCKUP = sg13g2_dllrq_1
 export SCAN_CHAINS = 8
 export SCAN_LENGTH_SPREAD = 0.05
+export SCAN_IN_DELAY = sg13g2_dlygate4sd3_1
 
 # placement
 export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES = 1
+export PORT_BUFFER = sg13g2_buf_4
+export TIE_SEPARATION = 2
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_sdfbbp_1 \
                         sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*
 
@@ -70,4 +76,6 @@ export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export ROUTE_THREADS = 8
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
+export ANTENNA_ROUNDS = 3
+export ROUTED_SETUP_MARGIN = 0.05
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -16,6 +16,9 @@ set offset [expr {round($::env(CTS_ROOT_OFFSET) * $dbu)}]
 $root_gate setLocation [expr {[$core xMin] + $offset}] [expr {[$core yMin] + $offset}]
 $root_gate setPlacementStatus PLACED
 detailed_placement
+# Firm once legal, or later legalizing and the tree builder move it towards
+# the middle of its sinks.
+$root_gate setPlacementStatus FIRM
 
 # tree settings
 # IHP's Liberty sets a fanout limit of 8, which holds on clock nets too.

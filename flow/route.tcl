@@ -1,5 +1,7 @@
 # Global and detailed route, antennas and fill
 
+source $::env(ROUTE_HOOKS)
+
 # Tree nets above the leaves run on the upper layers under their wide rule.
 set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
 source $::env(PROJECT_ROOT)/flow/groute.tcl
@@ -22,7 +24,27 @@ check_placement
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
+route_close "after the first route"
+
+# antennas on the detailed routes
+# The cure inside the router misses nets that only a later layer closes, so
+# the check runs on the finished wires and each repair is routed again.
+set antenna_rounds 0
+while {[set antenna_nets [check_antennas]] > 0 && $antenna_rounds < $::env(ANTENNA_ROUNDS)} {
+    puts "route: $antenna_nets antenna nets, repair round [incr antenna_rounds]"
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
+    route_close "after antenna round $antenna_rounds"
+}
+
+# timing on extracted wires
+# Setup and hold are repaired on the extraction of the routed wires, with the
+# same hold margin as before the route.
+route_repair_timing
+route_close "after timing repair"
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+route_check_wiring
 
 # fill
 # Plain fill cells only, because the decap cells break Metal1 spacing (M1.b).

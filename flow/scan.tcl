@@ -133,6 +133,35 @@ proc scan_centre_x {cells} {
     return [expr {$sum / [llength $cells]}]
 }
 
+# Removes a net that drives nothing, with the cells that drove only it (the
+# tie, and the buffer that synthesis may put behind it), back to live logic.
+# A dead net that keeps a port's name would be read as a second driver of
+# the port.
+proc scan_remove_dead {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend inputs [$pin getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        scan_remove_dead $input
+    }
+}
+
 proc scan_stitch_chains {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -208,6 +237,8 @@ proc scan_stitch_chains {} {
     set latch_master [[ord::get_db] findMaster $::env(SCAN_LOCKUP)]
     set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+    set delay_master [[ord::get_db] findMaster $::env(SCAN_IN_DELAY)]
+    set core [$block getCoreArea]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set size [expr {$base + ($chain < $extra ? 1 : 0)}]
         set piece [expr {[dict exists $piece_of $chain] ? [dict get $piece_of $chain] : {}}]
@@ -243,11 +274,26 @@ proc scan_stitch_chains {} {
                 [$inst findITerm SCD] disconnect
             }
             if {$previous eq ""} {
+                # Chain start: a delay cell at the pin, because the tester
+                # drives scan_in at the mean clock arrival and the first flop
+                # may be clocked later than that.
                 set port [$block findBTerm "scan_in\[$chain\]"]
                 if {[$port getNet] eq "NULL"} {
                     $port connect [odb::dbNet_create $block "scan_in_net_$chain"]
                 }
-                [$inst findITerm SCD] connect [$port getNet]
+                set delay [odb::dbInst_create $block $delay_master "scan_in_delay_$chain"]
+                set first_net [odb::dbNet_create $block "scan_in_first_$chain"]
+                [$delay findITerm A] connect [$port getNet]
+                [$delay findITerm X] connect $first_net
+                [$inst findITerm SCD] connect $first_net
+                set pin [$port getBBox]
+                set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$delay getMaster] getWidth])}]
+                set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$delay getMaster] getHeight])}]
+                $delay setLocation $x $y
+                $delay setPlacementStatus PLACED
+                # Repairs see a plain buffer on a net with no hold check in
+                # the func constraints and would take it out.
+                $delay setDoNotTouch 1
             } else {
                 set source [[$previous findITerm Q] getNet]
                 if {$source eq "NULL"} {
@@ -285,16 +331,8 @@ proc scan_stitch_chains {} {
         $port disconnect
         set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
         $port connect $out_net
-        if {$old_net ne "NULL" && ![llength [$old_net getBTerms]]} {
-            foreach iterm [$old_net getITerms] {
-                set driver [$iterm getInst]
-                if {[[$driver getMaster] getName] in {sg13g2_tielo sg13g2_tiehi} && [llength [$old_net getITerms]] == 1} {
-                    odb::dbInst_destroy $driver
-                }
-            }
-            if {![llength [$old_net getITerms]]} {
-                odb::dbNet_destroy $old_net
-            }
+        if {$old_net ne "NULL"} {
+            scan_remove_dead $old_net
         }
         set source [[$previous findITerm Q] getNet]
         if {$source eq "NULL"} {

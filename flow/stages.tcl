@@ -4,7 +4,7 @@ set stage $::env(STAGE)
 set out $::env(STAGE_DIR)
 set flow $::env(PROJECT_ROOT)/flow
 file mkdir $out
-set_thread_count $::env(THREADS)
+set_thread_count $::env(LAYOUT_THREADS)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -76,6 +76,12 @@ switch $stage {
         set_dont_use $::env(DONT_USE_CELLS)
         set_placement_padding -global -right $::env(CELL_PAD_IN_SITES)
 
+        # The SRAMs' constant pins run along their edges, behind the halo, so
+        # each pin gets a tie cell of its own rather than one long net. This
+        # comes first, because placement buffers long nets, ties too.
+        repair_tie_fanout -separation $::env(TIE_SEPARATION) sg13g2_tiehi/L_HI
+        repair_tie_fanout -separation $::env(TIE_SEPARATION) sg13g2_tielo/L_LO
+
         global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 \
             -density $::env(PLACE_DENSITY)
         source $flow/scan.tcl
@@ -91,6 +97,13 @@ switch $stage {
 
         # chains, on the repaired placement
         scan_stitch_chains
+
+        # port buffers
+        # Every switching port meets a buffer of its own. Test mode is a
+        # constant in the func constraints, so it is buffered by hand.
+        buffer_ports -buffer_cell $::env(PORT_BUFFER)
+        insert_buffer -net test_mode -buffer_cell $::env(PORT_BUFFER) \
+            -buffer_name test_mode_buffer -net_name test_mode_buffered
         detailed_placement
         estimate_parasitics -placement
         repair_design
@@ -131,7 +144,10 @@ switch $stage {
         set_dont_use $::env(DONT_USE_CELLS)
         source $flow/route.tcl
         save_stage $out $::env(DESIGN_NAME)
+        # timing on the extracted wires, which reach the timer through SPEF
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+        write_spef $out/route.spef
+        read_spef $out/route.spef
         report_stage $out route
     }
     default {
