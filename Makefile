@@ -121,15 +121,21 @@ reset-x:
 	NETLIST=$(if $(wildcard $(NETLIST)),$(NETLIST)) sh tests/reset_x.sh
 
 # checks of the routed block
-.PHONY: layout-checks scan-shift reset-x-final
+.PHONY: layout-checks scan-shift reset-x-final tree-report
 
-layout-checks: scan-shift reset-x-final
+layout-checks: scan-shift reset-x-final tree-report
 
 scan-shift: $(FINAL_DB)
 	NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v sh tests/scan_shift.sh
 
 reset-x-final: $(FINAL_DB)
 	NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v sh tests/reset_x.sh
+
+# clock trees of the routed block, per clock, against the specification
+tree-report: $(FINAL_DB)
+	rm -f $(FINAL_DIR)/tree.rpt
+	TREE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def TREE_REPORT=$(FINAL_DIR)/tree.rpt \
+	openroad -exit -no_init -threads $(THREADS) scripts/tree_report.tcl
 
 tests: bench unit reset-x
 

@@ -259,8 +259,9 @@ last byte, so the register check is slightly looser than the port check.
 Checks of the layout netlist
 ----------------------------
 
-Three checks of our own run on the routed netlist (``make layout-checks``),
-because the sign-off neither traces scan chains nor simulates the netlist.
+Three checks of our own run on the routed block (``make layout-checks``),
+because the sign-off neither traces scan chains, simulates the netlist nor
+measures a tree against its own targets.
 
 ``tests/scan_shift.sh`` first traces every chain with
 ``scripts/scan_chains.py``, from ``scan_out[i]`` back through buffers, delay
@@ -294,6 +295,22 @@ captures SRAM read words). On the netlist the check fails with a reset pin
 held inactive (``+hold_reset=core`` gave 600 of 1,200 samples unknown),
 which the RTL run cannot show, because there an unknown ``if`` condition is
 taken as false.
+
+``scripts/tree_report.tcl`` (``make tree-report``) measures each clock tree
+of the routed block at the slow corner, on wires extracted with the kit's
+rules, against the targets in the specification's sections Clocks and
+Targets: core tree insertion at most 3.0 ns and skew at most 0.6 ns, rx, tx
+and cfg trees 2.7 ns and 0.5 ns, and a fanout of at most 8 on every tree net.
+The sinks are every register and latch clock pin and every SRAM clock pin,
+each counted for the clock that reaches it in function mode. Insertion is
+the late arrival of the rising edge from the clock pin, with the
+constraints' derates and the port's driving cell, and skew is the spread of
+those arrivals. It fails on a miss, on a clock with no sinks, on a sink that
+no clock or two clocks reach, and on a layout with no routed wires.
+
+We saw it fail on the placed layout, before the tree (core insertion 304 ns
+and a fanout of 10,422 on the clock net, all four clocks missing), and with a
+tighter core target given in ``TREE_TARGETS`` on a routed layout that passes.
 
 What is not checked
 -------------------
