@@ -67,7 +67,7 @@ $(GROUTE_DIR)/inputs.sha: $(PLACE_DB) FORCE
 	$(call digest,$(PLACE_DB) $(FUNC_SDC) $(KIT_VIEWS) flow/config.mk flow/groute.tcl $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
-	$(call digest,$(PLACE_DB) $(FUNC_SDC) $(KIT_VIEWS) $(FAST_LIB_FILES) flow/config.mk flow/cts.tcl $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
+	$(call digest,$(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(KIT_VIEWS) $(FAST_LIB_FILES) flow/config.mk flow/cts.tcl $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
 
 $(FINAL_DIR)/inputs.sha: $(CTS_DB) FORCE
 	$(call digest,$(CTS_DB) $(FUNC_SDC) $(KIT_VIEWS) $(FAST_LIB_FILES) flow/config.mk flow/groute.tcl flow/route.tcl $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
@@ -81,6 +81,13 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd def=$(FINAL_DIR)/$(DESIGN_NAME).def -rd out=$@ \
 	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(KIT_GDS)" \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+
+# the whole sign-off on the routed block (about an hour, some 30 GB)
+SIGNOFF_OUT = build/signoff/full
+
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
 # sign-off's early checks on the placed design
 early: $(PLACE_DB)
@@ -141,7 +148,8 @@ tests: bench unit reset-x
 
 # What every landing must pass: the sign-off's function checks, the own
 # tests, the flow through placement with its equivalence proof, the early
-# sign-off on the placed design and the floorplan check.
+# sign-off on the placed design and the floorplan check, then the routed
+# block to GDS with the checks of the routed netlist and trees.
 SIGNOFF_CI_OUT = build/signoff/ci
 
 ci: tools-present
@@ -151,3 +159,5 @@ ci: tools-present
 	$(MAKE) equivalence EQ_STAGE=place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) gds
+	$(MAKE) layout-checks

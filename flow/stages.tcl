@@ -13,7 +13,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 
 # From the tree on, hold and removal are repaired at the fast corner too.
-if {$stage in {cts route}} {
+if {$stage in {cts shift_hold route}} {
     define_corners slow fast
     foreach lib $::env(SLOW_LIB_FILES) {
         read_liberty -corner slow $lib
@@ -135,6 +135,22 @@ switch $stage {
         source $flow/cts.tcl
         save_stage $out cts
         report_stage $out cts
+    }
+    shift_hold {
+        # In shift every domain runs on the core clock pin, so the crossings,
+        # which have no hold check in function mode, need one here.
+        read_db $out/cts.odb
+        set ::clock_tree_built 1
+        read_sdc $::env(SHIFT_SDC)
+        source $::env(SETRC_TCL)
+        set_dont_use $::env(DONT_USE_CELLS)
+        estimate_parasitics -placement
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+        detailed_placement
+        check_placement
+        estimate_parasitics -placement
+        save_stage $out cts
+        report_stage $out shift_hold
     }
     route {
         read_db $::env(CTS_DB)
