@@ -40,6 +40,7 @@ $(GROUTE_DB): $(GROUTE_DIR)/inputs.sha
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
 	$(call layout_stage,cts,$(CTS_DIR))
+	$(call layout_stage,shift_hold,$(CTS_DIR))
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha
 	$(call layout_stage,route,$(FINAL_DIR))
