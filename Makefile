@@ -29,7 +29,7 @@ GROUTE_DB = $(GROUTE_DIR)/groute.odb
 CTS_DB = $(CTS_DIR)/cts.odb
 FINAL_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
-export NETLIST FLOORPLAN_DB PLACE_DB GROUTE_DB CTS_DB
+export NETLIST FLOORPLAN_DB PLACE_DB GROUTE_DB CTS_DB FINAL_DB
 
 KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
 LAYOUT_SCRIPTS = $(KIT_VIEWS) flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl

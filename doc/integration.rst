@@ -4,8 +4,12 @@ Integration notes
 ``jijiga_fbc`` is handed to the chip top as a hard block: GDS, LEF abstract,
 Liberty timing views per corner, the gate-level netlist, SPEF and the SDC of
 each mode. ``make handoff`` writes them under ``build/jijiga_fbc/handoff/``
-from the signed-off database. This page lists what the top has to provide
-and what it can rely on.
+from the routed database. The Liberty views (slow and fast) are written one
+corner a session from the func constraints without the port driving cells,
+on wires extracted with the kit's nominal rules. The timing model leaves out
+the exceptions that end on a pin (``-to``), so it is tighter than the block
+on those paths. This page lists what the top has to provide and what it can
+rely on.
 
 Clocks and resets
 -----------------

@@ -13,7 +13,13 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 
 # From the tree on, hold and removal are repaired at the fast corner too.
-if {$stage in {cts shift_hold route}} {
+if {$stage eq "timing_view"} {
+    # One corner a session, or the fast view would take the slow corner's
+    # clock-to-output.
+    foreach lib $::env(VIEW_LIB_FILES) {
+        read_liberty $lib
+    }
+} elseif {$stage in {cts shift_hold route}} {
     define_corners slow fast
     foreach lib $::env(SLOW_LIB_FILES) {
         read_liberty -corner slow $lib
@@ -165,6 +171,22 @@ switch $stage {
         write_spef $out/route.spef
         read_spef $out/route.spef
         report_stage $out route
+    }
+    handoff {
+        read_db $::env(FINAL_DB)
+        write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
+        write_verilog $out/$::env(DESIGN_NAME).v
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+        write_spef $out/$::env(DESIGN_NAME).spef
+    }
+    timing_view {
+        read_db $::env(FINAL_DB)
+        set ::clock_tree_built 1
+        read_sdc $::env(VIEW_SDC)
+        source $::env(SETRC_TCL)
+        read_spef $out/$::env(DESIGN_NAME).spef
+        write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) \
+            $out/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
     }
     default {
         error "unknown stage $stage"
