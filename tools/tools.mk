@@ -89,3 +89,22 @@ tools-present:
 	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) poppy signoff openroad klayout python3; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# hand-off views of the routed block: LEF abstract, netlist, SPEF, GDS, the
+# constraints of both modes and one Liberty view a corner, each written in a
+# session of its own from constraints without the port driving cells, which
+# a timing model would count into every arc
+HANDOFF_DIR = $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(FINAL_GDS)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	$(call layout_stage,handoff,$(HANDOFF_DIR))
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF_DIR)/view.sdc
+	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_SDC=$(abspath $(HANDOFF_DIR))/view.sdc \
+	$(call layout_stage,timing_view,$(HANDOFF_DIR))
+	mv $(HANDOFF_DIR)/timing_view.log $(HANDOFF_DIR)/timing_view_slow.log
+	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_SDC=$(abspath $(HANDOFF_DIR))/view.sdc \
+	$(call layout_stage,timing_view,$(HANDOFF_DIR))
+	mv $(HANDOFF_DIR)/timing_view.log $(HANDOFF_DIR)/timing_view_fast.log
+	cp $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
