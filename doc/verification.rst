@@ -24,8 +24,8 @@ Running
 
 ``tests/run_bench.sh`` builds the bench once into ``build/bench/`` and runs
 every entry below from the repository root, with ``+period_ns=8.51`` appended
-as the sign-off does. It prints one line per run with its result and wall
-time, the figures, and a final ``N passed, M failed``. The sign-off takes the
+as the sign-off does. It prints one line per run with its result, the
+figures, and a final ``N passed, M failed``. The sign-off takes the
 same twelve plusargs entries.
 
 .. list-table::
@@ -57,7 +57,7 @@ same twelve plusargs entries.
      - about 35,000
 
 All twelve runs take about 10 s together in Verilator, as the sign-off runs
-them, and about 40 s in ``tests/run_bench.sh``.
+them, and about 25 s in ``tests/run_bench.sh``.
 
 Test plan
 ---------
@@ -220,8 +220,8 @@ The same is done in the stop with a core reset inside.
 
 The gain word is checked in ``workload``, ``reset_rx``, ``reset_cfg`` and
 ``refresh``, where every vector the core pops also reaches the scoreboard.
-The model keeps the two frame sums of the datapath specification: |Re e| +
-|Im e| of both streams, and the tracker's diagonal level after the vector's
+The model keeps the two frame sums of the datapath specification: ``|Re e|`` +
+``|Im e|`` of both streams, and the tracker's diagonal level after the vector's
 own update (held while the tracker is off, zero after a core reset). A frame
 ends after subband 63 and, with vectors summed, just before a vector with the
 frame start flag. Every ``rf_gain_valid`` pulse is queued with the
@@ -331,18 +331,47 @@ What is not checked
 * The history slot that holds the newest entry may follow either pointer
   convention, since the specification leaves it open.
 * Scan and ``test_mode`` are held off in the bench; shifting is checked on
-  the layout netlist (see above), capture is not simulated. The test-mode bypass of the clock monitors' toggle reset is
-  therefore not exercised, and in test mode the domain resets ignore the
-  monitors, so no port would show it.
-* The reset of a clock monitor's edge flop cannot be seen at the ports. The
-  core reset synchronizer keeps the monitor in reset over at least one
-  ``core_clk`` edge, in which the flop takes the cleared synchronizer's value
-  anyway.
+  the layout netlist (see above), capture is not simulated.
 * Word indices beyond a memory's size are not tested as unmapped, because the
   specification does not say how they decode.
 * Outside the stalled-transmitter phase of ``workload``, stalls are kept short
   enough that no vector is dropped, and the runs that allow no loss check
   that ``TX_DROPS`` stays zero.
+
+Four mutants of the sign-off's mutant check survive the bench, because none
+of them changes a port in the configuration the bench runs. We applied each
+by hand to a copy of the RTL and saw all twelve runs pass.
+
+* ``rtl/fbc_regs.v:186``, bit 1 of the register file's next state inverted
+  in the acknowledged state, so that it goes idle while ``reg_req`` is high
+  and stays while it is low. The request crossing lowers ``reg_req`` in the
+  cycle after it sees ``reg_ack`` and keeps it low for at least four cycles,
+  and both sit in the same reset region. The register file therefore always
+  spends its first acknowledged cycle with the request high, where the
+  mutant returns to idle one cycle early with nothing pending. It never sees
+  the request low while acknowledged, which is where the mutant would hang.
+* ``rtl/fbc_canceller.v:442``, the output of bit 0 of subband 10's history
+  pointer inverted. The inverted bit also feeds the pointer's hold path, so
+  the stored bit flips in every cycle without a push. At two lanes every
+  history read and push is presented an odd number of cycles after the
+  vector's pop, the interval is 24 cycles and the slot counter never stops
+  once the memories are initialised. Every access therefore sees the
+  pointer of the unmutated design, and the history slots, their contents
+  and the outputs are all unchanged, whichever pointer convention is taken.
+  Stops do not change this, because the gate stops the scheduler and the
+  canceller together. At three lanes the push falls on the other parity and
+  the filter would read the wrong entries, but the bench keeps ``LANES`` at
+  its default.
+* ``rtl/fbc_clock_monitor.v:50``, a clock monitor's edge flop
+  (``toggle_last``) never reset. The core reset synchronizer keeps the
+  monitor in reset over at least one ``core_clk`` edge, at which the flop
+  takes the cleared synchronizer's value anyway.
+* ``rtl/fbc_reset_sync.v:24``, the pin input of the test-mode bypass of a
+  monitor's toggle reset stuck at 0. The bypass is selected only with
+  ``test_mode`` high, which the bench holds low. In test mode the domain
+  resets take their pins and ignore the monitors, so the toggle held in
+  reset reaches no port. Only a change of ``test_mode`` in operation could
+  show it, and ``test_mode`` is a static pin.
 
 Failing runs that point at the design are listed in ``tb/pending``, which is
 empty at present. The stop with three vectors stalled in ``sup_stop`` once
