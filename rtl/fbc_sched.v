@@ -256,7 +256,11 @@ module fbc_sched #(
         end
     end
 
-    assign wt_go_next = running && (slot == SLOT_WT_GO) && !conflict_wt;
+    // The window goes only to a request that is up when the conflict is
+    // checked. One that rises a cycle later would be granted against the
+    // subband of the request before it, and at three lanes also without the
+    // skipped pop, so that its write took the next vector's weight reads.
+    assign wt_go_next = running && (slot == SLOT_WT_GO) && !conflict_wt && jac_wt_req;
 
     // At three lanes the receive and transmit weight reads leave no run of
     // eight free cycles, so a granted weight write skips one pop.

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Runs every run of the top-level testbench in the simulator, from the
-# repository root. A run passes when its last line is BENCH PASS.
+# repository root, at the kept two lanes and at three. A run passes when its
+# last line is BENCH PASS.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -31,12 +32,14 @@ RUNS="
 
 passed=0
 failed=0
+for lanes in 2 3; do
 echo "$RUNS" | while read -r args; do
     [ -z "$args" ] && continue
     name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+    [ "$lanes" -eq 2 ] || name="$name,lanes=$lanes"
     log="$build/$(echo "$name" | tr '=,' '__').log"
     # shellcheck disable=SC2086
-    tools/simulate.sh "$log" jijiga_fbc_tb -f "$list" $args +period_ns=8.51
+    tools/simulate.sh "$log" jijiga_fbc_tb -f "$list" -GLANES=$lanes $args +period_ns=8.51
     last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|BENCH ERROR" "$log"; then
         echo "$name PASS"
@@ -44,9 +47,10 @@ echo "$RUNS" | while read -r args; do
     else
         echo "$name FAIL: $(grep -m1 'BENCH ERROR' "$log" | cut -c1-200)"
     fi
+done
 done > "$build/summary.txt"
 cat "$build/summary.txt"
 passed=$(grep -c " PASS$" "$build/summary.txt")
 failed=$(grep -c " FAIL" "$build/summary.txt")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
