@@ -162,8 +162,12 @@ Second reading
        taps, restoring taps learned for the old eigenvectors.
      - serious
      - The weight write and tap clear of a subband wait until no vector of that
-       subband is between its first weight read and its last tap write.
-     - Bench ``refresh`` (taps read back zero under traffic)
+       subband is between its first weight read and its last tap write. A later
+       probe of the scheduler found that a request rising one cycle after the
+       conflict check was granted against the subband of the request before
+       it. The window now goes only to a request that is up at the check.
+     - Bench ``refresh`` (taps read back zero under traffic); datapath unit
+       testbench (late weight request)
    * - S3
      - The stop sequence saw the transmit crossing empty while the last vector sat in
        the transmit port's output register with ``txs_ready`` low. The hold then

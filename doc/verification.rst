@@ -256,6 +256,21 @@ must be low, and a ``STATUS`` read issued at that moment must show
 ``rx_down`` (or ``tx_down``). The core samples the read some cycles after its
 last byte, so the register check is slightly looser than the port check.
 
+Unit testbenches
+----------------
+
+Each unit testbench is described with its unit in the specification (for the
+datapath in :doc:`spec/datapath`, section Verification). They also run
+directed cases that the bench cannot arrange at the ports, such as:
+
+* A refresh weight request that rises in the slot after the scheduler's window
+  decision, for the subband of a vector in flight, while the request before it
+  left another subband behind. The testbench watches the weight and tap memory
+  ports and raises an error for every weight word of that subband written
+  between the vector's first weight read and its last tap write. With the
+  scheduler as it was before the fix, all eight words landed inside the window
+  at both lane counts.
+
 Checks of the layout netlist
 ----------------------------
 

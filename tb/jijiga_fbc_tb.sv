@@ -1,7 +1,7 @@
 // Self-checking top-level testbench of jijiga_fbc
 `timescale 1ns/1ps
 
-module jijiga_fbc_tb #(parameter integer LANES = 2);
+module jijiga_fbc_tb;
   import fbc_ref_pkg::*;
 
   // register map
@@ -109,7 +109,7 @@ module jijiga_fbc_tb #(parameter integer LANES = 2);
   logic [7:0]   scan_in = 8'd0;
   wire [7:0]    scan_out;
 
-  jijiga_fbc #(.LANES(LANES)) dut (
+  jijiga_fbc dut (
     .core_clk      (core_clk),
     .rx_clk        (rx_clk),
     .tx_clk        (tx_clk),

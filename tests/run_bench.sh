@@ -7,13 +7,20 @@ cd "$(dirname "$0")/.."
 
 build=build/bench
 mkdir -p "$build"
-list=$build/files.f
-{
-    tests/kit_models.sh
-    echo tb/fbc_ref_pkg.sv
-    echo tb/jijiga_fbc_tb.sv
-    ls rtl/*.v
-} > "$list"
+# The bench instantiates the design with its own parameters, as the
+# sign-off wants, so the three-lane runs use a copy made here that sets LANES.
+sed 's/^\( *\)jijiga_fbc dut (/\1jijiga_fbc #(.LANES(3)) dut (/' tb/jijiga_fbc_tb.sv > "$build/jijiga_fbc_tb_lanes3.sv"
+grep -q 'LANES(3)' "$build/jijiga_fbc_tb_lanes3.sv" || { echo "no design instance found in the bench"; exit 1; }
+for lanes in 2 3; do
+    bench=tb/jijiga_fbc_tb.sv
+    [ "$lanes" -eq 2 ] || bench=$build/jijiga_fbc_tb_lanes3.sv
+    {
+        tests/kit_models.sh
+        echo tb/fbc_ref_pkg.sv
+        echo "$bench"
+        ls rtl/*.v
+    } > "$build/files_lanes$lanes.f"
+done
 
 RUNS="
 +test=workload
@@ -39,7 +46,7 @@ echo "$RUNS" | while read -r args; do
     [ "$lanes" -eq 2 ] || name="$name,lanes=$lanes"
     log="$build/$(echo "$name" | tr '=,' '__').log"
     # shellcheck disable=SC2086
-    tools/simulate.sh "$log" jijiga_fbc_tb -f "$list" -GLANES=$lanes $args +period_ns=8.51
+    tools/simulate.sh "$log" jijiga_fbc_tb -f "$build/files_lanes$lanes.f" $args +period_ns=8.51
     last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|BENCH ERROR" "$log"; then
         echo "$name PASS"

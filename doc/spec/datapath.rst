@@ -392,8 +392,10 @@ changes between phases, LMS and tracker pauses, four vectors with tx down, a
 close-out, two weight writes with and without tap clearing and two refresh
 leak reads under traffic, 5% of tx cycles not ready), runs it at both lane
 counts and reads back every word of the datapath memories through the register
-port. It prints one line ``N passed, M failed`` per lane count and fails on any
-miss.
+port. It ends with a weight request that rises in the slot after the window
+decision, for the subband of a vector in flight, and fails if a weight word of
+that subband is written inside the vector's window. It prints one line ``N
+passed, M failed`` per lane count and fails on any miss.
 
 .. list-table:: Unit test result
    :header-rows: 1
@@ -402,8 +404,8 @@ miss.
      - Checks
      - Pop interval, sustained
    * - 2
-     - 4953 passed, 0 failed
+     - 4956 passed, 0 failed
      - 24
    * - 3
-     - 4953 passed, 0 failed
+     - 4956 passed, 0 failed
      - 16 (32 at a weight write)

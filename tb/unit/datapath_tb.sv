@@ -600,10 +600,13 @@ module datapath_tb;
     integer      drops_seen = 0;
     integer      tx_random = 7;
 
+    // the directed case at the end runs outside the model's case
+    bit directed = 1'b0;
+
     always @(posedge clk) begin
         tx_random = (tx_random * 1103515245 + 12345) & 32'h7FFFFFFF;
         txf_ready <= ((tx_random >> 16) % 20) != 0;
-        if (txf_valid) begin
+        if (txf_valid && !directed) begin
             if (tx_count < expected_count) begin
                 check((txf_data == expected_data[tx_count]) && (txf_sof == expected_sof[tx_count]) && (txf_subband == expected_subband[tx_count]),
                       $sformatf("tx vector %0d: got %0d %0d %032x, expected %0d %0d %032x", tx_count, txf_sof, txf_subband, txf_data,
@@ -624,7 +627,7 @@ module datapath_tb;
     integer   gain_count = 0;
 
     always @(posedge clk) begin
-        if (rf_gain_valid) begin
+        if (rf_gain_valid && !directed) begin
             check((gain_count < gain_expected) && (rf_gain == expected_gain[gain_count]),
                   $sformatf("rf_gain %0d: got %02x, expected %02x", gain_count, rf_gain, expected_gain[gain_count]));
             gain_count = gain_count + 1;
@@ -727,6 +730,39 @@ module datapath_tb;
                     leak_read(request_word[request_served][1][5:0]);
                 end
                 request_served = request_served + 1;
+            end
+        end
+    end
+
+    // Weight writes of one subband against the window of a vector of that
+    // subband, from its first weight read to the last of its eight tap writes,
+    // all seen at the memory ports.
+    bit       window_armed = 1'b0;
+    bit       window_open = 1'b0;
+    reg [5:0] window_subband = 6'd0;
+    integer   window_reads = 0;
+    integer   window_tap_writes = 0;
+    integer   window_weight_writes = 0;
+    integer   window_breaches = 0;
+
+    always @(posedge clk) begin
+        if (window_armed) begin
+            if (weights_enable && weights_write && (weights_addr[8:3] == window_subband)) begin
+                window_weight_writes = window_weight_writes + 1;
+                if (window_open) begin
+                    window_breaches = window_breaches + 1;
+                    $error("weight word %0d of subband %0d written in cycle %0d, inside the window of a vector of that subband (after %0d of its tap writes)",
+                           weights_addr[2:0], window_subband, cycle, window_tap_writes);
+                end
+            end
+            if (weights_enable && !weights_write && (weights_addr[8:3] == window_subband) && !window_open && (window_tap_writes == 0)) begin
+                window_open = 1'b1;
+                window_reads = window_reads + 1;
+            end
+            if ((taps0_write_enable && (taps0_write_addr[7:2] == window_subband)) ||
+                (taps1_write_enable && (taps1_write_addr[7:2] == window_subband))) begin
+                window_tap_writes = window_tap_writes + 1;
+                if (window_tap_writes == 8) window_open = 1'b0;
             end
         end
     end
@@ -873,6 +909,36 @@ module datapath_tb;
         rx_parked_core <= 1'b0;
         repeat (3) @(negedge clk);
         check(!sched_parked, "park released");
+
+        // Late weight request. A write to subband 41 leaves the request's
+        // subband at 41. A vector of subband 42 is popped in the last slot, and
+        // the request for 42 rises in the slot after the next window decision
+        // (slot 3, or 15 at three lanes). Its write must wait until that vector
+        // has written its taps.
+        while (request_served < request_count) @(negedge clk);
+        directed = 1'b1;
+        for (int n = 0; n < 8; n++) words[n] = {4{16'(n + 1)}};
+        weight_write(6'd41, 1'b0, words);
+
+        window_subband = 6'd42;
+        window_armed = 1'b1;
+        rxf_valid <= 1'b1;
+        rxf_sof <= 1'b0;
+        rxf_subband <= 6'd42;
+        rxf_data <= {4{14'd1000, 14'd0}};
+        lms_enable <= 1'b1;
+        txf_peer_down <= 1'b0;
+        do @(negedge clk); while (!(rxf_valid && rxf_ready));
+        @(negedge clk);
+        rxf_valid <= 1'b0;
+        repeat ((LANES == 3) ? 15 : 3) @(negedge clk);
+        weight_write(6'd42, 1'b0, words);
+        repeat (3 * II) @(negedge clk);
+        window_armed = 1'b0;
+        check(window_reads == 1 && window_tap_writes == 8,
+              $sformatf("late request: vector of subband 42 seen with %0d first reads and %0d tap writes", window_reads, window_tap_writes));
+        check(window_weight_writes == 8, $sformatf("late request: %0d weight words of subband 42 written", window_weight_writes));
+        check(window_breaches == 0, $sformatf("late request: %0d weight words written inside the vector's window", window_breaches));
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
