@@ -32,7 +32,7 @@ FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 export NETLIST FLOORPLAN_DB PLACE_DB GROUTE_DB CTS_DB FINAL_DB
 
 KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
-LAYOUT_SCRIPTS = $(KIT_VIEWS) flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+LAYOUT_SCRIPTS = $(KIT_VIEWS) flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/sram_outputs.tcl
 
 .PHONY: all synth floorplan place groute cts route gds equivalence early check-floorplan picture clean FORCE
 

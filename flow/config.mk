@@ -52,6 +52,7 @@ export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES = 1
 export PORT_BUFFER = sg13g2_buf_4
 export TIE_SEPARATION = 2
+export SRAM_OUTPUT_REACH = 120
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_sdfbbp_1 \
                         sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*
 
@@ -67,7 +68,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # clock tree
 export CTS_BUFFER_DISTANCE = 600
 export CTS_CLUSTER_SIZE = 8
-export CTS_MAX_SKEW = 0.4
+# The tree builder's bound leaves room for routing and derates: at 0.4 ns the
+# routed core tree read 0.613 ns of skew at the slow corner, at 0.3 ns 0.535.
+export CTS_MAX_SKEW = 0.3
 export CTS_ROOT_OFFSET = 40
 export HOLD_SLACK_MARGIN = 0.1
 

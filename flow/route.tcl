@@ -43,6 +43,33 @@ while {[set antenna_nets [check_antennas]] > 0 && $antenna_rounds < $::env(ANTEN
 # same hold margin as before the route.
 route_repair_timing
 route_close "after timing repair"
+
+# last markers
+# A marker that the router gives up on is routed again from scratch: the
+# wires of the nets it names are removed and the router starts them anew on
+# their guides.
+set report [open $::env(STAGE_DIR)/route_drc.rpt]
+set marked {}
+foreach line [split [read $report] "\n"] {
+    foreach source [regexp -all -inline {net:\S+} $line] {
+        lappend marked [string range $source 4 end]
+    }
+}
+close $report
+set marked [lsort -unique $marked]
+if {[llength $marked]} {
+    set block [ord::get_db_block]
+    foreach name $marked {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "route: [llength $marked] nets of the last markers routed again"
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
+    route_close "after routing the marked nets again"
+}
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 route_check_wiring
 

@@ -114,6 +114,8 @@ switch $stage {
         estimate_parasitics -placement
         repair_design
         detailed_placement
+        source $flow/sram_outputs.tcl
+        buffer_far_sram_outputs $::env(SRAM_OUTPUT_REACH) $::env(PORT_BUFFER)
         check_placement
 
         # every supply pin must reach the grid
