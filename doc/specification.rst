@@ -238,8 +238,10 @@ The outline is a 1.5:1 rectangle with the long side south. Utilization is cell
 and macro area over core area, as the floorplan tool and the sign-off report
 count it, and it is 53% at the floorplan with the scan netlist. The macros
 cover 1.115 mm2 (three 784 x 119 um, three 784 x 191 um and four 703 x 137 um
-macros). With about 0.7 mm2 of cells the core is about 3.4 mm2, about 2,260 x
-1,510 um. The flow computes the outline from the synthesized netlist.
+macros). The flow computes the outline from the synthesized netlist. The
+plan's 0.7 mm2 of cells would have given a core of about 3.4 mm2; the
+synthesized block of 90,206 cells gives a die of 2,773.92 x 1,859.76 um
+(5.16 mm2) with a core of 5.06 mm2 inside a 10 um margin.
 
 No signal crosses an SRAM from north to south, since the macros block Metal1
 to Metal4 and Metal5 runs east to west. Data flows from west to east, so the

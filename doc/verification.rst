@@ -374,9 +374,10 @@ by hand to a copy of the RTL and saw all twelve runs pass.
   pointer of the unmutated design, and the history slots, their contents
   and the outputs are all unchanged, whichever pointer convention is taken.
   Stops do not change this, because the gate stops the scheduler and the
-  canceller together. At three lanes the push falls on the other parity and
-  the filter would read the wrong entries, but the bench keeps ``LANES`` at
-  its default.
+  canceller together. At three lanes the push falls on the other parity: a
+  three-lane run with the mutant, made before the scheduler fix, showed a
+  wrong vector of subband 10. The sign-off's mutant runs use the default of
+  two lanes.
 * ``rtl/fbc_clock_monitor.v:50``, a clock monitor's edge flop
   (``toggle_last``) never reset. The core reset synchronizer keeps the
   monitor in reset over at least one ``core_clk`` edge, at which the flop

@@ -45,9 +45,23 @@ global-route 27        89822   global rt.   +0.090    0         -0.647      2   
 last                   89822   global rt.   +0.075    0         -0.653      0         n/a  2,747,772
 clock-tree-route 1     89822   routed       +0.050    0         -0.643      0         0    2,789,931
 clock-tree-route 2     89822   routed       -0.262    -0.454    +0.091      0         0    2,791,503
+routed-closure A       90049   routed       (+0.043)  0         +0.063      0         5    2,818,098
+routed-closure B       90049   routed       +0.673    0         +0.101      0         0    2,795,852
+routed-closure C       90049   routed       +0.631    0         +0.100      0         0    2,790,601
+routed-closure D       90049   routed       +0.439    0         +0.101      0         0    2,804,523
+routed-closure E       90049   routed       +0.322    0         +0.101      0         0    n/a
+routed-closure F       90049   routed       +0.274    0         +0.102      0         0    n/a
+routed-closure G       90049   routed       +0.358    0         +0.102      0         0    2,806,187
+routed-closure H       90049   routed       +0.400    0         +0.101      0         0    2,811,924
+routed-closure I       90049   routed       +0.693    0         +0.101      0         0    2,810,113
 =====================  ======  ===========  ========  ========  ==========  ========  ===  =============
 
-The synthesis figure in brackets is synthesis's own estimate. Run 15 left
+The synthesis figure in brackets is synthesis's own estimate, and that of
+routed-closure A is the global-route estimate, which the route stage then
+still reported; from run B on, routed figures are on extracted wires at
+nominal RC, which the sign-off reads about 0.3 ns worse at the slow corner
+(see the routed closure and whole sign-off records). The areas of runs E and
+F were not kept. Run 15 left
 248 scan flops off the chains (see the scan record), and the runs up to 17
 offered Metal1 to the global router, whose estimate then gave those wires
 almost no capacitance, so their setup figures read about 0.9 ns too well.

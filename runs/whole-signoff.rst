@@ -1,0 +1,81 @@
+Whole sign-off
+==============
+
+The sign-off was run whole on three routed layouts. The first run judged
+layout F of the routed closure (root clock gate held at the
+southwest corner), on the RTL of commit ``b35017a``. It took 63 minutes on 8
+jobs and passed 28 checks, all but ``slack``::
+
+    FAIL  slack        34 of 36 items passed, 266 s
+            fail setup/func/slow_1p08V_125C: -0.050314 ns (at least 0), u_tracker.capture1[31]$_DFF_PP0_/Q to u_tracker.g_new[1][15]$_DFF_PP0_/D; 1 of 40391 endpoints miss, by 0.05031 ns in all
+            fail hold/shift/fast_1p32V_m40C: -0.011185 ns (at least 0), u_rx_fifo.u_write.ptr_gray[3]$_DFFE_PN0P_/Q to u_rx_fifo.u_read.u_pointer_sync.stage[0][3]$_DFF_PP0_/D; 3 of 27139 endpoints miss, by 0.0117 ns in all
+    PASS  drc          3 of 3 items passed, 3769 s
+    PASS  lvs          12 of 12 items passed, 1140 s
+            lvs top/jijiga_fbc | compared 301161 instances, 104296 nets and 317 ports
+    PASS  gatesim      24 of 24 items passed, 628 s
+    PASS  rtl          7 of 7 items passed, 1455 s
+            note: not a full proof: 574 of 42796 compare points rest on 20000 random cycles
+    PASS  ir           2 of 2 items passed, 909 s
+            ir drop/VDD | 0.060167 % (at most 3), 0.722 mV
+
+The setup miss came from the gap between the router's nominal extraction
+and the sign-off's slow corner, which reads 12% more wire capacitance; the
+hold miss was on stream crossings, which have no hold check in function mode
+but do in shift, where every domain runs on the core clock pin. Both were
+mended in the flow (see the routed closure record): the routed repair aims
+0.35 ns above zero, and a shift-mode hold repair follows the clock tree. A
+slack, electrical, structure and clocks run on the mended layout passed all
+its items.
+
+The DRC ran with the kit's extra rules (862 rules in all); the density rules
+were not checked, since the block has no metal fill of its own. The
+sign-off's ``antenna`` check passed, and a stricter copy of the kit's
+antenna deck, which does not credit a diode that only a higher metal joins,
+found no marker in the GDS of the mended layout (a probe of 31 minutes,
+outside the project's checks). The SRAMs' LEF views carry antenna values on
+their pins, so the router's own antenna check covers the nets into them.
+
+The second run judged layout H, the same flow on the RTL with the scheduler
+fix (commit ``a095769``), and was stopped once three checks had failed. The
+bench then took ``LANES`` as a parameter, which the design check refuses and
+with which the mutant runs could not build the bench, and four SRAM outputs
+drove more than their 64 fF::
+
+    FAIL  design       13 of 14 items passed, 2 s
+            fail bench/parameters: 1 overrides of the design's parameters: tb/jijiga_fbc_tb.sv:112 jijiga_fbc #
+    ERROR mutants      0 of 1 items passed, 60 s
+            error run: the bench does not build: %Error-PINNOTFOUND: tb/jijiga_fbc_tb.sv:112:17: Parameter not found: 'LANES'
+    FAIL  electrical   13 of 19 items passed, 210 s
+            fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_leak0.u_mem/A_DOUT[42] 145.3 fF (at most 64)
+    PASS  slack        36 of 36 items passed, 214 s
+
+The bench now instantiates the design plainly and the three-lane runs use a
+copy made at run time, and layout I buffers the far SRAM outputs at their
+pins (see the routed closure record).
+
+A run on layout I was stopped too, after every check but the two decks had
+passed, because its GDS was stale: the stream of the last route had failed
+when the build folder was moved under it, and LVS found 19 Metal3 shapes of
+the database missing from the GDS (the first at (2508.96, 1469.37) um, on
+the tie net of ``u_taps2.u_mem/B_BIST_ADDR[6]``). The GDS was streamed again
+from the routed DEF, and the whole sign-off was run once more.
+
+The last run judged layout I with the GDS streamed again, at commit
+``90ebdc0``, and took 56 minutes on 8 jobs::
+
+    PASS  slack        36 of 36 items passed, 212 s
+            setup/func/slow_1p08V_125C | 0.44336 ns (at least 0), u_tracker.capture1[28]$_DFF_PP0_/Q to u_tracker.g_new[1][15]$_DFF_PP0_/D
+            hold/func/fast_1p32V_m40C | 0.022015 ns (at least 0), u_jacobi.u_transform.g_re[15][2]$_DFFE_PP0P_/Q to u_jacobi.u_transform.g_re[14][4]$_DFFE_PP0P_/SCD
+    PASS  lvs          12 of 12 items passed, 901 s
+            lvs top/jijiga_fbc | compared 298404 instances, 105487 nets and 317 ports
+    PASS  rtl          7 of 7 items passed, 1303 s
+            note: not a full proof: 570 of 42796 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 3354 s
+            note: density was not checked
+    figures: bench_vector_cycles=24 bench_refresh_cycles=10518 synth_cells=90206 die_area_um2=5.1588e+06 core_area_um2=5.0589e+06 cell_area_um2=1.6952e+06 wire_length_um=6.9145e+06 power_mw=89.987 period_ns=8.51 setup_slack_ns=0.44336 hold_slack_ns=0.022015
+    SIGNOFF PASS jijiga_fbc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The run was made with ``--record``, which wrote ``runs/signoff.csv``; later
+runs compare their main figures with it. The router's reading of the same
+layout was setup +0.693 ns and hold +0.101 ns, so the gap to the sign-off's
+slow corner was 0.25 ns here.
