@@ -295,6 +295,58 @@ module jacobi_tb;
         repeat (4) @(negedge clk);
     endtask
 
+    // Rotation loop: each pivot read opens a rotation of its side, and the
+    // rotator's writes of that side close the rotations in issue order, twelve
+    // writes each (eight for the last rotation of a sweep, which has no rows of
+    // A to update). The distance from the pivot read to the last write must not
+    // exceed 24 cycles (requirements, "Known risks").
+    localparam int ROTATION_LIMIT = 24;
+    longint cycle_now = 0;
+    longint open_pivot [2][$];
+    int     open_left [2][$];
+    int     rotations_measured = 0;
+    int     rotations_over = 0;
+    int     worst_rotation = 0;
+
+    always @(posedge clk) begin
+        cycle_now <= cycle_now + 1;
+        if (rst_n && dut.u_sweep.pivot_valid) begin
+            open_pivot[dut.u_sweep.pivot_side].push_back(cycle_now);
+            open_left[dut.u_sweep.pivot_side].push_back((dut.u_sweep.pivot_index == 3'd5) ? 8 : 12);
+        end
+        if (rst_n && dut.u_sweep.rotated_valid) begin
+            int side;
+            side = dut.u_sweep.rotated_target[7];
+            if (open_left[side].size() == 0) begin
+                rotations_over++;
+                $display("FAIL rotator write of side %0d with no open rotation", side);
+            end else begin
+                open_left[side][0] = open_left[side][0] - 1;
+                if (open_left[side][0] == 0) begin
+                    int distance;
+                    distance = int'(cycle_now - open_pivot[side][0]);
+                    rotations_measured++;
+                    if (distance > worst_rotation)
+                        worst_rotation = distance;
+                    if (distance > ROTATION_LIMIT) begin
+                        if (rotations_over < 5)
+                            $display("FAIL rotation of side %0d read at cycle %0d ends %0d cycles later", side, open_pivot[side][0], distance);
+                        rotations_over++;
+                    end
+                    void'(open_pivot[side].pop_front());
+                    void'(open_left[side].pop_front());
+                end
+            end
+        end
+    end
+
+    task automatic check_rotations();
+        check(rotations_measured == 2 * 64 * 12, $sformatf("%0d rotations measured in two passes", rotations_measured));
+        check(open_left[0].size() == 0 && open_left[1].size() == 0, "every rotation ends");
+        check(rotations_over == 0, $sformatf("%0d rotations over %0d cycles, worst %0d", rotations_over, ROTATION_LIMIT, worst_rotation));
+        $display("FIGURE rotation_cycles %0d", worst_rotation);
+    endtask
+
     int jac_wb_count = 0;
 
     always @(negedge clk) begin
@@ -338,6 +390,7 @@ module jacobi_tb;
         bus_traffic = 1'b0;
         repeat (300) @(negedge clk);
         check(jac_wb_count == 256, $sformatf("%0d write-back notices in two passes", jac_wb_count));
+        check_rotations();
         check(bus_late == 0, $sformatf("%0d of %0d register-port reads not answered", bus_late, bus_reads));
         $display("register-port reads during the passes: %0d", bus_reads);
 
