@@ -86,17 +86,19 @@ rows of A outside the pivot and to the four rows of V, one complex entry per
 cycle on five real multipliers. Since c' is at most 1 - 1/sqrt(2), below 2^15
 in Q.16, c' u takes two 16 x 24 products. With g = g_r - j g_i, the complex
 product g w is formed exactly from three, (g_r - g_i) w_re, g_r (w_im - w_re)
-and g_i (w_re + w_im), so the sums of w get a pipeline stage ahead of the
-products and the rotator has four stages. After the rotation a_pq is set to
-zero, and the diagonal moves by t|b|, with a_pp down and a_qq up for x = d - a
->= 0.
+and g_i (w_re + w_im). The rotator has two stages. In the fetch cycle the
+operands are read from the register files and the sums of w are formed; the
+products are registered at the end of the next cycle; in the cycle after that
+the new entry u - rnd16(c' u + g w) is formed and written into the register
+file at its end. The rounding and the subtraction are one sum, since for any
+integer P, u - floor((P + 2^15) / 2^16) = floor((2^16 u - P + 2^15 - 1) / 2^16),
+so the rotated entry is bit for bit that of the model. After the rotation a_pq
+is set to zero, and the diagonal moves by t|b|, with a_pp down and a_qq up for
+x = d - a >= 0.
 
-The angle unit (``fbc_jacobi_angle``) takes 18 cycles per pivot in a fixed
-sequence. The first half finds h with the three squares on one 16 x 16
-multiplier, the second half forms the other seven products on one 18 x 19
-multiplier. Pivots come at least 12 cycles apart, so each half holds one pivot
-at a time and the unit needs no pipeline registers beyond one set per half.
-The steps are:
+The angle unit (``fbc_jacobi_angle``) takes the pivot in the cycle it is read
+and gives the coefficients 11 cycles later, in a fixed sequence. It holds one
+pivot at a time: pivots come 12 cycles apart. The steps are:
 
 #. x = d - a. x and b are normalized by one common shift to 16 bits.
 #. r = sqrt(x^2 + 4|b|^2) comes from a 96-entry table rounded up, and
@@ -104,6 +106,10 @@ The steps are:
 #. t^2 = |b|^2 h^2 in Q.18, and c = 1 / sqrt(1 + t^2) is interpolated from a
    65-entry table.
 #. sigma = sign(x) b h c and c' = 1 - c are rounded to Q.16.
+
+The arithmetic is unchanged from the earlier engine, which took 18 cycles;
+the sequence is shorter by the rearrangements listed with the schedule below,
+each of which gives the same bits.
 
 Because sigma is b h c and c^2 (1 + t^2) = 1 by construction, c^2 + |sigma|^2 = 1
 to the table interpolation (2e-5 at worst) and the final rounding. The table
@@ -139,16 +145,96 @@ E = 0 and is left as it is.
 Schedule and cycle budget
 -------------------------
 
-A rotation whose pivot is read in cycle t has its diagonal written at t+13 and
-its coefficients latched at t+19. The rotator fetches its operands in cycles
-t+20 to t+31 and writes each result four cycles after the fetch. The first
-result is the entry of A that the next pivot of that side reads. It is written
-in cycle t+24 and is passed straight to that pivot read, so a side issues a
-rotation every 24 cycles. Its last eigenvector entry is written at t+35 (t+31
-for the last rotation, which has no A rows to update). This is 11 cycles more
-than the 24 that the specification allows from pivot read to the last
-eigenvector write. Only the A entries that the next pivot reads are on the
-loop, and meeting 24 would need a second rotator.
+The requirements allow one rotation at most 24 core cycles from its pivot
+read to the write-back of its rotated rows and eigenvectors. A rotation whose
+pivot is read in cycle t runs as follows. "Registered at n" means the value
+is captured at the end of cycle t+n and can be read in cycle t+n+1.
+
+.. list-table:: One rotation, pivot read in cycle t
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - t
+     - Pivot read: a_pp, a_qq and a_pq leave the register file into the angle
+       unit; x = d - a, |x|, |b_re| and |b_im| are registered at 0
+   * - t+1
+     - Common shift (leading one of |x|, |b_re|, |b_im|) and normalization of
+       x and b to 16 bits, registered at 1
+   * - t+2
+     - The three squares x^2, b_re^2 and b_im^2 on three multipliers
+   * - t+3
+     - |b|^2 and q = x^2 + 4|b|^2; leading one of q and of |b|^2; root table
+       index and shifts
+   * - t+4
+     - r from the root table, u = |x| + r
+   * - t+5
+     - Leading one of u; h from the reciprocal table, and the top 17 bits of
+       h^2 from a table of the same index (h takes 64 values, so the table
+       gives the product's bits exactly)
+   * - t+6
+     - |b|^2 h^2 and |b|^2 h on two multipliers
+   * - t+7
+     - t^2 shifted and limited to Q.18; cosine table entry, its step and the
+       fraction; the diagonal step |b|^2 h is shifted and signed
+   * - t+8
+     - Diagonal written (a_pp down, a_qq up, a_pq zero); step x fraction and
+       h x table entry on two multipliers
+   * - t+9
+     - h c = h x table entry + h x (step x fraction / 2^12); c' = 1 - c. The
+       split is exact, since c = table entry + step x fraction / 2^12 (floor)
+       and both products are integers
+   * - t+10
+     - sigma = round(+-b h c / 2^e) on two multipliers, the rounding constant
+       in the sum: for a negative x the product is formed with -b and the
+       constant 2^(e-1) - 1, which gives exactly -round(b h c / 2^e);
+       coefficients registered at 10, forced to zero for an identity pivot
+   * - t+11 to t+22
+     - Twelve rotator fetches, one entry a cycle: first the two rows of A that
+       the next pivot of the side reads (4 entries), then V rows 0 to 3,
+       columns p and q (8 entries). The last rotation of a sweep has no rows
+       of A to update and fetches V only, in t+11 to t+18
+   * - t+13 to t+24
+     - Each entry written two cycles after its fetch: A entries at t+13 to
+       t+16, eigenvector entries at t+17 to t+24
+
+So the last write of a rotation comes 24 cycles after its pivot read, and
+the A entries that the next pivot of that side reads are written at t+16, well
+before that pivot at t+24. No value is passed around the register file.
+
+The budget, against the earlier 35 cycles: pivot read and normalization 2
+cycles (earlier 3), squares 1 (3), root and reciprocal 3 (4), the rest of the
+angle 5 (9), one cycle of coefficient hold dropped, the rotator's last write 2
+cycles after its fetch (4), and the 12 fetches (12).
+
+Both sides share the angle unit and the rotator. The receive side reads its
+pivots at tau 1 + 24k and the transmit side at tau 13 + 24k (k = 0..5), as
+before, so the angle unit takes one pivot every 12 cycles, and the rotator
+fetches for the receive side in tau 12 + 24k to 23 + 24k and for the
+transmit side in 24 + 24k to 35 + 24k: never both in one cycle.
+
+The rotator reads V through a row port of its own. The write-back and the
+weight queue read V through a second row port, since the receive side's
+first rotation fetches V rows in tau 16 to 23, while the transmit side's
+write-back and weights read at tau 12 to 23.
+
+The eigenbasis of the slot's subband must be loaded before its first
+rotation fetches V. A word read at tau n is written into the sweep's V at
+tau n+3 and can be fetched from n+4. The receive side reads its eight words
+at tau 9 to 16, so row r can be fetched from tau 14 + 2r; its first rotation
+fetches row r at 16 + 2r. The transmit side reads at tau 22 to 29, two cycles
+earlier than before, so row r can be fetched from 27 + 2r; its first rotation
+fetches row r at 28 + 2r. The transmit weights read the old rows at tau 20 to
+23, and the first new word replaces row 0 at tau 25. The transmit memory is
+written back at tau 12 to 19 and read from 22. The transform streams the
+transmit eigenbasis 55 cycles after its start, which is at tau 24 or later.
+
+The last rotation of the receive side (pivot at tau 121) writes its diagonal
+at 129 and its last eigenvector entry at 141, before the receive pair is taken
+and the next receive A is copied in at tau 137 (the last rotation writes no
+A entries after 129). The last rotation of the transmit side (pivot at 133)
+writes its last eigenvector entry at 153, inside the slot, before the
+transmit write-back at tau 12 of the next slot.
 
 .. list-table:: Slot of 161 cycles (cycle tau from the boundary), sweep of s-1, transform of s
    :header-rows: 1
@@ -156,9 +242,6 @@ loop, and meeting 24 would need a second rotator.
    * - tau
      - Receive side
      - Transmit side
-   * - 0 to 3
-     -
-     - subband s-2: last eigenvector entries land
    * - 0 to 7
      - write back V of s-2
      -
@@ -177,9 +260,9 @@ loop, and meeting 24 would need a second rotator.
    * - 20 to 23
      -
      - weights of s-2 queued, weight request at 24
-   * - 24 to 31
+   * - 22 to 29
      -
-     - read V of s-1, loaded at 27 to 34
+     - read V of s-1, loaded at 25 to 32
    * - 1 + 24k, k = 0..5
      - pivot of rotation k
      -
