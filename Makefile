@@ -122,6 +122,7 @@ bench:
 unit:
 	bash tests/unit_crossings.sh
 	sh tests/unit_datapath.sh
+	sh tests/unit_angle.sh
 	sh tests/unit_jacobi.sh
 
 reset-x:

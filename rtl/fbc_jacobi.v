@@ -150,17 +150,19 @@ module fbc_jacobi (
     wire rx_swap = running && load_valid && rx_ready && !rx_swapped && (tau >= 8'd137);
     wire rx_pair_take = running && sweep_valid && (tau == 8'd137);
     wire tx_swap = running && sweep_valid && (tau == 8'd12);
-    // Both write-backs and the weights of subband prev_sub go through the
-    // sweep's row port while the rotator is idle, at tau 0 to 23, then both
-    // eigenbases of sweep_sub are loaded.
+    // Both write-backs and the weights of subband prev_sub read the sweep's
+    // row port at tau 0 to 23, then both eigenbases of sweep_sub are loaded.
+    // The transmit load starts at tau 22, so that its first rotation can
+    // fetch row r of V from tau 28 + 2r; the first new word replaces row 0
+    // only after the transmit weights have read it.
     wire rx_write_back = running && prev_valid && (tau <= 8'd7);
     wire rx_weight_load = running && prev_valid && (tau >= 8'd8) && (tau <= 8'd11);
     wire tx_write_back = running && prev_valid && (tau >= 8'd12) && (tau <= 8'd19);
     wire tx_weight_load = running && prev_valid && (tau >= 8'd20) && (tau <= 8'd23);
     wire rx_load_read = running && sweep_valid && (tau >= 8'd9) && (tau <= 8'd16);
-    wire tx_load_read = running && sweep_valid && (tau >= 8'd24) && (tau <= 8'd31);
+    wire tx_load_read = running && sweep_valid && (tau >= 8'd22) && (tau <= 8'd29);
     wire [7:0] rx_load_word = tau - 8'd9;
-    wire [7:0] tx_load_word = tau - 8'd24;
+    wire [7:0] tx_load_word = tau - 8'd22;
     wire [7:0] tx_back_word = tau - 8'd12;
     wire weight_load = rx_weight_load || tx_weight_load;
     wire tx_pair_take = running && prev_valid && (tau == 8'd11);

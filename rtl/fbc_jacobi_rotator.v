@@ -1,9 +1,10 @@
 // Jacobi rotator: one new complex entry per cycle, u - rnd16(c' u + g w), with
 // g = conj(sigma) for column p and -sigma for column q. The product g w is
 // formed from three real products, (sr - si) w_re, sr (w_im - w_re) and
-// si (w_re + w_im), where g = sr - j si, so the sums of w come first in a stage
-// of their own. Then the products, the sum and rounding, and the subtraction
-// with saturation to 16 or 24 bits, four stages in all.
+// si (w_re + w_im), where g = sr - j si. The operands and the sums of w are
+// registered in the fetch cycle and the products in the next; in the cycle
+// after that the new entry, saturated to 16 or 24 bits, is on the outputs
+// for the register file to take at its end.
 module fbc_jacobi_rotator (
     input  wire               clk,
     input  wire               rst_n,
@@ -18,10 +19,10 @@ module fbc_jacobi_rotator (
     input  wire signed [16:0] c_minus,
     input  wire signed [16:0] sigma_re,
     input  wire signed [16:0] sigma_im,
-    output reg                out_valid,
-    output reg  [7:0]         out_target,
-    output reg  signed [23:0] out_re,
-    output reg  signed [23:0] out_im
+    output wire               out_valid,
+    output wire [7:0]         out_target,
+    output wire signed [23:0] out_re,
+    output wire signed [23:0] out_im
 );
 
     // operand sums
@@ -120,48 +121,23 @@ module fbc_jacobi_rotator (
         end
     end
 
-    // sum and round
-    reg               s_valid;
-    reg [7:0]         s_target;
-    reg               s_narrow;
-    reg signed [23:0] s_self_re;
-    reg signed [23:0] s_self_im;
-    reg signed [28:0] s_step_re;
-    reg signed [28:0] s_step_im;
-
-    wire signed [44:0] cu_re = {{5{m_cu_re[39]}}, m_cu_re};
-    wire signed [44:0] cu_im = {{5{m_cu_im[39]}}, m_cu_im};
-    wire signed [44:0] common = {{3{m_common[41]}}, m_common};
-    wire signed [44:0] difference = {{3{m_difference[41]}}, m_difference};
-    wire signed [44:0] sum = {{3{m_sum[41]}}, m_sum};
-    wire signed [44:0] half = 45'sd32768;
-    wire signed [44:0] sum_re = cu_re + common + sum + half;
-    wire signed [44:0] sum_im = m_first ? (cu_im + common + difference + half) : (cu_im + common - difference + half);
-    wire               unused_fraction = |{sum_re[15:0], sum_im[15:0]};
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            s_valid <= 1'b0;
-            s_target <= 8'd0;
-            s_narrow <= 1'b0;
-            s_self_re <= 24'sd0;
-            s_self_im <= 24'sd0;
-            s_step_re <= 29'sd0;
-            s_step_im <= 29'sd0;
-        end else begin
-            s_valid <= m_valid;
-            s_target <= m_target;
-            s_narrow <= m_narrow;
-            s_self_re <= m_self_re;
-            s_self_im <= m_self_im;
-            s_step_re <= sum_re[44:16];
-            s_step_im <= sum_im[44:16];
-        end
-    end
-
-    // subtract and saturate
-    wire signed [29:0] new_re = {{6{s_self_re[23]}}, s_self_re} - {s_step_re[28], s_step_re};
-    wire signed [29:0] new_im = {{6{s_self_im[23]}}, s_self_im} - {s_step_im[28], s_step_im};
+    // new entry
+    // The rounding and the subtraction are one sum: for an integer P,
+    // u - floor((P + 2^15) / 2^16) = floor((2^16 u - P + 2^15 - 1) / 2^16).
+    wire signed [45:0] cu_re = {{6{m_cu_re[39]}}, m_cu_re};
+    wire signed [45:0] cu_im = {{6{m_cu_im[39]}}, m_cu_im};
+    wire signed [45:0] common = {{4{m_common[41]}}, m_common};
+    wire signed [45:0] difference = {{4{m_difference[41]}}, m_difference};
+    wire signed [45:0] sum = {{4{m_sum[41]}}, m_sum};
+    wire signed [45:0] self_re = {{6{m_self_re[23]}}, m_self_re, 16'd0};
+    wire signed [45:0] self_im = {{6{m_self_im[23]}}, m_self_im, 16'd0};
+    wire signed [45:0] bias = 46'sd32767;
+    wire signed [45:0] total_re = self_re - cu_re - common - sum + bias;
+    wire signed [45:0] total_im = m_first ? (self_im - cu_im - common - difference + bias)
+                                          : (self_im - cu_im - common + difference + bias);
+    wire signed [29:0] new_re = total_re[45:16];
+    wire signed [29:0] new_im = total_im[45:16];
+    wire               unused_fraction = |{total_re[15:0], total_im[15:0]};
 
     function signed [23:0] saturate;
         input signed [29:0] value;
@@ -185,18 +161,9 @@ module fbc_jacobi_rotator (
         end
     endfunction
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            out_valid <= 1'b0;
-            out_target <= 8'd0;
-            out_re <= 24'sd0;
-            out_im <= 24'sd0;
-        end else begin
-            out_valid <= s_valid;
-            out_target <= s_target;
-            out_re <= saturate(new_re, s_narrow);
-            out_im <= saturate(new_im, s_narrow);
-        end
-    end
+    assign out_valid = m_valid;
+    assign out_target = m_target;
+    assign out_re = saturate(new_re, m_narrow);
+    assign out_im = saturate(new_im, m_narrow);
 
 endmodule

@@ -1,10 +1,10 @@
 // Jacobi sweep: the working covariances and eigenbases of both sides and the
-// loop around the angle unit and the rotator. A pivot issued for (side,
-// rotation) is read into the angle unit and held there. Its diagonal step is
-// written 13 cycles later and its coefficients start the rotator 19 cycles
-// later. The rotator writes the two rows of A that the next pivot of that side
-// needs first, then the eigenvector rows, so a side can issue its next pivot
-// 24 cycles on.
+// loop around the angle unit and the rotator. A pivot goes from the register
+// file straight into the angle unit. Its diagonal step is written 8 cycles
+// later, and its coefficients start the rotator 11 cycles later, which fetches
+// the two rows of A that the next pivot of that side reads, then the
+// eigenvector rows, one entry a cycle, and writes each two cycles after its
+// fetch. The last write of a rotation comes 24 cycles after its pivot read.
 module fbc_jacobi_sweep (
     input  wire            clk,
     input  wire            rst_n,
@@ -76,13 +76,6 @@ module fbc_jacobi_sweep (
     endfunction
 
     // pivot read
-    reg               pivot_reg_valid;
-    reg [3:0]         pivot_reg_tag;
-    reg signed [23:0] pivot_a;
-    reg signed [23:0] pivot_d;
-    reg signed [23:0] pivot_b_re;
-    reg signed [23:0] pivot_b_im;
-
     wire [2:0] pivot_p_index = {pivot_side, pair_p(pivot_index)};
     wire [2:0] pivot_q_index = {pivot_side, pair_q(pivot_index)};
     wire [3:0] pivot_off_index = pivot_side ? (4'd6 + {1'b0, pivot_index}) : {1'b0, pivot_index};
@@ -100,12 +93,12 @@ module fbc_jacobi_sweep (
     fbc_jacobi_angle u_angle (
         .clk         (clk),
         .rst_n       (rst_n),
-        .in_valid    (pivot_reg_valid),
-        .in_tag      (pivot_reg_tag),
-        .in_a        (pivot_a),
-        .in_d        (pivot_d),
-        .in_b_re     (pivot_b_re),
-        .in_b_im     (pivot_b_im),
+        .in_valid    (pivot_valid),
+        .in_tag      ({pivot_side, pivot_index}),
+        .in_a        (diag[pivot_p_index]),
+        .in_d        (diag[pivot_q_index]),
+        .in_b_re     (off_re[pivot_off_index]),
+        .in_b_im     (off_im[pivot_off_index]),
         .delta_valid (delta_valid),
         .delta_tag   (delta_tag),
         .delta       (delta),
@@ -139,38 +132,33 @@ module fbc_jacobi_sweep (
     wire signed [23:0] diag_q_new = saturate24(diag_q_wide);
 
     // rotator sequence
-    reg               sequence_active;
-    reg [3:0]         sequence_step;
-    reg               sequence_side;
-    reg [2:0]         sequence_index;
-    reg signed [16:0] held_c_minus;
-    reg signed [16:0] held_sigma_re;
-    reg signed [16:0] held_sigma_im;
+    // The first fetch is in the cycle the coefficients arrive. The angle unit
+    // holds them until the next pivot's, 12 cycles on.
+    reg       sequence_active;
+    reg [3:0] sequence_count;
+    reg       sequence_held_side;
+    reg [2:0] sequence_held_index;
 
+    wire       sequence_valid = coef_valid || sequence_active;
+    wire [3:0] sequence_step = coef_valid ? 4'd0 : sequence_count;
+    wire       sequence_side = coef_valid ? coef_tag[3] : sequence_held_side;
+    wire [2:0] sequence_index = coef_valid ? coef_tag[2:0] : sequence_held_index;
     wire [3:0] last_step = (sequence_index == 3'd5) ? 4'd7 : 4'd11;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sequence_active <= 1'b0;
-            sequence_step <= 4'd0;
-            sequence_side <= 1'b0;
-            sequence_index <= 3'd0;
-            held_c_minus <= 17'sd0;
-            held_sigma_re <= 17'sd0;
-            held_sigma_im <= 17'sd0;
+            sequence_count <= 4'd0;
+            sequence_held_side <= 1'b0;
+            sequence_held_index <= 3'd0;
         end else begin
             if (coef_valid) begin
-                sequence_active <= 1'b1;
-                sequence_step <= 4'd0;
-                sequence_side <= coef_tag[3];
-                sequence_index <= coef_tag[2:0];
-                held_c_minus <= coef_c_minus;
-                held_sigma_re <= coef_sigma_re;
-                held_sigma_im <= coef_sigma_im;
-            end else if (sequence_active) begin
-                if (sequence_step == last_step)
-                    sequence_active <= 1'b0;
-                sequence_step <= sequence_step + 4'd1;
+                sequence_held_side <= coef_tag[3];
+                sequence_held_index <= coef_tag[2:0];
+            end
+            if (sequence_valid) begin
+                sequence_active <= sequence_step != last_step;
+                sequence_count <= sequence_step + 4'd1;
             end
         end
     end
@@ -208,22 +196,26 @@ module fbc_jacobi_sweep (
     wire [1:0] self_column = step_first ? sequence_p : sequence_q;
     wire [1:0] other_column = step_first ? sequence_q : sequence_p;
 
-    // One row of V is read for the rotator's V steps, and otherwise for the
-    // write-back and the weights. Columns p and q follow.
-    wire [2:0] v_row_select = (sequence_active && !step_is_a) ? {sequence_side, step_row} : {row_side, row_index};
+    // row ports
+    // The rotator has a row port of its own, since the first receive rotation
+    // fetches V while the transmit write-back and weights read theirs.
+    wire [2:0]   fetch_row_select = {sequence_side, step_row};
+    wire [127:0] fetch_row;
 
     genvar row_column;
     generate
         for (row_column = 0; row_column < 4; row_column = row_column + 1) begin : g_row
-            assign v_row[32*row_column +: 16] = v_re[{v_row_select, row_column[1:0]}];
-            assign v_row[32*row_column + 16 +: 16] = v_im[{v_row_select, row_column[1:0]}];
+            assign v_row[32*row_column +: 16] = v_re[{row_side, row_index, row_column[1:0]}];
+            assign v_row[32*row_column + 16 +: 16] = v_im[{row_side, row_index, row_column[1:0]}];
+            assign fetch_row[32*row_column +: 16] = v_re[{fetch_row_select, row_column[1:0]}];
+            assign fetch_row[32*row_column + 16 +: 16] = v_im[{fetch_row_select, row_column[1:0]}];
         end
     endgenerate
 
-    wire signed [15:0] v_p_re = v_row[32*sequence_p +: 16];
-    wire signed [15:0] v_p_im = v_row[32*sequence_p + 16 +: 16];
-    wire signed [15:0] v_q_re = v_row[32*sequence_q +: 16];
-    wire signed [15:0] v_q_im = v_row[32*sequence_q + 16 +: 16];
+    wire signed [15:0] v_p_re = fetch_row[32*sequence_p +: 16];
+    wire signed [15:0] v_p_im = fetch_row[32*sequence_p + 16 +: 16];
+    wire signed [15:0] v_q_re = fetch_row[32*sequence_q +: 16];
+    wire signed [15:0] v_q_im = fetch_row[32*sequence_q + 16 +: 16];
     wire signed [15:0] v_self_re = step_first ? v_p_re : v_q_re;
     wire signed [15:0] v_self_im = step_first ? v_p_im : v_q_im;
     wire signed [15:0] v_other_re = step_first ? v_q_re : v_p_re;
@@ -269,7 +261,7 @@ module fbc_jacobi_sweep (
     fbc_jacobi_rotator u_rotator (
         .clk         (clk),
         .rst_n       (rst_n),
-        .in_valid    (sequence_active),
+        .in_valid    (sequence_valid),
         .in_target   (step_target),
         .in_first    (step_first),
         .in_narrow   (~step_is_a),
@@ -277,9 +269,9 @@ module fbc_jacobi_sweep (
         .in_self_im  (self_im),
         .in_other_re (other_re),
         .in_other_im (other_im),
-        .c_minus     (held_c_minus),
-        .sigma_re    (held_sigma_re),
-        .sigma_im    (held_sigma_im),
+        .c_minus     (coef_c_minus),
+        .sigma_re    (coef_sigma_re),
+        .sigma_im    (coef_sigma_im),
         .out_valid   (rotated_valid),
         .out_target  (rotated_target),
         .out_re      (rotated_re),
@@ -297,37 +289,6 @@ module fbc_jacobi_sweep (
     wire [4:0] write_v_index = {write_side, write_row, write_column};
     wire signed [23:0] write_im = write_swapped ? negate24(rotated_im) : rotated_im;
     wire               unused_target = rotated_target[4];
-
-    // The first A entry a rotation writes is the pivot of the next rotation of
-    // that side, and it is written in the cycle of that pivot read, so it is
-    // taken from the rotator output.
-    wire pivot_forward = rotated_valid && write_is_a && (write_off_index == pivot_off_index);
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pivot_reg_valid <= 1'b0;
-            pivot_reg_tag <= 4'd0;
-            pivot_a <= 24'sd0;
-            pivot_d <= 24'sd0;
-            pivot_b_re <= 24'sd0;
-            pivot_b_im <= 24'sd0;
-        end else begin
-            pivot_reg_valid <= pivot_valid;
-            if (pivot_valid) begin
-                pivot_reg_tag <= {pivot_side, pivot_index};
-                pivot_a <= diag[pivot_p_index];
-                pivot_d <= diag[pivot_q_index];
-                if (pivot_forward) begin
-                    pivot_b_re <= rotated_re;
-                    pivot_b_im <= write_im;
-                end else begin
-                    pivot_b_re <= off_re[pivot_off_index];
-                    pivot_b_im <= off_im[pivot_off_index];
-                end
-            end
-        end
-    end
-
 
     integer entry;
 
