@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by people who had no part in it and
+The plan was reviewed before design work by reviewers who had no part in it and
 who got only the requirements and the plan. Each of them worked concrete cases
 through it and reported only faults they could show with a failing case. A
 second reading of the plan later added the cases S1 to S5. Every fix below is in
@@ -191,3 +191,109 @@ Second reading
        and zero leakage, taps and history, and accepts no vector or memory access
        until that is done.
      - Bench ``reset_core``
+
+Review of the rotation schedule
+-------------------------------
+
+The schedule that brings one rotation within 24 cycles (:doc:`spec/jacobi`,
+"Schedule and cycle budget") changed the architecture of the refresh engine,
+so it went to a reviewer who got only the requirements and that plan. The
+cases below are the faults reported, with the schedule as the plan stood
+then (coefficients at t+11, last write at t+24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Pivot read in cycle t and last write at the end of t+24: counted by the
+       cycles it occupies, the rotation takes 25, and the last eigenvector
+       write of one rotation falls in the cycle of the next pivot read of its
+       side.
+     - serious
+     - Root, reciprocal and the h^2 table share one cycle, so the coefficients
+       come at t+10 and the last write at t+23. A rotation occupies the cycles
+       t to t+23.
+     - Jacobi unit testbench (FIGURE rotation_cycles, limit 24); angle unit
+       testbench (exact output cycles)
+   * - J2
+     - With one coefficient register, the last product of a rotation (fetched
+       at t+22, multiplied at t+23) would take the other side's coefficients,
+       which arrive at t+23.
+     - serious
+     - Each fetch registers the coefficients with its operands, so a product
+       never sees the next pivot's. The plan now says so.
+     - Jacobi unit testbench (every eigenbasis word of two passes against the
+       model)
+   * - J3
+     - A is 24 bits a part. Right after reset, a uniform full-scale G (rank
+       one) gives a diagonal of 2^23 - 512 everywhere, and the first rotation
+       pushes a_11 to twice that.
+     - moderate
+     - None in this change. The rotator and the diagonal update saturate, as
+       the model does, so nothing wraps. A run of the model on that case
+       gives weights that couple 1.4% of the largest eigenvalue after the
+       first refresh and under 4e-9 from the second on. Rounding A by 12 bits
+       would remove the case but changes the arithmetic; it stays open.
+     - Model run ``model/study_saturation.py``
+   * - J4
+     - A leakage grant that waits 200 cycles starts the transform of the next
+       subband after tau 137, where the plan copies the next receive A in.
+     - serious (plan)
+     - The copy-in waits until the transform has formed that A, and the slot
+       boundary waits for the copy-in, as the engine already did. The plan
+       now says so.
+     - Jacobi unit testbench, pass 2 (four leakage grants wait 200 cycles)
+   * - J5
+     - A part of b normalized to -2^15 with x < 0: -b does not fit 16 bits.
+     - moderate
+     - -b is formed in 17 bits.
+     - Angle unit testbench (a case with b_re at -2^15 after the shift and
+       x < 0)
+   * - J6
+     - For entries of A stored above the diagonal, the plan's rule for g has
+       the wrong conjugation.
+     - moderate (plan)
+     - The engine reads a_ri for r > i as the conjugate of the stored a_ir and
+       writes its result back conjugated, as the model does. The plan now says
+       so.
+     - Jacobi unit testbench
+   * - J7
+     - The pass budget holds only while leakage grants wait under about 70
+       cycles and weight grants under about 125. A 90-cycle wait on every
+       leakage grant gives 11,779 cycles against 11,750.
+     - moderate
+     - None in this change. No worst-case grant latency of the leakage and
+       weight memories' arbiters has been derived; the passes measure 10,545
+       and 11,060 cycles with random waits.
+     - Open (listed in the README)
+   * - J8
+     - A core reset in mid-pass leaves stored weights that disagree with the
+       pair records, which reset to {0, 1}.
+     - none
+     - After every core reset the block writes the weights of the identity
+       eigenbases (case S5), which match the reset records.
+     - Bench ``reset_core``
+   * - J9
+     - The plan's multiplier count and widths for the angle unit and rotator
+       did not match its schedule.
+     - minor
+     - Corrected in the plan.
+     - None needed
+   * - J10
+     - The leakage request was given as 90 and as 92 cycles into the
+       transform.
+     - minor
+     - 92, once.
+     - None needed
+   * - J11
+     - If the 16-bit ``passes`` counter chose the orthonormality correction,
+       its wrap would skip eight steps of the mod-12 sequence.
+     - minor
+     - The engine keeps its own count modulo 12; the plan now says so.
+     - None needed

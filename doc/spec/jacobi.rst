@@ -97,8 +97,10 @@ is set to zero, and the diagonal moves by t|b|, with a_pp down and a_qq up for
 x = d - a >= 0.
 
 The angle unit (``fbc_jacobi_angle``) takes the pivot in the cycle it is read
-and gives the coefficients 11 cycles later, in a fixed sequence. It holds one
-pivot at a time: pivots come 12 cycles apart. The steps are:
+and gives the coefficients 10 cycles later, in a fixed sequence. It holds one
+pivot at a time: pivots come 12 cycles apart. The x square has a multiplier
+of its own, and two multiplier-adders serve every other product, each taking
+its operands from registers loaded in the cycle before. The steps are:
 
 #. x = d - a. x and b are normalized by one common shift to 16 bits.
 #. r = sqrt(x^2 + 4|b|^2) comes from a 96-entry table rounded up, and
@@ -109,7 +111,12 @@ pivot at a time: pivots come 12 cycles apart. The steps are:
 
 The arithmetic is unchanged from the earlier engine, which took 18 cycles;
 the sequence is shorter by the rearrangements listed with the schedule below,
-each of which gives the same bits.
+each of which gives the same bits. Two facts of the formats keep it short.
+u = |x| + r lies in [2^15, 2^17) for every pivot that is not forced to the
+identity, since r >= |x| and r >= 2|b| and the largest root is 98,304, so
+the exponent e of h is 15 or 16 and the reciprocal index is a two-way choice
+of bits of u. And h takes only the 64 values of its table, so a second table
+of the same index gives the top 17 bits of h^2 exactly.
 
 Because sigma is b h c and c^2 (1 + t^2) = 1 by construction, c^2 + |sigma|^2 = 1
 to the table interpolation (2e-5 at worst) and the final rounding. The table
@@ -124,8 +131,9 @@ Keeping V orthonormal
 Rounding V to Q1.14 after every rotation makes V^H V drift from I like a random
 walk. The engine corrects it with one first-order Bjorck step per pass,
 V <- V (I - E/2) with E = V^H V - I, restricted to one column pair of one side.
-The pass number mod 12 selects the side (bit 0) and the pair (the rest, in sweep
-order). The transform keeps columns p and q of that side from the stream,
+The engine counts its passes modulo 12 from reset, apart from the 16-bit
+``passes`` counter, and that count selects the side (bit 0) and the pair (the
+rest, in sweep order). The transform keeps columns p and q of that side from the stream,
 computes |v_p|^2, |v_q|^2 and v_p^H v_q (12 products) and corrects the two
 columns in place (16 products). When the sweep loads that eigenbasis in the
 next slot, the corrected columns take the place of the stored ones. The
@@ -157,84 +165,90 @@ is captured at the end of cycle t+n and can be read in cycle t+n+1.
      - Work
    * - t
      - Pivot read: a_pp, a_qq and a_pq leave the register file into the angle
-       unit; x = d - a, |x|, |b_re| and |b_im| are registered at 0
+       unit; x = d - a, its sign and the mask of |x|, |b_re| and |b_im| are
+       registered at 0
    * - t+1
-     - Common shift (leading one of |x|, |b_re|, |b_im|) and normalization of
-       x and b to 16 bits, registered at 1
+     - Common shift (leading one of the mask) and normalization of x and b to
+       16 bits
    * - t+2
-     - The three squares x^2, b_re^2 and b_im^2 on three multipliers
+     - The three squares x^2, b_re^2 and b_im^2
    * - t+3
      - |b|^2 and q = x^2 + 4|b|^2; leading one of q and of |b|^2; root table
        index and shifts
    * - t+4
-     - r from the root table, u = |x| + r
+     - r from the root table, u = |x| + r, and h and the top 17 bits of h^2
+       from their tables, indexed by u
    * - t+5
-     - Leading one of u; h from the reciprocal table, and the top 17 bits of
-       h^2 from a table of the same index (h takes 64 values, so the table
-       gives the product's bits exactly)
+     - |b|^2 h^2 and |b|^2 h
    * - t+6
-     - |b|^2 h^2 and |b|^2 h on two multipliers
-   * - t+7
      - t^2 shifted and limited to Q.18; cosine table entry, its step and the
        fraction; the diagonal step |b|^2 h is shifted and signed
+   * - t+7
+     - Diagonal written (a_pp down, a_qq up, a_pq zero); c = entry + step x
+       fraction / 2^12 (floor), as one product with 2^12 times the entry
+       added
    * - t+8
-     - Diagonal written (a_pp down, a_qq up, a_pq zero); step x fraction and
-       h x table entry on two multipliers
+     - h c / 2^12 and c' = 1 - c
    * - t+9
-     - h c = h x table entry + h x (step x fraction / 2^12); c' = 1 - c. The
-       split is exact, since c = table entry + step x fraction / 2^12 (floor)
-       and both products are integers
-   * - t+10
-     - sigma = round(+-b h c / 2^e) on two multipliers, the rounding constant
-       in the sum: for a negative x the product is formed with -b and the
-       constant 2^(e-1) - 1, which gives exactly -round(b h c / 2^e);
-       coefficients registered at 10, forced to zero for an identity pivot
-   * - t+11 to t+22
+     - sigma = round(+-b h c / 2^e) on both multiplier-adders, the rounding
+       constant in the sum: for a negative x the product is formed with -b,
+       in 17 bits since b can be -2^15, and the constant 2^(e-1) - 1, which
+       gives exactly -round(b h c / 2^e); coefficients registered at 9
+   * - t+10 to t+21
      - Twelve rotator fetches, one entry a cycle: first the two rows of A that
        the next pivot of the side reads (4 entries), then V rows 0 to 3,
-       columns p and q (8 entries). The last rotation of a sweep has no rows
-       of A to update and fetches V only, in t+11 to t+18
-   * - t+13 to t+24
-     - Each entry written two cycles after its fetch: A entries at t+13 to
-       t+16, eigenvector entries at t+17 to t+24
+       columns p and q (8 entries). Each fetch registers the coefficients
+       with its operands, so the next pivot's coefficients, which arrive at
+       t+22, never meet a product of this rotation. The last rotation of a
+       sweep has no rows of A to update and fetches V only, in t+10 to t+17
+   * - t+12 to t+23
+     - Each entry written two cycles after its fetch: A entries at t+12 to
+       t+15, eigenvector entries at t+16 to t+23
 
-So the last write of a rotation comes 24 cycles after its pivot read, and
-the A entries that the next pivot of that side reads are written at t+16, well
-before that pivot at t+24. No value is passed around the register file.
+The last write of a rotation comes 23 cycles after its pivot read, so the
+rotation occupies the 24 cycles t to t+23, and the next pivot of that side,
+at t+24, finds every entry written. The A entries it reads are written by
+t+15 and the diagonal at t+7. No value is passed around the register file.
 
-The budget, against the earlier 35 cycles: pivot read and normalization 2
-cycles (earlier 3), squares 1 (3), root and reciprocal 3 (4), the rest of the
-angle 5 (9), one cycle of coefficient hold dropped, the rotator's last write 2
-cycles after its fetch (4), and the 12 fetches (12).
+The budget, against the earlier 35 cycles from pivot read to last write:
+pivot read and normalization 2 cycles (earlier 3), squares 1 (3), root and
+reciprocal 2 (4), the rest of the angle 5 (9), no cycle of coefficient hold
+(1), 12 fetches (12), and the last write 2 cycles after its fetch (4).
+
+Entries of A are stored for i < j only. The rotator reads a_ri for r > i as
+the conjugate of the stored a_ir and writes its result back conjugated, as the
+model does, so the rule for g above holds for every entry.
 
 Both sides share the angle unit and the rotator. The receive side reads its
 pivots at tau 1 + 24k and the transmit side at tau 13 + 24k (k = 0..5), as
 before, so the angle unit takes one pivot every 12 cycles, and the rotator
-fetches for the receive side in tau 12 + 24k to 23 + 24k and for the
-transmit side in 24 + 24k to 35 + 24k: never both in one cycle.
+fetches for the receive side in tau 11 + 24k to 22 + 24k and for the
+transmit side in 23 + 24k to 34 + 24k: never both in one cycle.
 
 The rotator reads V through a row port of its own. The write-back and the
 weight queue read V through a second row port, since the receive side's
-first rotation fetches V rows in tau 16 to 23, while the transmit side's
+first rotation fetches V rows in tau 15 to 22, while the transmit side's
 write-back and weights read at tau 12 to 23.
 
 The eigenbasis of the slot's subband must be loaded before its first
 rotation fetches V. A word read at tau n is written into the sweep's V at
 tau n+3 and can be fetched from n+4. The receive side reads its eight words
 at tau 9 to 16, so row r can be fetched from tau 14 + 2r; its first rotation
-fetches row r at 16 + 2r. The transmit side reads at tau 22 to 29, two cycles
+fetches row r at 15 + 2r. The transmit side reads at tau 22 to 29, two cycles
 earlier than before, so row r can be fetched from 27 + 2r; its first rotation
-fetches row r at 28 + 2r. The transmit weights read the old rows at tau 20 to
+fetches row r at 27 + 2r. The transmit weights read the old rows at tau 20 to
 23, and the first new word replaces row 0 at tau 25. The transmit memory is
 written back at tau 12 to 19 and read from 22. The transform streams the
 transmit eigenbasis 55 cycles after its start, which is at tau 24 or later.
 
 The last rotation of the receive side (pivot at tau 121) writes its diagonal
-at 129 and its last eigenvector entry at 141, before the receive pair is taken
-and the next receive A is copied in at tau 137 (the last rotation writes no
-A entries after 129). The last rotation of the transmit side (pivot at 133)
-writes its last eigenvector entry at 153, inside the slot, before the
-transmit write-back at tau 12 of the next slot.
+at 128 and its last eigenvector entry at 140. The receive pair is taken at
+tau 137. The next receive A is copied in then, or as soon as the transform of
+the next subband has formed it if a long leakage grant wait has delayed that
+transform; the slot boundary waits for it. The last rotation writes no A entries. The
+last rotation of the transmit side (pivot at 133) writes its last eigenvector
+entry at 152, inside the slot, before the transmit write-back at tau 12 of
+the next slot.
 
 .. list-table:: Slot of 161 cycles (cycle tau from the boundary), sweep of s-1, transform of s
    :header-rows: 1
@@ -297,7 +311,7 @@ transmit write-back at tau 12 of the next slot.
    * - Requirement
      - 11,750
 
-The leakage read of subband s is requested 90 cycles into the transform of
+The leakage read of subband s is requested 92 cycles into the transform of
 s-1, and the transform of s must start by tau 27 to end by the boundary. So a
 leakage grant can wait about 70 cycles before the slot boundary is held. The
 weight write of a subband is requested at tau 24 and must end by tau 160, so a
