@@ -82,12 +82,25 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(KIT_GDS)" \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 
-# the whole sign-off on the routed block (about an hour, some 30 GB)
+# the whole sign-off on the routed block (about an hour, some 30 GB), then our
+# own checks of the same layout
+# Every check runs even when one before it failed. Each appends its exit
+# status to the results file, and the last step lists them and fails if any
+# check failed or left no status.
+SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff/full
+SIGNOFF_RESULTS = $(BUILD)/signoff.results
 
 .PHONY: signoff
 signoff: $(FINAL_GDS)
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_RESULTS)
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT); echo "sign-off $$?" >> $(SIGNOFF_RESULTS)
+	$(MAKE) scan-shift; echo "scan-shift $$?" >> $(SIGNOFF_RESULTS)
+	$(MAKE) reset-x-final; echo "reset-x-final $$?" >> $(SIGNOFF_RESULTS)
+	$(MAKE) tree-report; echo "tree-report $$?" >> $(SIGNOFF_RESULTS)
+	$(MAKE) check-floorplan; echo "check-floorplan $$?" >> $(SIGNOFF_RESULTS)
+	@awk '{ print ($$2 == 0 ? "pass  " : "FAIL  ") $$1; failed += $$2 != 0 } \
+	    END { print (NR == 5 && !failed ? "signoff: all 5 checks passed" : "signoff: " failed + 5 - NR " of 5 checks failed"); exit NR != 5 || failed }' $(SIGNOFF_RESULTS)
 
 # sign-off's early checks on the placed design
 early: $(PLACE_DB)

@@ -80,8 +80,10 @@ export ROUTE_THREADS = 8
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export ANTENNA_ROUNDS = 3
-# The sign-off reads the slow corner with 12% more wire capacitance than the
-# kit's nominal rules, which the routed repair extracts with; it read setup
-# 0.30 and 0.32 ns worse than the repair on two routed runs.
-export ROUTED_SETUP_MARGIN = 0.35
+# The routed repair extracts as the sign-off does at its corners, with the
+# nominal rules' capacitance scaled. On those wires the router read setup
+# 0.09 ns worse than the sign-off on two layouts, so no setup margin is kept.
+export ROUTED_SLOW_CAPACITANCE = 1.12
+export ROUTED_FAST_CAPACITANCE = 0.88
+export ROUTED_SETUP_MARGIN = 0
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -42,21 +42,25 @@ while {[set antenna_nets [check_antennas]] > 0 && $antenna_rounds < $::env(ANTEN
 # Setup and hold are repaired on the extraction of the routed wires, with the
 # same hold margin as before the route.
 route_repair_timing
-route_close "after timing repair"
+set markers [route_close "after timing repair"]
 
 # last markers
 # A marker that the router gives up on is routed again from scratch: the
 # wires of the nets it names are removed and the router starts them anew on
-# their guides.
-set report [open $::env(STAGE_DIR)/route_drc.rpt]
+# their guides. The names come from the report of the last routing pass, and
+# only when markers are left, since an older report names nets that are clean
+# by now.
 set marked {}
-foreach line [split [read $report] "\n"] {
-    foreach source [regexp -all -inline {net:\S+} $line] {
-        lappend marked [string range $source 4 end]
+if {$markers > 0} {
+    set report [open $::env(STAGE_DIR)/route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+        foreach source [regexp -all -inline {net:\S+} $line] {
+            lappend marked [string range $source 4 end]
+        }
     }
+    close $report
+    set marked [lsort -unique $marked]
 }
-close $report
-set marked [lsort -unique $marked]
 if {[llength $marked]} {
     set block [ord::get_db_block]
     foreach name $marked {
