@@ -90,21 +90,75 @@ tools-present:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# hand-off views of the routed block: LEF abstract, netlist, SPEF, GDS, the
-# constraints of both modes and one Liberty view a corner, each written in a
-# session of its own from constraints without the port driving cells, which
-# a timing model would count into every arc
+# hand-off views of the routed block: GDS, LEF abstract, netlists, SPEF and
+# Liberty at the slow and fast corner, and the constraints of both modes as
+# the top reads them
 HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_THREADS ?= 4
+HANDOFF_MODES = func shift
+RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+# The sign-off extracts once with the kit's rules and reads the slow corner
+# with 12% more wire capacitance and the fast one with 12% less.
+SLOW_CAP_FACTOR = 1.12
+FAST_CAP_FACTOR = 0.88
 
-.PHONY: handoff
+define timing_view
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB_FILES="$(3)" VIEW_SDC=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).$(1).sdc \
+	VIEW_SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).$(2).spef LAYOUT_THREADS=$(HANDOFF_THREADS) \
+	$(call layout_stage,timing_view,$(HANDOFF_WORK))
+	mv $(HANDOFF_WORK)/timing_view.log $(HANDOFF_WORK)/timing_view_$(1)_$(2).log
+	mv $(HANDOFF_WORK)/$(DESIGN_NAME)_$(1)_$(2).lib $(HANDOFF_DIR)/
+endef
+
+.PHONY: handoff handoff-check
 handoff: $(FINAL_GDS)
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	$(call layout_stage,handoff,$(HANDOFF_DIR))
-	sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF_DIR)/view.sdc
-	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_SDC=$(abspath $(HANDOFF_DIR))/view.sdc \
-	$(call layout_stage,timing_view,$(HANDOFF_DIR))
-	mv $(HANDOFF_DIR)/timing_view.log $(HANDOFF_DIR)/timing_view_slow.log
-	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_SDC=$(abspath $(HANDOFF_DIR))/view.sdc \
-	$(call layout_stage,timing_view,$(HANDOFF_DIR))
-	mv $(HANDOFF_DIR)/timing_view.log $(HANDOFF_DIR)/timing_view_fast.log
-	cp $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/
+	for mode in $(HANDOFF_MODES); do \
+	    tclsh $(PROJECT_ROOT)/scripts/handoff_sdc.tcl $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).$$mode.sdc \
+	        $(HANDOFF_DIR)/$(DESIGN_NAME).$$mode.sdc || exit 1; \
+	done
+	LAYOUT_THREADS=$(HANDOFF_THREADS) $(call layout_stage,handoff,$(HANDOFF_WORK))
+	python3 $(PROJECT_ROOT)/scripts/handoff_lef.py $(HANDOFF_WORK)/$(DESIGN_NAME).raw.lef \
+	    $(HANDOFF_WORK)/supply_straps.txt $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+	mv $(HANDOFF_WORK)/$(DESIGN_NAME).v $(HANDOFF_WORK)/$(DESIGN_NAME).supply.v $(HANDOFF_DIR)/
+	SPEF_DEF=$(abspath $(FINAL_DIR))/$(DESIGN_NAME).def RCX_RULES=$(RCX_RULES) SPEF_OUT=$(abspath $(HANDOFF_WORK))/nominal.spef \
+	openroad -no_init -exit -threads $(HANDOFF_THREADS) $(PROJECT_ROOT)/scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
+	python3 $(PROJECT_ROOT)/scripts/spef_corner.py $(HANDOFF_WORK)/nominal.spef $(HANDOFF_DIR)/$(DESIGN_NAME).slow.spef $(SLOW_CAP_FACTOR)
+	python3 $(PROJECT_ROOT)/scripts/spef_corner.py $(HANDOFF_WORK)/nominal.spef $(HANDOFF_DIR)/$(DESIGN_NAME).fast.spef $(FAST_CAP_FACTOR)
+	$(call timing_view,func,slow,$(SLOW_LIB_FILES))
+	$(call timing_view,func,fast,$(FAST_LIB_FILES))
+	$(call timing_view,shift,slow,$(SLOW_LIB_FILES))
+	$(call timing_view,shift,fast,$(FAST_LIB_FILES))
+	$(MAKE) --no-print-directory handoff-check BUILD=$(BUILD)
+
+# The views read back as the top reads them, beside the routed block's own
+# timing of the same ports at the same corner.
+HANDOFF_CHECK = $(HANDOFF_DIR)/check
+
+define read_back
+	READ_SIDE=$(1) READ_MODE=$(2) READ_CORNER=$(3) READ_LIBS="$(4)" READ_SDC=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).$(2).sdc \
+	READ_DEF=$(abspath $(FINAL_DIR))/$(DESIGN_NAME).def READ_SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).$(3).spef \
+	READ_LEF=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).lef READ_MODEL=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME)_$(2)_$(3).lib \
+	READ_NETLIST=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).v READ_OUT=$(abspath $(HANDOFF_CHECK))/$(1)_$(2)_$(3).tsv \
+	openroad -no_init -exit -threads $(HANDOFF_THREADS) $(PROJECT_ROOT)/scripts/read_back.tcl > $(HANDOFF_CHECK)/$(1)_$(2)_$(3).log 2>&1 \
+	    || { tail -20 $(HANDOFF_CHECK)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+handoff-check:
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	python3 $(PROJECT_ROOT)/scripts/check_abstract.py $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_WORK)/supply_straps.txt \
+	    $(HANDOFF_DIR)/$(DESIGN_NAME).v > $(HANDOFF_CHECK)/abstract.txt || { cat $(HANDOFF_CHECK)/abstract.txt; exit 1; }
+	$(call read_back,block,func,slow,$(SLOW_LIB_FILES))
+	$(call read_back,model,func,slow,$(STDCELL_SLOW_LIB))
+	$(call read_back,block,func,fast,$(FAST_LIB_FILES))
+	$(call read_back,model,func,fast,$(firstword $(FAST_LIB_FILES)))
+	$(call read_back,block,shift,slow,$(SLOW_LIB_FILES))
+	$(call read_back,model,shift,slow,$(STDCELL_SLOW_LIB))
+	$(call read_back,block,shift,fast,$(FAST_LIB_FILES))
+	$(call read_back,model,shift,fast,$(firstword $(FAST_LIB_FILES)))
+	python3 $(PROJECT_ROOT)/scripts/handoff_compare.py $(HANDOFF_CHECK) > $(HANDOFF_CHECK)/comparison.rst \
+	    || { cat $(HANDOFF_CHECK)/comparison.rst; exit 1; }
+	cat $(HANDOFF_CHECK)/abstract.txt $(HANDOFF_CHECK)/comparison.rst
