@@ -169,26 +169,55 @@ switch $stage {
         source $flow/route.tcl
         save_stage $out $::env(DESIGN_NAME)
         # timing on the extracted wires, which reach the timer through SPEF
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+        # The slow corner's wires, as the routed repair left them, so setup
+        # reads as the sign-off's; hold at the fast corner reads a little
+        # better here than there.
+        extract_parasitics -ext_model_file $out/slow_corner.rules
         write_spef $out/route.spef
         read_spef $out/route.spef
         report_stage $out route
     }
     handoff {
         read_db $::env(FINAL_DB)
-        write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
-        write_verilog $out/$::env(DESIGN_NAME).v
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-        write_spef $out/$::env(DESIGN_NAME).spef
+        set name $::env(DESIGN_NAME)
+
+        # Every layer the block routes on is closed whole. The LEF script
+        # then opens TopMetal1, which holds only the supply straps.
+        write_abstract_lef -bloat_occupied_layers $out/$name.raw.lef
+
+        # supply straps on Metal5 and TopMetal1, for the abstract's pins
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set channel [open $out/supply_straps.txt w]
+        foreach net_name {VDD VSS} {
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia]} {
+                        continue
+                    }
+                    set layer [[$box getTechLayer] getName]
+                    if {$layer ni {Metal5 TopMetal1}} {
+                        continue
+                    }
+                    puts $channel [format "%s %s %.3f %.3f %.3f %.3f" $net_name $layer \
+                        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+                }
+            }
+        }
+        close $channel
+
+        write_verilog $out/$name.v
+        write_verilog -include_pwr_gnd $out/$name.supply.v
     }
     timing_view {
+        # One mode and one corner a session, from constraints without port
+        # drivers, which the model would count into every arc.
         read_db $::env(FINAL_DB)
-        set ::clock_tree_built 1
         read_sdc $::env(VIEW_SDC)
-        source $::env(SETRC_TCL)
-        read_spef $out/$::env(DESIGN_NAME).spef
-        write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) \
-            $out/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
+        read_spef $::env(VIEW_SPEF)
+        set view $::env(DESIGN_NAME)_$::env(VIEW_MODE)_$::env(VIEW_CORNER)
+        write_timing_model -library_name $view -cell_name $::env(DESIGN_NAME) $out/$view.lib
     }
     default {
         error "unknown stage $stage"
