@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling at twice the planned 31,500 cells
+# twice the estimate of about 31,500 cells
 cells = 63000
 
 [limits]
@@ -105,3 +105,8 @@ max = 36
 [[goal]]
 figure = "bench_refresh_cycles"
 max = 11750
+
+# outline at RTL freeze: 2,773.92 x 1,859.76 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5159000
