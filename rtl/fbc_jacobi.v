@@ -30,7 +30,7 @@ module fbc_jacobi (
     output reg           jac_wt_clear_taps,
     input  wire          wt_jac_grant,
     output reg           jac_wt_valid,
-    output reg  [63:0]   jac_wt_data,
+    output wire [63:0]   jac_wt_data,
 
     input  wire          refresh_enable,
     input  wire          refresh_once,
@@ -175,7 +175,7 @@ module fbc_jacobi (
     wire [287:0]  next_off;
     wire [191:0]  work_diag;
     wire [127:0]  v_row;
-    reg           row_side;
+    wire [1:0]    row_read;
     reg  [1:0]    row_index;
 
     wire          g_load_valid;
@@ -242,7 +242,7 @@ module fbc_jacobi (
         .pivot_side  (tx_pivot),
         .pivot_index (tx_pivot ? tx_pivot_step[2:0] : rx_pivot_step[2:0]),
         .work_diag   (work_diag),
-        .row_side    (row_side),
+        .row_read    (row_read),
         .row_index   (row_index),
         .v_row       (v_row)
     );
@@ -373,30 +373,58 @@ module fbc_jacobi (
     end
 
 
-    // Pair records {transmit, receive} in subband order. A pass takes the
-    // subbands in order and every pass runs to its end, so the records turn
-    // once per subband and the first one is always that of prev_sub.
+    integer entry;
+
+    // Pair records {transmit, receive} of the last pass, one per subband, in
+    // a ring that turns every cycle, so no entry needs a hold multiplexer. The
+    // record of subband s is at the head when record_phase equals s. It is
+    // read there in the slot that sweeps s, from tau 24 on, and replaced there
+    // after the weights of s are requested.
     reg [5:0]  record [0:63];
+    reg [5:0]  record_phase;
+    reg [5:0]  record_old;
+    reg        record_pending;
     reg [2:0]  rx_pair_held;
     reg [2:0]  tx_pair_held;
     reg [63:0] wbuf [0:7];
     reg [3:0]  wt_count;
 
-    wire       weight_clear = {tx_pair_held, rx_pair_held} != record[0];
+    wire       weight_clear = {tx_pair_held, rx_pair_held} != record_old;
+    wire       record_read = running && sweep_valid && (tau >= 8'd24) && (record_phase == sweep_sub);
+    wire       record_write = record_pending && (record_phase == jac_wt_subband);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (entry = 0; entry < 64; entry = entry + 1)
+                record[entry] <= 6'd0;
+            record_phase <= 6'd0;
+            record_old <= 6'd0;
+            record_pending <= 1'b0;
+        end else begin
+            for (entry = 0; entry < 63; entry = entry + 1)
+                record[entry] <= record[entry + 1];
+            record[63] <= record_write ? {tx_pair_held, rx_pair_held} : record[0];
+            record_phase <= record_phase + 6'd1;
+            if (record_read)
+                record_old <= record[0];
+            if (tx_weights)
+                record_pending <= 1'b1;
+            else if (record_write)
+                record_pending <= 1'b0;
+        end
+    end
 
     // The weight buffer is a queue: receive rows 0 to 3 go in at tau 8 to 11,
     // transmit rows at tau 20 to 23, each before its eigenbasis is reloaded.
     wire [3:0]  weight_columns = tau[4] ? pair_columns(tx_pair_held) : pair_columns(rx_pair_held);
     wire [63:0] weight_next = {v_row[32*weight_columns[3:2] +: 32], v_row[32*weight_columns[1:0] +: 32]};
-    wire        weight_send = (jac_wt_req && wt_jac_grant) || (jac_wt_valid && (wt_count != 4'd8));
 
-    integer entry;
+    // The head of the queue is the weight port, and it turns after each word
+    // is sent. The word is only read while jac_wt_valid is high.
+    assign jac_wt_data = wbuf[0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (entry = 0; entry < 64; entry = entry + 1) begin
-                record[entry] <= 6'd0;
-            end
             for (entry = 0; entry < 8; entry = entry + 1)
                 wbuf[entry] <= 64'd0;
             rx_pair_held <= 3'd0;
@@ -407,7 +435,6 @@ module fbc_jacobi (
             jac_wt_subband <= 6'd0;
             jac_wt_clear_taps <= 1'b0;
             jac_wt_valid <= 1'b0;
-            jac_wt_data <= 64'd0;
         end else begin
             if (advance && sweep_valid)
                 wbuf_busy <= 1'b1;
@@ -415,15 +442,12 @@ module fbc_jacobi (
                 rx_pair_held <= pair_now;
             if (tx_pair_take)
                 tx_pair_held <= pair_now;
-            if (weight_load || weight_send) begin
+            if (weight_load || jac_wt_valid) begin
                 for (entry = 0; entry < 7; entry = entry + 1)
                     wbuf[entry] <= wbuf[entry + 1];
                 wbuf[7] <= weight_next;
             end
             if (tx_weights) begin
-                for (entry = 0; entry < 63; entry = entry + 1)
-                    record[entry] <= record[entry + 1];
-                record[63] <= {tx_pair_held, rx_pair_held};
                 jac_wt_req <= 1'b1;
                 jac_wt_subband <= prev_sub;
                 jac_wt_clear_taps <= weight_clear;
@@ -431,15 +455,12 @@ module fbc_jacobi (
             if (jac_wt_req && wt_jac_grant) begin
                 jac_wt_req <= 1'b0;
                 jac_wt_valid <= 1'b1;
-                jac_wt_data <= wbuf[0];
                 wt_count <= 4'd1;
             end else if (jac_wt_valid) begin
                 if (wt_count == 4'd8) begin
                     jac_wt_valid <= 1'b0;
-                    jac_wt_data <= 64'd0;
                     wbuf_busy <= 1'b0;
                 end else begin
-                    jac_wt_data <= wbuf[0];
                     wt_count <= wt_count + 4'd1;
                 end
             end
@@ -486,8 +507,9 @@ module fbc_jacobi (
     wire [63:0] back_data = v_row[64*tau[0] +: 64];
 
     // row port of the sweep: write-back and weights, receive side first
+    assign row_read = {(tau >= 8'd12) && (tau <= 8'd23), tau <= 8'd11};
+
     always @(*) begin
-        row_side = tau >= 8'd12;
         row_index = tau[1:0];
         if (tau <= 8'd7)
             row_index = tau[2:1];

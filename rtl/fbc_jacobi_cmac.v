@@ -2,7 +2,9 @@
 // products, k1 = c (a + b), ka = a s_a and kb = b s_b. The caller forms the
 // sums one stage ahead: s_a = d - c and s_b = c + d for x y, swapped for
 // x conj(y), which single_conj then marks. negate_im takes the imaginary
-// part negated, so conj(x) y and conj(x) conj(y) follow from the two.
+// part negated, so conj(x) y and conj(x) conj(y) follow from the two. A sum
+// starts from start_re and start_im, which the caller gives in the cycle after
+// first, so its rounding constant costs no adder of its own.
 module fbc_jacobi_cmac (
     input  wire               clk,
     input  wire               rst_n,
@@ -15,6 +17,8 @@ module fbc_jacobi_cmac (
     input  wire               single_conj,
     input  wire               negate_im,
     input  wire               first,
+    input  wire signed [35:0] start_re,
+    input  wire signed [35:0] start_im,
     output reg  signed [35:0] acc_re,
     output reg  signed [35:0] acc_im
 );
@@ -51,8 +55,8 @@ module fbc_jacobi_cmac (
     wire signed [35:0] term_b = {{3{p_b[32]}}, p_b};
     wire signed [35:0] term_re = p_single_conj ? (common + term_b) : (common - term_b);
     wire signed [35:0] term_im = p_single_conj ? (common - term_a) : (common + term_a);
-    wire signed [35:0] base_re = p_first ? 36'sd0 : acc_re;
-    wire signed [35:0] base_im = p_first ? 36'sd0 : acc_im;
+    wire signed [35:0] base_re = p_first ? start_re : acc_re;
+    wire signed [35:0] base_im = p_first ? start_im : acc_im;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

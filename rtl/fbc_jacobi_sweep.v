@@ -1,10 +1,10 @@
 // Jacobi sweep: the working covariances and eigenbases of both sides and the
 // loop around the angle unit and the rotator. A pivot goes from the register
-// file straight into the angle unit. Its diagonal step is written 8 cycles
-// later, and its coefficients start the rotator 11 cycles later, which fetches
+// file straight into the angle unit. Its diagonal step is written 7 cycles
+// later, and its coefficients start the rotator 10 cycles later, which fetches
 // the two rows of A that the next pivot of that side reads, then the
 // eigenvector rows, one entry a cycle, and writes each two cycles after its
-// fetch. The last write of a rotation comes 24 cycles after its pivot read.
+// fetch. The last write of a rotation comes 23 cycles after its pivot read.
 module fbc_jacobi_sweep (
     input  wire            clk,
     input  wire            rst_n,
@@ -20,7 +20,7 @@ module fbc_jacobi_sweep (
     input  wire            pivot_side,
     input  wire [2:0]      pivot_index,
     output wire [191:0]    work_diag,
-    input  wire            row_side,
+    input  wire [1:0]      row_read,
     input  wire [1:0]      row_index,
     output wire [127:0]    v_row
 );
@@ -196,30 +196,31 @@ module fbc_jacobi_sweep (
     wire [1:0] self_column = step_first ? sequence_p : sequence_q;
     wire [1:0] other_column = step_first ? sequence_q : sequence_p;
 
-    // row ports
-    // The rotator has a row port of its own, since the first receive rotation
-    // fetches V while the transmit write-back and weights read theirs.
-    wire [2:0]   fetch_row_select = {sequence_side, step_row};
-    wire [127:0] fetch_row;
+    // Row ports, one per side. The write-back and weights read a side
+    // (row_read) only in cycles where the rotator fetches no V row of that
+    // side, so the two can share the port of each side.
+    wire [1:0]   rx_select = row_read[0] ? row_index : step_row;
+    wire [1:0]   tx_select = row_read[1] ? row_index : step_row;
+    wire [127:0] rx_row;
+    wire [127:0] tx_row;
 
     genvar row_column;
     generate
         for (row_column = 0; row_column < 4; row_column = row_column + 1) begin : g_row
-            assign v_row[32*row_column +: 16] = v_re[{row_side, row_index, row_column[1:0]}];
-            assign v_row[32*row_column + 16 +: 16] = v_im[{row_side, row_index, row_column[1:0]}];
-            assign fetch_row[32*row_column +: 16] = v_re[{fetch_row_select, row_column[1:0]}];
-            assign fetch_row[32*row_column + 16 +: 16] = v_im[{fetch_row_select, row_column[1:0]}];
+            assign rx_row[32*row_column +: 16] = v_re[{1'b0, rx_select, row_column[1:0]}];
+            assign rx_row[32*row_column + 16 +: 16] = v_im[{1'b0, rx_select, row_column[1:0]}];
+            assign tx_row[32*row_column +: 16] = v_re[{1'b1, tx_select, row_column[1:0]}];
+            assign tx_row[32*row_column + 16 +: 16] = v_im[{1'b1, tx_select, row_column[1:0]}];
         end
     endgenerate
 
-    wire signed [15:0] v_p_re = fetch_row[32*sequence_p +: 16];
-    wire signed [15:0] v_p_im = fetch_row[32*sequence_p + 16 +: 16];
-    wire signed [15:0] v_q_re = fetch_row[32*sequence_q +: 16];
-    wire signed [15:0] v_q_im = fetch_row[32*sequence_q + 16 +: 16];
-    wire signed [15:0] v_self_re = step_first ? v_p_re : v_q_re;
-    wire signed [15:0] v_self_im = step_first ? v_p_im : v_q_im;
-    wire signed [15:0] v_other_re = step_first ? v_q_re : v_p_re;
-    wire signed [15:0] v_other_im = step_first ? v_q_im : v_p_im;
+    assign v_row = row_read[1] ? tx_row : rx_row;
+
+    wire [127:0]       fetch_row = sequence_side ? tx_row : rx_row;
+    wire signed [15:0] v_self_re = fetch_row[32*self_column +: 16];
+    wire signed [15:0] v_self_im = fetch_row[32*self_column + 16 +: 16];
+    wire signed [15:0] v_other_re = fetch_row[32*other_column +: 16];
+    wire signed [15:0] v_other_im = fetch_row[32*other_column + 16 +: 16];
 
     wire       self_swapped = step_row > self_column;
     wire       other_swapped = step_row > other_column;

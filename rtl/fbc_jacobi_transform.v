@@ -269,8 +269,7 @@ module fbc_jacobi_transform (
     reg               conj_x1;
     reg               conj_y1;
     reg               first;
-    reg               last0;
-    reg               last1;
+    reg               last;
     reg [2:0]         kind;
     reg [2:0]         dest;
 
@@ -296,16 +295,14 @@ module fbc_jacobi_transform (
         conj_x1 = 1'b1;
         conj_y1 = 1'b0;
         first = (gram_offset[1:0] == 2'd0);
-        last0 = (gram_offset[1:0] == 2'd3);
-        last1 = (gram_offset[1:0] == 2'd3);
+        last = (gram_offset[1:0] == 2'd3);
         kind = KIND_NONE;
         dest = 3'd0;
         if (phase_b) begin
             conj_y0 = phase_tx_b;
             conj_y1 = phase_tx_b;
             first = (b_offset[1:0] == 2'd0);
-            last0 = (b_offset[1:0] == 2'd3);
-            last1 = (b_offset[1:0] == 2'd3);
+            last = (b_offset[1:0] == 2'd3);
             kind = KIND_B;
             dest = {2'd0, b_offset[4]};
         end else if (phase_gram) begin
@@ -318,7 +315,6 @@ module fbc_jacobi_transform (
             end else begin
                 y0_re = v1_re;
                 y0_im = v1_im;
-                last1 = 1'b0;
                 kind = KIND_CROSS;
             end
         end else if (phase_a) begin
@@ -335,14 +331,12 @@ module fbc_jacobi_transform (
             conj_x1 = 1'b0;
             conj_y1 = 1'b1;
             first = (a_column == 2'd0);
-            last0 = (a_column == 2'd3);
-            last1 = (a_column == 2'd3);
+            last = (a_column == 2'd3);
             kind = KIND_A;
             dest = a_slot;
         end else if (phase_fix) begin
             first = ~fix_offset[0];
-            last0 = fix_offset[0];
-            last1 = fix_offset[0];
+            last = fix_offset[0];
             kind = KIND_FIX;
             dest = {1'b0, v_row};
             if (!fix_offset[0]) begin
@@ -371,8 +365,7 @@ module fbc_jacobi_transform (
         end
         if (!issuing) begin
             kind = KIND_NONE;
-            last0 = 1'b0;
-            last1 = 1'b0;
+            last = 1'b0;
         end
     end
 
@@ -444,6 +437,40 @@ module fbc_jacobi_transform (
         end
     end
 
+    // result control, three stages to line up with the accumulators
+    reg [2:0] c_kind [1:3];
+    reg       c_last [1:3];
+    reg [2:0] c_dest [1:3];
+
+    integer stage;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (stage = 1; stage <= 3; stage = stage + 1) begin
+                c_kind[stage] <= KIND_NONE;
+                c_last[stage] <= 1'b0;
+                c_dest[stage] <= 3'd0;
+            end
+        end else begin
+            c_kind[1] <= kind;
+            c_last[1] <= last;
+            c_dest[1] <= dest;
+            for (stage = 2; stage <= 3; stage = stage + 1) begin
+                c_kind[stage] <= c_kind[stage - 1];
+                c_last[stage] <= c_last[stage - 1];
+                c_dest[stage] <= c_dest[stage - 1];
+            end
+        end
+    end
+
+    // rounding constants, in the cycle after first
+    wire signed [35:0] start_im =
+        (c_kind[2] == KIND_B) ? 36'sd8192 :
+        (c_kind[2] == KIND_A) ? 36'sd512 :
+        (c_kind[2] == KIND_FIX) ? 36'sd32768 :
+        36'sd4096;
+    wire signed [35:0] start_re = (c_kind[2] == KIND_NORM) ? (36'sd4096 - 36'sd268435456) : start_im;
+
     wire signed [35:0] acc0_re;
     wire signed [35:0] acc0_im;
     wire signed [35:0] acc1_re;
@@ -461,6 +488,8 @@ module fbc_jacobi_transform (
         .single_conj (f_single_conj0),
         .negate_im (f_negate0),
         .first     (f_first),
+        .start_re  (start_re),
+        .start_im  (start_im),
         .acc_re    (acc0_re),
         .acc_im    (acc0_im)
     );
@@ -477,104 +506,82 @@ module fbc_jacobi_transform (
         .single_conj (f_single_conj1),
         .negate_im (f_negate1),
         .first     (f_first),
+        .start_re  (start_re),
+        .start_im  (start_im),
         .acc_re    (acc1_re),
         .acc_im    (acc1_im)
     );
 
-    // result control, three stages to line up with the accumulators
-    reg [2:0] c_kind [1:3];
-    reg       c_last0 [1:3];
-    reg       c_last1 [1:3];
-    reg [2:0] c_dest [1:3];
-
-    integer stage;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (stage = 1; stage <= 3; stage = stage + 1) begin
-                c_kind[stage] <= KIND_NONE;
-                c_last0[stage] <= 1'b0;
-                c_last1[stage] <= 1'b0;
-                c_dest[stage] <= 3'd0;
-            end
-        end else begin
-            c_kind[1] <= kind;
-            c_last0[1] <= last0;
-            c_last1[1] <= last1;
-            c_dest[1] <= dest;
-            for (stage = 2; stage <= 3; stage = stage + 1) begin
-                c_kind[stage] <= c_kind[stage - 1];
-                c_last0[stage] <= c_last0[stage - 1];
-                c_last1[stage] <= c_last1[stage - 1];
-                c_dest[stage] <= c_dest[stage - 1];
-            end
-        end
-    end
-
-    wire write_b = (c_kind[3] == KIND_B) && c_last0[3];
-    wire write_a = (c_kind[3] == KIND_A) && c_last0[3];
-    wire write_norm = (c_kind[3] == KIND_NORM) && c_last0[3];
-    wire write_cross = (c_kind[3] == KIND_CROSS) && c_last0[3];
-    wire write_fix = (c_kind[3] == KIND_FIX) && c_last0[3];
+    wire write_b = (c_kind[3] == KIND_B) && c_last[3];
+    wire write_a = (c_kind[3] == KIND_A) && c_last[3];
+    wire write_norm = (c_kind[3] == KIND_NORM) && c_last[3];
+    wire write_cross = (c_kind[3] == KIND_CROSS) && c_last[3];
+    wire write_fix = (c_kind[3] == KIND_FIX) && c_last[3];
     wire [1:0] fix_row = c_dest[3][1:0];
 
-    // Rounding of results, one adder per accumulator part: B by 14 bits to 18,
-    // A by 10 bits to 24, the Gram terms by 13 bits to 16 (the norms less 2^28),
-    // the correction by 16 bits and subtracted from its entry.
-    wire signed [35:0] round_offset =
-        (c_kind[3] == KIND_B) ? 36'sd8192 :
-        (c_kind[3] == KIND_A) ? 36'sd512 :
-        (c_kind[3] == KIND_FIX) ? 36'sd32768 :
-        36'sd4096;
-    wire signed [35:0] round_offset_re = (c_kind[3] == KIND_NORM) ? (36'sd4096 - 36'sd268435456) : round_offset;
-
-    function signed [35:0] round_result;
+    // Rounding of results: B by 14 bits to 18, A by 10 bits to 24, the Gram
+    // terms by 13 bits to 16 (the norms less 2^28), the correction by 16 bits
+    // and subtracted from its entry. The accumulators start from the rounding
+    // constant. A finished sum is below 2^33 + 2^28, so 35 bits of it and 25
+    // bits after the shift carry every result.
+    function signed [24:0] round_result;
         input signed [35:0] value;
         input [2:0]         result_kind;
         begin
             case (result_kind)
-                KIND_B: round_result = value >>> 14;
-                KIND_A: round_result = value >>> 10;
-                KIND_FIX: round_result = value >>> 16;
-                default: round_result = value >>> 13;
+                KIND_B: round_result = $signed(value[34:14]);
+                KIND_A: round_result = $signed(value[34:10]);
+                KIND_FIX: round_result = $signed(value[34:16]);
+                default: round_result = $signed(value[34:13]);
             endcase
         end
     endfunction
 
     function signed [23:0] clamp_result;
-        input signed [35:0] value;
+        input signed [24:0] value;
         input [2:0]         result_kind;
-        reg   signed [35:0] top;
+        reg                 fits;
+        reg   signed [23:0] top;
         begin
-            if (result_kind == KIND_B)
-                top = 36'sd131071;
-            else if (result_kind == KIND_A)
-                top = 36'sd8388607;
-            else
-                top = 36'sd32767;
-            if (value > top)
-                clamp_result = top[23:0];
-            else if (value < -top - 36'sd1)
-                clamp_result = ~top[23:0];
-            else
+            case (result_kind)
+                KIND_B: begin
+                    fits = value[24:17] == {8{value[24]}};
+                    top = 24'sd131071;
+                end
+                KIND_A: begin
+                    fits = value[24:23] == {2{value[24]}};
+                    top = 24'sd8388607;
+                end
+                default: begin
+                    fits = value[24:15] == {10{value[24]}};
+                    top = 24'sd32767;
+                end
+            endcase
+            if (fits)
                 clamp_result = value[23:0];
+            else if (value[24])
+                clamp_result = ~top;
+            else
+                clamp_result = top;
         end
     endfunction
 
-    wire signed [35:0] rounded0_re = round_result(acc0_re + round_offset_re, c_kind[3]);
-    wire signed [35:0] rounded0_im = round_result(acc0_im + round_offset, c_kind[3]);
-    wire signed [35:0] rounded1_re = round_result(acc1_re + round_offset_re, c_kind[3]);
-    wire signed [35:0] rounded1_im = round_result(acc1_im + round_offset, c_kind[3]);
+    wire signed [24:0] rounded0_re = round_result(acc0_re, c_kind[3]);
+    wire signed [24:0] rounded0_im = round_result(acc0_im, c_kind[3]);
+    wire signed [24:0] rounded1_re = round_result(acc1_re, c_kind[3]);
+    wire signed [24:0] rounded1_im = round_result(acc1_im, c_kind[3]);
+    wire               unused_accumulators = |{acc0_re[35], acc0_im[35], acc1_re[35], acc1_im[35],
+                                               acc0_re[9:0], acc0_im[9:0], acc1_re[9:0], acc1_im[9:0]};
 
     // correction: the entry is still unchanged in the kept columns
     wire signed [15:0] self0_re = pair_p_re[fix_row];
     wire signed [15:0] self0_im = pair_p_im[fix_row];
     wire signed [15:0] self1_re = pair_q_re[fix_row];
     wire signed [15:0] self1_im = pair_q_im[fix_row];
-    wire signed [35:0] final0_re = write_fix ? ({{20{self0_re[15]}}, self0_re} - rounded0_re) : rounded0_re;
-    wire signed [35:0] final0_im = write_fix ? ({{20{self0_im[15]}}, self0_im} - rounded0_im) : rounded0_im;
-    wire signed [35:0] final1_re = write_fix ? ({{20{self1_re[15]}}, self1_re} - rounded1_re) : rounded1_re;
-    wire signed [35:0] final1_im = write_fix ? ({{20{self1_im[15]}}, self1_im} - rounded1_im) : rounded1_im;
+    wire signed [24:0] final0_re = write_fix ? (self0_re - rounded0_re) : rounded0_re;
+    wire signed [24:0] final0_im = write_fix ? (self0_im - rounded0_im) : rounded0_im;
+    wire signed [24:0] final1_re = write_fix ? (self1_re - rounded1_re) : rounded1_re;
+    wire signed [24:0] final1_im = write_fix ? (self1_im - rounded1_im) : rounded1_im;
 
     wire signed [23:0] result0_re = clamp_result(final0_re, c_kind[3]);
     wire signed [23:0] result0_im = clamp_result(final0_im, c_kind[3]);

@@ -38,9 +38,9 @@ s-1 and transforms subband s, so the transform is hidden behind the sweep:
   with the corrected columns put in.
 * At the start of the slot after a sweep, the eight eigenbasis words of each
   side are written back and the chosen columns of both sides go to an
-  eight-word weight queue. Both read the sweep's V through one row port, which
-  the rotator does not use then. The queue is written through the weight port
-  while the next subband is swept.
+  eight-word weight queue. Both read the sweep's V through the row port of
+  that side, which the rotator does not use then. The queue is written
+  through the weight port while the next subband is swept.
 
 Columns keep their position and phase. A rotation tends to the identity as its
 pivot tends to zero, and no column is normalized in phase, so the weights of a
@@ -225,10 +225,12 @@ before, so the angle unit takes one pivot every 12 cycles, and the rotator
 fetches for the receive side in tau 11 + 24k to 22 + 24k and for the
 transmit side in 23 + 24k to 34 + 24k: never both in one cycle.
 
-The rotator reads V through a row port of its own. The write-back and the
-weight queue read V through a second row port, since the receive side's
-first rotation fetches V rows in tau 15 to 22, while the transmit side's
-write-back and weights read at tau 12 to 23.
+Each side's V has one row port, which the rotator and the write-back share.
+The write-back and weights read the receive side at tau 0 to 11 and the
+transmit side at tau 12 to 23, and the rotator fetches no V row of a side
+then: the receive side's first rotation fetches V rows from tau 15, the
+transmit side's from tau 27. The unit testbench checks that the two never
+meet on one port.
 
 The eigenbasis of the slot's subband must be loaded before its first
 rotation fetches V. A word read at tau n is written into the sweep's V at
@@ -325,9 +327,11 @@ After the sweep, the two columns with the smallest diagonal entries form the
 pair, with the lower index first on ties and c_0 < c_1. Each subband keeps a
 3-bit pair record per side in registers, {0,1} after reset. If either side's
 pair differs from its record, ``jac_wt_clear_taps`` is set for that subband's
-weight write, and the records are updated. The records form a queue in
-subband order that turns once per subband, which works because every pass
-takes all 64 subbands in order. With G = 0 every pivot is zero, V
+weight write, and the records are updated. The records stand in a ring
+that turns every cycle, so that no record needs a hold multiplexer, beside a
+6-bit phase count: the record of subband s is at the head when the count
+equals s. It is read in the slot that sweeps s, from tau 24 on, and replaced
+at its next turn after the weights of s are requested. With G = 0 every pivot is zero, V
 stays I and the pair stays {0,1}, so nothing is cleared.
 
 Interfaces and outcomes
@@ -401,50 +405,64 @@ tap-clear flag with ``tests/cases``. Those files are written by
 ``model/gen_jacobi_cases.py`` and include zero couplings, near-equal
 eigenvalues, full-scale entries and ten subbands whose pair changes in pass 2.
 In the second pass four leakage grants wait 200 cycles, so those transforms
-start at a held slot boundary. Finally the testbench reads both eigenbases back
-through the register port. The current result is 1037 checks passed and none
-failed.
+start at a held slot boundary. It measures every rotation from its pivot read
+to its last write (FIGURE ``rotation_cycles``, at most 24) and checks that
+the write-back never reads a row port in a cycle where the rotator fetches V
+from it. Finally the testbench reads both eigenbases back through the
+register port. The current result is 1041 checks passed and none failed,
+with a worst rotation of 23 cycles and passes of 10,545 and 11,060 cycles.
 
-The synthesis at the slow corner, on the unit alone, counts the cells below.
-The earlier engine had an 18-stage angle pipeline with ten multipliers, a full
-copy of both eigenbases in the transform and a 1,024-bit bus into the sweep,
-two next banks of A, a rotator with six 17 x 24 multipliers, four-product
-multiply-accumulators and B read through four 16-entry multiplexers. The
-present one has the changes described above, and the same arithmetic.
+``tests/unit_angle.sh`` runs ``tb/unit/angle_tb.sv`` on 4,000 pivots from
+``model/gen_angle_cases.py``, which takes them through the model's
+``angle()``: random pivots and the edge cases (b zero or normalizing to zero,
+x zero and of both signs, full-scale parts, a part at -2^15 after the shift
+with x < 0, both exponents, the top cosine interval). Pivots come 12 cycles
+apart or more, with the inputs valid only in the pivot read cycle, and the
+bench checks the diagonal step at t+7, the coefficients at t+10 and that they
+hold until the next ones. The current result is 12,001 checks passed.
+
+The synthesis at the slow corner, on the engine alone with its modules kept,
+counts the cells below, before and after the rework for the 24-cycle
+rotation. The angle unit grew by a third multiplier and two tables. The
+rotator lost two register stages. The rest paid for it: the pair records
+turn in a ring without hold multiplexers, the weight port is the head of the
+weight queue, each side's V has one row port that the rotator and the
+write-back share, and the multiply-accumulators start each sum from its
+rounding constant, which removes four 36-bit adders. In the whole block,
+synthesis counts 89,176 cells, against 90,206 before the rework.
 
 .. list-table:: Cells by module (slow corner, each module's own logic)
    :header-rows: 1
 
    * - Module
-     - Earlier
+     - Before the rework
      - Now
    * - Transform, without its multiply-accumulators
-     - 19,562
-     - 13,435
+     - 13,108
+     - 12,671
    * - Two multiply-accumulators
-     - 9,839
-     - 8,141
+     - 8,225
+     - 8,058
    * - Angle unit
-     - 12,787
-     - 6,418
+     - 6,697
+     - 7,676
    * - Rotator
-     - 12,509
-     - 10,015
+     - 10,042
+     - 10,069
    * - Sweep, without angle unit and rotator
-     - 12,887
-     - 11,941
+     - 11,912
+     - 11,843
    * - Control, memory ports and weights
-     - 8,255
-     - 6,025
-   * - Engine, flattened
-     - 74,270 (9,322 flip-flops)
-     - 55,390 (6,872 flip-flops)
+     - 5,929
+     - 4,934
+   * - Engine
+     - 55,913 (6,882 flip-flops)
+     - 55,251 (6,401 flip-flops)
 
-The timing estimate of the synthesis meets 8.51 ns with about 0.1 ns to
-spare. That is still far above the 25,000 cells the engine may take. Most of
-the rest is in the multipliers (6 of 16 x 17 in the transform, 5 in the
-rotator and 2 in the angle unit, roughly 16,000 cells by the size of each
-alone) and in the register files: the working V of both sides (1,024 bits,
-about 5,500 cells with its multiplexers), the working A of both sides and the
-next A (768 and 384 bits), G and B (512 and 576 bits), the weight queue and
-the pair records.
+The synthesis estimate meets 8.51 ns with 0.26 ns to spare in the whole
+block. That is still far above the 25,000 cells the engine may take. Most of
+the rest is in the multipliers (6 of 16 x 17 in the multiply-accumulators, 5
+of up to 17 x 25 in the rotator and three of up to 19 x 18 in the angle unit)
+and in the register files: the working V of both sides (1,024 bits), the
+working A of both sides and the next A (768 and 384 bits), G and B (512 and
+576 bits), the weight queue and the pair records.

@@ -340,11 +340,25 @@ module jacobi_tb;
         end
     end
 
+    // The write-back and weights share each side's row port with the
+    // rotator, which must then fetch no V row of that side.
+    int row_port_clashes = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && dut.u_sweep.sequence_valid && !dut.u_sweep.step_is_a
+            && dut.u_sweep.row_read[dut.u_sweep.sequence_side]) begin
+            if (row_port_clashes < 5)
+                $display("FAIL row port of side %0d read by the write-back while the rotator fetches a V row", dut.u_sweep.sequence_side);
+            row_port_clashes++;
+        end
+    end
+
     task automatic check_rotations();
         check(rotations_measured == 2 * 64 * 12, $sformatf("%0d rotations measured in two passes", rotations_measured));
         check(open_left[0].size() == 0 && open_left[1].size() == 0, "every rotation ends");
         check(rotations_over == 0, $sformatf("%0d rotations over %0d cycles, worst %0d", rotations_over, ROTATION_LIMIT, worst_rotation));
         $display("FIGURE rotation_cycles %0d", worst_rotation);
+        check(row_port_clashes == 0, $sformatf("%0d cycles where the write-back and the rotator read one row port", row_port_clashes));
     endtask
 
     int jac_wb_count = 0;
