@@ -88,13 +88,15 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 # status to the results file, and the last step lists them and fails if any
 # check failed or left no status.
 SIGNOFF ?= signoff
+# extra options of the sign-off run, such as --record or --release
+SIGNOFF_ARGS ?=
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_RESULTS = $(BUILD)/signoff.results
 
 .PHONY: signoff
 signoff: $(FINAL_GDS)
 	@rm -f $(SIGNOFF_RESULTS)
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT); echo "sign-off $$?" >> $(SIGNOFF_RESULTS)
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); echo "sign-off $$?" >> $(SIGNOFF_RESULTS)
 	$(MAKE) scan-shift; echo "scan-shift $$?" >> $(SIGNOFF_RESULTS)
 	$(MAKE) reset-x-final; echo "reset-x-final $$?" >> $(SIGNOFF_RESULTS)
 	$(MAKE) tree-report; echo "tree-report $$?" >> $(SIGNOFF_RESULTS)

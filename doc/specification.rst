@@ -240,8 +240,11 @@ count it, and it is 53% at the floorplan with the scan netlist. The macros
 cover 1.115 mm2 (three 784 x 119 um, three 784 x 191 um and four 703 x 137 um
 macros). The flow computes the outline from the synthesized netlist. The
 plan's 0.7 mm2 of cells would have given a core of about 3.4 mm2; the
-synthesized block of 90,206 cells gives a die of 2,773.92 x 1,859.76 um
-(5.16 mm2) with a core of 5.06 mm2 inside a 10 um margin.
+synthesized block of 90,206 cells at the RTL freeze gave a die of 2,773.92 x
+1,859.76 um (5.16 mm2) with a core of 5.06 mm2 inside a 10 um margin. That
+outline is now a limit. The refresh engine's rework for the 24-cycle
+rotation paid for itself inside the engine, and the block synthesizes to
+89,176 cells in the same outline.
 
 No signal crosses an SRAM from north to south, since the macros block Metal1
 to Metal4 and Metal5 runs east to west. Data flows from west to east, so the

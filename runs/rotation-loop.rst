@@ -1,0 +1,67 @@
+Rotation loop
+=============
+
+The specification allows one Jacobi rotation 24 core cycles from its pivot
+read to the write-back of its rotated rows and eigenvectors. The signed-off
+engine took 35: pivot read, 18 cycles of angle unit, a cycle of coefficient
+hold, 12 rotator fetches and a rotator of four stages. The unit testbench
+now measures each rotation from its pivot read to the last write that
+closes it and fails above 24. On the engine as signed off it failed::
+
+    FAIL rotation of side 0 read at cycle 683 ends 35 cycles later
+    FAIL 1536 rotations over 24 cycles, worst 35
+    FIGURE rotation_cycles 35
+
+We kept the arithmetic, so that the model and the test cases stand, and one
+rotator shared by both sides, whose 12 fetches a rotation are fixed by its
+five multipliers. That left about 8 cycles from pivot read to coefficients
+and a shorter rotator. A second rotator would have cost some 10,000 cells.
+
+Attempt 1 is the plan as first written: the angle unit takes the pivot in
+its read cycle, squares on three multipliers at once, reads h and the top
+bits of h^2 from tables, forms c as one product with the table entry added
+and folds the rounding of sigma into its product; the rotator writes two
+cycles after its fetch (rounding and subtraction in one sum). It gave the
+coefficients 11 cycles after the pivot read and the last write at t+24.
+The review of the plan (case J1 in the design review) counted that as 25
+cycles, since the rotation then occupies t to t+24 and its last write
+shares a cycle with the next pivot read of its side.
+
+Attempt 2 reads the root, u, h and h^2 in one cycle (u lies in [2^15, 2^17),
+so the reciprocal index is a two-way choice of bits of u). The coefficients
+come at t+10 and the last write at t+23. Both attempts pass every word of
+the unit testbench's two passes against the model, and the bench at two and
+three lanes. But synthesis of the block went from 90,206 to 91,288 cells.
+
+Attempt 3 pays for it inside the engine with no change at any port: the
+pair records turn in a ring without hold multiplexers, the weight port is
+the head of the weight queue, each side's V has one row port shared by the
+rotator and the write-back, and the multiply-accumulators start a sum from
+its rounding constant.
+
+=========  ========  ============  ===========  =============  ============
+Attempt    rotation  pass cycles   cells        synthesis      engine alone
+           (cycles)  (unit bench)  (block)      slack (ns)     (cells)
+=========  ========  ============  ===========  =============  ============
+signed off 35        10,545        90,206       n/a            55,913
+1          24        10,545        n/a          n/a            n/a
+2          23        10,545        91,288       +0.24          57,091
+3          23        10,545        89,176       +0.26          55,251
+=========  ========  ============  ===========  =============  ============
+
+The pass figures are those of pass 1 of the unit testbench; pass 2, with
+four leakage grants held 200 cycles, takes 11,060 cycles in all three. The
+bench's refresh run measures 10,518 cycles at two lanes. The engine figures
+come from a synthesis of the engine alone with its modules kept, the block
+figures from the project's synthesis of the whole block. Attempt 1 was not
+synthesized on its own; it differed from attempt 2 by one register stage
+in the angle unit.
+
+Layout of attempt 2 (flow as signed off, routed repair on nominal wires)
+closed at setup +0.553 ns and hold +0.101 ns by the router, with no
+markers. The same netlist through the flow with the corner repair
+(:doc:`corner-repair`) read setup +0.219 ns on the slow corner's wires and
+hold +0.085 ns, and passed the sign-off's slack, electrical and routing
+checks, which read setup +0.335 ns and hold +0.087 ns (the router's slow
+corner again 0.1 ns below the sign-off's; the last-marker step left no
+marker this time). The layout of attempt 3 follows.
