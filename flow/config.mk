@@ -70,7 +70,9 @@ export CTS_BUFFER_DISTANCE = 600
 export CTS_CLUSTER_SIZE = 8
 # The tree builder's bound leaves room for routing and derates: at 0.4 ns the
 # routed core tree read 0.613 ns of skew at the slow corner, at 0.3 ns 0.535.
-export CTS_MAX_SKEW = 0.3
+# After the refresh engine's rework 0.3 ns gave 0.660 and 0.25 ns 0.512, with
+# the SRAM clock pins earliest; 0.2 ns gives 0.417.
+export CTS_MAX_SKEW = 0.2
 export CTS_ROOT_OFFSET = 40
 export HOLD_SLACK_MARGIN = 0.1
 
