@@ -270,6 +270,18 @@ directed cases that the bench cannot arrange at the ports, such as:
   between the vector's first weight read and its last tap write. With the
   scheduler as it was before the fix, all eight words landed inside the window
   at both lane counts.
+* The rotation loop of the refresh engine. The Jacobi unit testbench opens a
+  rotation at each pivot read, closes it with that side's rotator writes in
+  issue order, and fails when one ends more than 24 cycles after its pivot
+  read. On the engine before its rework it failed on all 1,536 rotations of
+  its two passes (35 cycles); it now measures 23. It also fails when the
+  write-back reads a side's row port while the rotator fetches a V row there,
+  which it did with the receive write-back window moved into the first
+  rotation's fetches.
+* The angle unit alone, on 4,000 pivots through the model's ``angle()``, with
+  the exact cycles of its diagonal step and coefficients (see
+  :doc:`spec/jacobi`, section Verification and size). It failed with the
+  rounding constant of a negative x one too large.
 
 Checks of the layout netlist
 ----------------------------
