@@ -26,6 +26,9 @@ export SETRC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 10
+# The outline of the RTL freeze (a limit since), which the netlist of then
+# filled to 53%.
+export DIE_OUTLINE = 2773.92 1859.76
 export PLACE_SITE = CoreSite
 
 # macros

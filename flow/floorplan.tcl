@@ -35,9 +35,20 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_width [expr {$core_area / $core_height}]
+set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+
+# The outline was frozen with the RTL, from the netlist of that time at the
+# target utilization. Later netlists go into the same outline.
+if {[info exists ::env(DIE_OUTLINE)] && $::env(DIE_OUTLINE) ne ""} {
+    lassign $::env(DIE_OUTLINE) die_width die_height
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    set core_height [expr {$die_height - 2 * $margin_y}]
+} else {
+    set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+    set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
+    set core_width [expr {$core_area / $core_height}]
+}
 set rows [expr {int(round($core_height / $row_height))}]
 set sites [expr {int(round($core_width / $site_width))}]
 set core_height [expr {$rows * $row_height}]
@@ -47,8 +58,6 @@ puts [format "floorplan: cells %.0f um2 (scan flops), macros %.0f um2, core %.1f
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
