@@ -134,8 +134,10 @@ if {[catch {
         foreach clock [all_clocks] {
             set arrivals {}
             foreach pin [all_registers -clock $clock -clock_pins] {
-                # a register behind a test clock mux carries both clocks
-                if {[llength [get_property $pin clocks]] > 1} {
+                # A register behind a test clock mux carries both clocks, and
+                # the filter by clock also passes registers of other clocks.
+                set pin_clocks [get_property $pin clocks]
+                if {[llength $pin_clocks] != 1 || [get_name [lindex $pin_clocks 0]] ne [get_name $clock]} {
                     continue
                 }
                 set value [get_property $pin arrival_max_rise]
