@@ -28,8 +28,8 @@ Integration notes
    * - SDC
      - one a mode, generated from the block's constraints, standing alone
 
-All figures on this page come from the routed layout that the whole sign-off
-passed at commit ``90ebdc0``, unless a row names another source. The tables
+All figures on this page come from the routed layout of commit ``9d63aaf``,
+which the whole sign-off passed, unless a row names another source. The tables
 marked *generated* are the ones that ``make handoff`` prints at its end, and
 are replaced whole when the layout changes.
 
@@ -98,52 +98,52 @@ with the sign-off's extraction and 5% derate.
      - Most
    * - ``core_clk``
      - slow
-     - 13258
-     - 0.705
+     - 11066
+     - 1.890
+     - 2.063
      - 2.205
-     - 2.643
    * - ``rx_clk``
      - slow
      - 1121
-     - 1.074
-     - 1.136
-     - 1.170
+     - 1.212
+     - 1.246
+     - 1.286
    * - ``tx_clk``
      - slow
      - 313
-     - 1.408
-     - 1.457
-     - 1.522
+     - 1.096
+     - 1.137
+     - 1.342
    * - ``cfg_clk``
      - slow
      - 277
-     - 0.705
-     - 0.726
-     - 0.755
+     - 0.644
+     - 0.679
+     - 0.708
    * - ``core_clk``
      - fast
-     - 13258
-     - 0.289
-     - 0.966
-     - 1.246
+     - 11066
+     - 0.758
+     - 0.967
+     - 1.069
    * - ``rx_clk``
      - fast
      - 1121
-     - 0.449
-     - 0.478
-     - 0.496
+     - 0.490
+     - 0.517
+     - 0.537
    * - ``tx_clk``
      - fast
      - 313
-     - 0.569
-     - 0.583
-     - 0.591
+     - 0.481
+     - 0.497
+     - 0.585
    * - ``cfg_clk``
      - fast
      - 277
-     - 0.289
-     - 0.300
-     - 0.314
+     - 0.279
+     - 0.293
+     - 0.301
 
 The core tree also reaches the ten SRAMs, which the table leaves out (the
 tree report, section Clocks of the specification, counts them). In shift the
@@ -248,7 +248,7 @@ timing model, and the top must constrain those paths itself:
    * - ``sup_stop_req`` to the core synchronizer, bounded at 24.51 ns from
        the ``cfg_clk`` edge with clock latency ignored
      - a setup arc against ``core_clk`` that credits the core tree's
-       insertion at the synchronizer, 2.06 ns (slow) and 0.83 ns (fast)
+       insertion at the synchronizer, 1.71 ns (slow) and 0.69 ns (fast)
        looser than the block's bound
      - the same ``set_max_delay -ignore_clock_latency`` from its launching
        register to ``core_clk``, with the view's figure read as that much
@@ -281,230 +281,230 @@ own tree, sees the margin that the block was signed off with.
    * - pkt
      - slow
      - setup, inputs
-     - 7.874
-     - 9.938
-     - +2.064 (a)
+     - 7.853
+     - 9.565
+     - +1.712 (a)
    * - pkt
      - slow
      - setup, outputs
-     - 21.632
-     - 21.634
-     - +0.002
+     - 21.629
+     - 21.633
+     - +0.004
    * - pkt
      - slow
      - hold, inputs
-     - -0.252
-     - -0.257
-     - -0.005
+     - -0.196
+     - -0.199
+     - -0.003
    * - pkt
      - slow
      - hold, outputs
-     - 1.082
-     - 1.082
+     - 1.095
+     - 1.095
      - +0.000
    * - reset
      - slow
      - setup, inputs
-     - 6.657
-     - 7.732
-     - +1.075 (a)
+     - 7.063
+     - 7.617
+     - +0.554 (a)
    * - rf
      - slow
      - setup, outputs
-     - 0.921
-     - 0.918
-     - -0.003
-   * - rf
-     - slow
-     - hold, outputs
-     - 2.625
-     - 2.624
-     - -0.001
-   * - rxs
-     - slow
-     - setup, inputs
-     - 8.436
-     - 8.436
-     - +0.000
-   * - rxs
-     - slow
-     - setup, outputs
-     - 5.973
-     - 5.973
-     - +0.000
-   * - rxs
-     - slow
-     - hold, inputs
-     - -0.726
-     - -0.724
-     - +0.002
-   * - rxs
-     - slow
-     - hold, outputs
-     - 2.156
-     - 2.156
-     - +0.000
-   * - txs
-     - slow
-     - setup, inputs
-     - 6.355
-     - 6.355
-     - +0.000
-   * - txs
-     - slow
-     - setup, outputs
-     - 5.107
-     - 5.106
-     - -0.001
-   * - txs
-     - slow
-     - hold, inputs
-     - -0.997
-     - -0.997
-     - +0.000
-   * - txs
-     - slow
-     - hold, outputs
-     - 1.755
-     - 1.755
-     - +0.000
-   * - pkt
-     - fast
-     - setup, inputs
-     - 8.275
-     - 9.101
-     - +0.826 (a)
-   * - pkt
-     - fast
-     - setup, outputs
-     - 22.446
-     - 22.446
-     - +0.000
-   * - pkt
-     - fast
-     - hold, inputs
-     - -0.138
-     - -0.140
+     - 1.103
+     - 1.101
      - -0.002
+   * - rf
+     - slow
+     - hold, outputs
+     - 2.419
+     - 2.419
+     - +0.000
+   * - rxs
+     - slow
+     - setup, inputs
+     - 8.509
+     - 8.510
+     - +0.001
+   * - rxs
+     - slow
+     - setup, outputs
+     - 4.801
+     - 4.800
+     - -0.001
+   * - rxs
+     - slow
+     - hold, inputs
+     - -0.859
+     - -0.858
+     - +0.001
+   * - rxs
+     - slow
+     - hold, outputs
+     - 3.092
+     - 3.091
+     - -0.001
+   * - txs
+     - slow
+     - setup, inputs
+     - 5.706
+     - 5.705
+     - -0.001
+   * - txs
+     - slow
+     - setup, outputs
+     - 5.514
+     - 5.513
+     - -0.001
+   * - txs
+     - slow
+     - hold, inputs
+     - -0.700
+     - -0.700
+     - +0.000
+   * - txs
+     - slow
+     - hold, outputs
+     - 1.435
+     - 1.435
+     - +0.000
+   * - pkt
+     - fast
+     - setup, inputs
+     - 8.269
+     - 8.955
+     - +0.686 (a)
+   * - pkt
+     - fast
+     - setup, outputs
+     - 22.442
+     - 22.443
+     - +0.001
+   * - pkt
+     - fast
+     - hold, inputs
+     - -0.126
+     - -0.127
+     - -0.001
    * - pkt
      - fast
      - hold, outputs
-     - 0.418
-     - 0.419
-     - +0.001
+     - 0.424
+     - 0.424
+     - +0.000
    * - reset
      - fast
      - setup, inputs
-     - 7.631
-     - 7.632
-     - +0.001
-   * - rf
-     - fast
-     - setup, outputs
-     - 2.648
-     - 2.648
+     - 7.589
+     - 7.589
      - +0.000
    * - rf
      - fast
+     - setup, outputs
+     - 2.700
+     - 2.699
+     - -0.001
+   * - rf
+     - fast
      - hold, outputs
-     - 1.110
-     - 1.110
+     - 1.051
+     - 1.051
      - +0.000
    * - rxs
      - fast
      - setup, inputs
-     - 8.535
-     - 8.535
+     - 8.547
+     - 8.547
      - +0.000
    * - rxs
      - fast
      - setup, outputs
-     - 7.525
-     - 7.525
+     - 6.996
+     - 6.996
      - +0.000
    * - rxs
      - fast
      - hold, inputs
-     - -0.334
-     - -0.334
+     - -0.382
+     - -0.382
      - +0.000
    * - rxs
      - fast
      - hold, outputs
-     - 0.819
-     - 0.819
+     - 1.245
+     - 1.245
      - +0.000
    * - txs
      - fast
      - setup, inputs
-     - 7.177
-     - 7.178
+     - 6.961
+     - 6.962
      - +0.001
    * - txs
      - fast
      - setup, outputs
-     - 6.730
-     - 6.730
-     - +0.000
+     - 6.831
+     - 6.832
+     - +0.001
    * - txs
      - fast
      - hold, inputs
-     - -0.433
-     - -0.433
+     - -0.336
+     - -0.336
      - +0.000
    * - txs
      - fast
      - hold, outputs
-     - 0.674
-     - 0.675
+     - 0.584
+     - 0.585
      - +0.001
    * - scan
      - slow
      - setup, inputs
-     - 23.015
-     - 23.016
+     - 22.184
+     - 22.185
      - +0.001
    * - scan
      - slow
      - setup, outputs
-     - 18.707
-     - 18.704
+     - 18.846
+     - 18.843
      - -0.003
    * - scan
      - slow
      - hold, inputs
-     - -1.168
-     - -1.169
-     - -0.001
+     - -1.029
+     - -1.029
+     - +0.000
    * - scan
      - slow
      - hold, outputs
-     - 2.729
-     - 2.730
-     - +0.001
+     - 2.503
+     - 2.503
+     - +0.000
    * - scan
      - fast
      - setup, inputs
-     - 23.644
-     - 23.643
-     - -0.001
+     - 23.409
+     - 23.409
+     - +0.000
    * - scan
      - fast
      - setup, outputs
-     - 21.778
-     - 21.779
-     - +0.001
+     - 21.785
+     - 21.785
+     - +0.000
    * - scan
      - fast
      - hold, inputs
-     - -0.641
-     - -0.641
+     - -0.608
+     - -0.608
      - +0.000
    * - scan
      - fast
      - hold, outputs
-     - 1.144
-     - 1.144
+     - 1.088
+     - 1.088
      - +0.000
 
 .. list-table:: Arcs in each view by related clock pin (generated)
@@ -545,7 +545,8 @@ Rows marked (a) differ by more than 3% and 20 ps, and every other row agrees
 within 5 ps. The pkt input rows are the ``sup_stop_req`` bound above: the
 view credits the core tree's insertion at the synchronizer, which the block's
 bound ignores. The reset row at the slow corner ends, on the block, at the
-test-mode input of the core reset bypass mux (``_096915_/A1``). The bound
+test-mode input of the transmit reset bypass mux
+(``u_clkrst.u_tx_reset.u_bypass/A1``). The bound
 from the pins counts that input as an endpoint although ``test_mode`` = 0
 cuts it off, so the block's figure is a path that cannot occur in the
 application and the view rightly lacks it. At the fast corner, where the
@@ -645,11 +646,11 @@ TopMetal2 grid through TopVia2, for example with a macro grid that has only
 are listed so that the abstract shows the whole grid of each net.
 
 The static drop inside the block, with ideal supplies on its TopMetal1
-straps, is 0.068% on ``VDD`` (0.81 mV) and 0.057% on ``VSS`` (0.68 mV), from
+straps, is 0.070% on ``VDD`` (0.84 mV) and 0.063% on ``VSS`` (0.76 mV), from
 the sign-off's ``ir`` check. The drops of the levels add, so the chip's 3%
-leaves 2.93% for the top's grid, bumps and package on ``VDD``, and 2.94% on
-``VSS``. The block took 90.0 mW on the workload run at the typical corner,
-about 75 mA.
+leaves 2.93% for the top's grid, bumps and package on ``VDD``, and 2.93% on
+``VSS``. The block took 86.2 mW on the workload run at the typical corner,
+about 72 mA.
 
 Metal fill and density
 ----------------------

@@ -244,7 +244,7 @@ synthesized block of 90,206 cells at the RTL freeze gave a die of 2,773.92 x
 1,859.76 um (5.16 mm2) with a core of 5.06 mm2 inside a 10 um margin. That
 outline is now a limit. The refresh engine's rework for the 24-cycle
 rotation paid for itself inside the engine, and the block synthesizes to
-89,176 cells in the same outline.
+89,176 cells, which fill the same outline to 52.33% at the floorplan.
 
 No signal crosses an SRAM from north to south, since the macros block Metal1
 to Metal4 and Metal5 runs east to west. Data flows from west to east, so the

@@ -82,3 +82,57 @@ Not checked: the views in a real top with its own tree, and the LEF in a
 router other than OpenROAD's reader. The least ``core_clk`` insertion (0.705 ns
 at slow) is below the tree report's 2.125 ns and was not traced to its
 registers.
+
+Final layout
+------------
+
+The views were made again from the layout of commit ``9d63aaf`` (the
+reworked refresh engine in the frozen outline, tree skew bound 0.2 ns),
+which the whole sign-off passed (see the whole sign-off record), four
+threads, in 3 minutes 29 seconds::
+
+    make handoff -o build/jijiga_fbc/final/jijiga_fbc.gds
+
+The abstract check passed: 2,773.92 x 1,859.76 um, the same pins on the
+same edges and layers (123 west on Metal3, 139 east on Metal3, 53 south on
+Metal2), Metal1 to Metal5 closed, 37 ``VDD`` and 40 ``VSS`` straps on
+TopMetal1.
+
+The insertion table of the first run counted, for ``core_clk``, every
+register of the block: the read-back's filter by clock passes registers of
+the other clocks too, so the least figure (0.705 ns) was a ``cfg_clk``
+register. The read-back now keeps only the pins whose one clock is the one
+reported; ``core_clk`` then has 11,066 sinks (the tree report's count, SRAM
+clock pins included) at 1.890 to 2.205 ns at the slow corner.
+
+=========  ======  ===============  =======  =======  ==========
+Interface  Corner  Check            Block    Model    Difference
+=========  ======  ===============  =======  =======  ==========
+rxs        slow    setup, inputs      8.509    8.510      +0.001
+rxs        slow    setup, outputs     4.801    4.800      -0.001
+rxs        fast    hold, inputs      -0.382   -0.382      +0.000
+rxs        fast    hold, outputs      1.245    1.245      +0.000
+txs        slow    setup, inputs      5.706    5.705      -0.001
+txs        slow    setup, outputs     5.514    5.513      -0.001
+txs        fast    hold, inputs      -0.336   -0.336      +0.000
+txs        fast    hold, outputs      0.584    0.585      +0.001
+pkt        slow    setup, inputs      7.853    9.565      +1.712
+pkt        slow    setup, outputs    21.629   21.633      +0.004
+pkt        fast    setup, inputs      8.269    8.955      +0.686
+pkt        fast    hold, inputs      -0.126   -0.127      -0.001
+pkt        fast    hold, outputs      0.424    0.424      +0.000
+rf         slow    setup, outputs     1.103    1.101      -0.002
+rf         fast    hold, outputs      1.051    1.051      +0.000
+reset      slow    setup, inputs      7.063    7.617      +0.554
+reset      fast    setup, inputs      7.589    7.589      +0.000
+scan       slow    setup, inputs     22.184   22.185      +0.001
+scan       slow    setup, outputs    18.846   18.843      -0.003
+scan       fast    hold, inputs      -0.608   -0.608      +0.000
+scan       fast    hold, outputs      1.088    1.088      +0.000
+=========  ======  ===============  =======  =======  ==========
+
+Every row but three agrees within 4 ps. The pkt input rows are again the
+``sup_stop_req`` bound, whose view credits the core tree's insertion at the
+synchronizer (1.71 ns slow, 0.69 ns fast). The slow reset row ends on the
+block at the test-mode input of the transmit reset bypass mux
+(``u_clkrst.u_tx_reset.u_bypass/A1``), which ``test_mode`` = 0 cuts off.

@@ -64,4 +64,45 @@ markers. The same netlist through the flow with the corner repair
 hold +0.085 ns, and passed the sign-off's slack, electrical and routing
 checks, which read setup +0.335 ns and hold +0.087 ns (the router's slow
 corner again 0.1 ns below the sign-off's; the last-marker step left no
-marker this time). The layout of attempt 3 follows.
+marker this time).
+
+Attempt 3 was laid out three times, each run from synthesis, with only the
+tree builder's skew bound changed. With the bound of 0.3 ns the sign-off's
+slack, electrical, routing, antenna and clocks checks passed (setup +0.468
+ns, hold +0.095 ns), scan shift and the reset check passed, but the tree
+report read 0.660 ns of skew on the core tree against 0.6 ns::
+
+    insertion min  1.807 ns at u_taps2.u_mem/A_CLK
+    insertion max  2.468 ns at u_tracker.capture1[49]$_DFF_PP0_/CLK
+    skew           0.660 ns (0.832 ns with early arrivals for the minimum)
+    result         MISS (skew)
+
+The ten SRAMs' clock pins came at 1.81 to 1.91 ns, before every register
+(1.93 ns and later), and 48 registers of the tracker and the spatial unit
+formed a tail above 2.3 ns. The tree builder had read its own skew as 277
+ps plus 80 ps for routing, inside its bound. A tighter bound narrows the
+registers' spread, which the SRAM pins sit below. At 0.25 ns the report
+read 0.512 ns, and at 0.2 ns 0.417 ns (1.860 to 2.277 ns), so the bound is
+now 0.2 ns.
+
+===============  ==========  =========  ===========  ==========  ===============
+Skew bound (ns)  router      sign-off   sign-off     core tree   checks run
+                 setup (ns)  setup (ns) hold (ns)    skew (ns)
+===============  ==========  =========  ===========  ==========  ===============
+0.3              +0.354      +0.468     +0.095       0.660 miss  5 sign-off, own
+0.25             +0.102      n/a        n/a          0.512       tree report
+0.2              +0.150      +0.210     +0.092       0.417       6 sign-off, own
+===============  ==========  =========  ===========  ==========  ===============
+
+The router's figures are on the slow corner's wires, hold on the fast
+corner's. The tighter bound costs setup, since the tree no longer lends the
+worst paths any skew, and the worst path moved into the transform
+(``u_jacobi.u_transform.f_sum1_b[14]``). The layout with the bound of 0.2 ns
+passed the whole sign-off at commit ``d892274``, but in a die of 2,757.12 x
+1,848.42 um: the floorplan still sized the core from the netlist at 53%,
+and the smaller netlist shrank it. With the floorplan held to the frozen
+outline (commit ``9d63aaf``, utilization 52.33%), the router read setup
++0.141 ns and hold +0.099 ns with no marker, the core tree's skew fell to
+0.278 ns (1.974 to 2.252 ns; the SRAM clock pins no longer came first),
+and the whole sign-off passed with setup +0.235 ns and hold +0.096 ns
+(:doc:`whole-signoff`).

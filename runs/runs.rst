@@ -54,7 +54,22 @@ routed-closure F       90049   routed       +0.274    0         +0.102      0   
 routed-closure G       90049   routed       +0.358    0         +0.102      0         0    2,806,187
 routed-closure H       90049   routed       +0.400    0         +0.101      0         0    2,811,924
 routed-closure I       90049   routed       +0.693    0         +0.101      0         0    2,810,113
+rotation-loop 2        91288   routed       +0.553    0         +0.101      0         0    n/a
+rotation-loop 2 c      91288   routed       +0.219    0         +0.085      0         0    n/a
+rotation-loop 3 s0.3   89176   routed       +0.354    0         +0.087      0         0    n/a
+rotation-loop 3 s0.25  89176   routed       +0.102    0         +0.096      0         0    n/a
+rotation-loop 3 s0.2   89176   routed       +0.150    0         +0.087      0         0    2,782,109
+rotation-loop 3 frozen 89176   routed       +0.141    0         +0.099      0         0    n/a
 =====================  ======  ===========  ========  ========  ==========  ========  ===  =============
+
+The rotation-loop rows are the layouts of the reworked refresh engine (see
+``runs/rotation-loop.rst``). Run 2 went through the flow as signed off, with
+the routed repair on nominal wires; from run 2 c on the routed repair and the
+figures are on the sign-off's corner parasitics (setup on the slow corner's
+wires, hold on the fast corner's; ``runs/corner-repair.rst``), which the
+sign-off read 0.06 to 0.12 ns better for setup. The s figures are the tree
+builder's skew bound in ns, and frozen the last with the floorplan held to
+the outline of the RTL freeze. Only one area of these runs was kept.
 
 The synthesis figure in brackets is synthesis's own estimate, and that of
 routed-closure A is the global-route estimate, which the route stage then

@@ -79,3 +79,69 @@ The run was made with ``--record``, which wrote ``runs/signoff.csv``; later
 runs compare their main figures with it. The router's reading of the same
 layout was setup +0.693 ns and hold +0.101 ns, so the gap to the sign-off's
 slow corner was 0.25 ns here.
+
+The reworked refresh engine
+---------------------------
+
+After the rework for the 24-cycle rotation (``runs/rotation-loop.rst``), the
+whole sign-off was run with ``make signoff`` from a clean clone, which
+rebuilt the block to GDS, ran the sign-off and then the own checks of the
+routed block. At commit ``d892274`` it took 66 minutes on 8 jobs and ended
+in SIGNOFF PASS (28 checks passed; lock not applicable in a clone outside
+the project's folder) with all five own checks passing::
+
+    figures: bench_vector_cycles=24 bench_refresh_cycles=10518 synth_cells=89166 die_area_um2=5.0963e+06 core_area_um2=4.997e+06 cell_area_um2=1.6672e+06 wire_length_um=6.888e+06 power_mw=87.327 period_ns=8.51 setup_slack_ns=0.21014 hold_slack_ns=0.092495
+    SIGNOFF PASS jijiga_fbc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+But its die was 2,757.12 x 1,848.42 um, not the outline of the RTL freeze:
+the floorplan still sized the core from the netlist at 53%, and the smaller
+netlist gave a smaller die, which the goal on die area (at most the freeze's)
+let pass. The floorplan now takes the frozen outline (commit ``9d63aaf``), so
+this run stands only as a record; the run below replaced it.
+
+The last run judged the layout of commit ``9d63aaf``: the reworked engine in
+the frozen outline (2,773.92 x 1,859.76 um, utilization 52.33% at the
+floorplan), routed repair on the corner parasitics and a tree skew bound of
+0.2 ns. ``make signoff SIGNOFF_ARGS=--record`` from a clean clone rebuilt it
+to GDS and took 60 minutes in all on 8 jobs::
+
+    PASS  slack        36 of 36 items passed, 250 s
+            setup/func/slow_1p08V_125C | 0.23522 ns (at least 0), u_jacobi.u_transform.count[7]$_DFFE_PP0P_/Q to u_jacobi.u_transform.f_sum1_a[15]$_DFF_PP0_/D
+            hold/func/fast_1p32V_m40C | 0.096479 ns (at least 0), rxs_data[1] to u_rx_port.held_data[1]$_DFFE_PN0P_/D
+    PASS  lvs          12 of 12 items passed, 934 s
+            lvs top/jijiga_fbc | compared 301262 instances, 105130 nets and 317 ports
+    PASS  rtl          7 of 7 items passed, 1301 s
+            note: not a full proof: 1616 of 41353 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 3273 s
+            note: density was not checked
+    figures: bench_vector_cycles=24 bench_refresh_cycles=10518 synth_cells=89166 die_area_um2=5.1588e+06 core_area_um2=5.0589e+06 cell_area_um2=1.6662e+06 wire_length_um=6.8978e+06 power_mw=86.196 period_ns=8.51 setup_slack_ns=0.23522 hold_slack_ns=0.096479
+    SIGNOFF PASS jijiga_fbc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    pass  sign-off
+    pass  scan-shift
+    pass  reset-x-final
+    pass  tree-report
+    pass  check-floorplan
+    signoff: all 5 checks passed
+
+The lock check is not applicable there because a clone outside the
+project's folder has no locked copy next to it; the limits it would compare
+are the ones in ``signoff/``, copied from the lock. The run wrote
+``runs/signoff.csv``. The router read setup +0.141 ns and hold +0.099 ns on
+the same layout, so its corner extraction stayed 0.09 ns below the
+sign-off's for setup. The rtl check now leaves 1,616 compare points to its
+random runs, against 570 before the rework; the gain unit's product
+registers are still among them.
+
+========================  =============  ==============
+Figure                    layout I       this run
+                          (90ebdc0)      (9d63aaf)
+========================  =============  ==============
+cells (sign-off count)    90,206         89,166
+setup, slow (ns)          +0.443         +0.235
+hold, fast (ns)           +0.022         +0.096
+core tree skew (ns)       0.532          0.278
+IR drop VDD / VSS         0.068% / 0.057%  0.070% / 0.063%
+power, workload (mW)      90.0           86.2
+wire length (um)          6,914,500      6,897,800
+rotation (cycles)         35             23
+========================  =============  ==============
