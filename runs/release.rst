@@ -1,0 +1,18 @@
+Release 1.0
+===========
+
+The release run judged the layout that the whole sign-off had passed at
+commit ``9d63aaf``, in the same clean clone and build, with the release
+bars (``signoff run signoff/jijiga_fbc.toml --release -j 8``)::
+
+    PASS  drc          3 of 3 items passed, 1091 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS jijiga_fbc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check passed, and the record check compared the run's figures with
+``runs/signoff.csv`` written by the whole run. The release bars leave the
+kit's extra DRC rules out at this size; the whole run before it ran them
+(862 rules, no marker). Lock was not applicable because the clone has no
+locked copy beside it. The project's own open item (``size_ceiling``,
+89,166 cells against 63,000) is not a sign-off check and stays open.
