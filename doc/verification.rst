@@ -9,8 +9,8 @@ only through its ports. It runs the four clocks at their own periods
 receive port, the transmitter on the transmit port and the supervisor on the
 packet port and the stop handshake. Every vector that leaves the transmit port
 is compared bit for bit with a reference model of the per-vector arithmetic,
-``tb/fbc_ref_pkg.sv``, which we wrote from the specification and not from the
-RTL.
+``tb/fbc_ref_pkg.sv``, which was written from the specification and not from
+the RTL.
 
 The bench reads no internal signal, overrides no parameter, writes no file and
 uses no DPI. It reads the refresh test data from ``tests/cases`` with
@@ -212,10 +212,10 @@ off: with zero taps the history does not reach the output and the model needs
 no state beyond the frame counter.
 
 After a core reset the registers return to their reset values, so the tracker
-and the refresh run before the bench can write ``CONTROL`` again. We make the
-channelizer send zero vectors from the frame before the reset until that
-write has completed, which keeps the leakage at zero and the weights at
-identity, and compare vectors accepted after the reset with a fresh model.
+and the refresh run before the bench can write ``CONTROL`` again. The bench
+makes the channelizer send zero vectors from the frame before the reset until
+that write has completed, which keeps the leakage at zero and the weights at
+identity, and compares vectors accepted after the reset with a fresh model.
 The same is done in the stop with a core reset inside.
 
 The gain word is checked in ``workload``, ``reset_rx``, ``reset_cfg`` and
@@ -286,9 +286,9 @@ directed cases that the bench cannot arrange at the ports, such as:
 Checks of the layout netlist
 ----------------------------
 
-Three checks of our own run on the routed block (``make layout-checks``),
-because the sign-off neither traces scan chains, simulates the netlist nor
-measures a tree against its own targets.
+Three checks outside the sign-off run on the routed block
+(``make layout-checks``), because the sign-off neither traces scan chains,
+simulates the netlist nor measures a tree against its own targets.
 
 ``tests/scan_shift.sh`` first traces every chain with
 ``scripts/scan_chains.py``, from ``scan_out[i]`` back through buffers, delay
@@ -303,14 +303,13 @@ the traced length later, with no unknown bit before that. The simulation has
 no delays, so hold on the chains and the phase of the lockup latches are left
 to timing analysis, and capture is left to the equivalence proof.
 
-We saw it fail on three broken copies of a layout netlist. With the scan data
-nets of two flops on chains 2 and 5 swapped, the tracer reported
+The check was seen to fail on three broken copies of a layout netlist. With the
+scan data nets of two flops on chains 2 and 5 swapped, the tracer reported
 ``chain 2: reaches input port scan_in[5] after 1755 flops`` and a spread of
 6.06%, and the simulation alone, given the good lengths, found 121 wrong bits
 on each of the two chains. With one link tied low, the tracer reported the
 chain ending on a tie and 900 flops on no chain. With one flop's scan enable
-tied low, the tracer passed and the simulation found 130 wrong bits on
-chain 5.
+tied low, the tracer passed and the simulation found 130 wrong bits on chain 5.
 
 ``tests/reset_x.sh`` with ``NETLIST`` set runs the four-state reset check of
 the RTL on the routed netlist as well, with the kit's cell and SRAM models.
@@ -335,9 +334,10 @@ constraints' derates and the port's driving cell, and skew is the spread of
 those arrivals. It fails on a miss, on a clock with no sinks, on a sink that
 no clock or two clocks reach, and on a layout with no routed wires.
 
-We saw it fail on the placed layout, before the tree (core insertion 304 ns
-and a fanout of 10,422 on the clock net, all four clocks missing), and with a
-tighter core target given in ``TREE_TARGETS`` on a routed layout that passes.
+The tree report was seen to fail on the placed layout, before the tree (core
+insertion 304 ns and a fanout of 10,422 on the clock net, all four clocks
+missing), and with a tighter core target given in ``TREE_TARGETS`` on a routed
+layout that passes.
 
 What is not checked
 -------------------
@@ -366,8 +366,8 @@ What is not checked
   that ``TX_DROPS`` stays zero.
 
 Four mutants of the sign-off's mutant check survive the bench, because none
-of them changes a port in the configuration the bench runs. We applied each
-by hand to a copy of the RTL and saw all twelve runs pass.
+of them changes a port in the configuration the bench runs. Each was applied
+by hand to a copy of the RTL, and all twelve runs passed.
 
 * ``rtl/fbc_regs.v:186``, bit 1 of the register file's next state inverted
   in the acknowledged state, so that it goes idle while ``reg_req`` is high

@@ -2,8 +2,8 @@ Corner repair
 =============
 
 The routed repair used to extract the wires with the kit's nominal rules and
-aim 0.35 ns above zero, a guess at the gap to the sign-off's slow corner. We
-now extract the way the sign-off does at each corner and keep no setup
+aim 0.35 ns above zero, a guess at the gap to the sign-off's slow corner. It
+now extracts the way the sign-off does at each corner and keeps no setup
 margin. The margin of zero comes from the gaps measured below.
 
 The sign-off extracts once, with the same rules file as the router

@@ -12,9 +12,9 @@ closes it and fails above 24. On the engine as signed off it failed::
     FAIL 1536 rotations over 24 cycles, worst 35
     FIGURE rotation_cycles 35
 
-We kept the arithmetic, so that the model and the test cases stand, and one
-rotator shared by both sides, whose 12 fetches a rotation are fixed by its
-five multipliers. That left about 8 cycles from pivot read to coefficients
+The arithmetic was kept, so that the model and the test cases stand, and so
+was one rotator shared by both sides, whose 12 fetches a rotation are fixed by
+its five multipliers. That left about 8 cycles from pivot read to coefficients
 and a shorter rotator. A second rotator would have cost some 10,000 cells.
 
 Attempt 1 is the plan as first written: the angle unit takes the pivot in
