@@ -339,6 +339,91 @@ insertion 304 ns and a fanout of 10,422 on the clock net, all four clocks
 missing), and with a tighter core target given in ``TREE_TARGETS`` on a routed
 layout that passes.
 
+Equivalence with the RTL
+------------------------
+
+The sign-off's rtl check compares the routed netlist with the RTL, register
+by register. A compare point that the proof cannot decide within its time
+does not fail the check. It is compared on 64 random runs of 20,000 cycles
+instead, and the check passes with a note. This is not a proof. Such a point
+has only been seen to agree with the RTL on those runs.
+
+At the design of commit ``9d63aaf`` the proof decided 39,737 of 41,353
+compare points and left 1,616 to the random runs. Every one of them is a
+register whose next state is a multiplication, or a register loaded from a
+sum of such products, so the multiplication lies one register behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Next state
+     - Bits
+   * - ``u_jacobi.u_sweep.v_re``, all 32 entries
+     - new entry from the rotator, a sum over its product registers
+     - 512
+   * - ``u_jacobi.u_sweep.v_im``, entries 0 and 10
+     - the same
+     - 15
+   * - ``u_jacobi.u_sweep.off_re``, all 12 entries
+     - the same
+     - 288
+   * - ``u_jacobi.u_sweep.off_im``, entries 0, 10 and 11
+     - the same
+     - 27
+   * - ``u_jacobi.u_sweep.u_rotator``: ``m_sum``, ``m_difference`` and
+       ``m_common`` (38 each), ``m_cu_re`` and ``m_cu_im`` (36 each)
+     - products of the rotator's five multipliers
+     - 186
+   * - ``u_jacobi.u_sweep.u_angle``: ``held_p`` (30), ``held_q`` (31) and
+       ``held_x`` (21)
+     - results of the angle unit's two multiplier-adders and its squarer
+     - 82
+   * - ``u_jacobi.u_sweep.u_angle``: ``left_q`` (18), ``right_p`` and
+       ``right_q`` (17 each)
+     - operands of the multiplier-adders, loaded in part from their results
+     - 52
+   * - ``u_jacobi.u_sweep.u_angle``: ``sigma_re`` and ``sigma_im`` (17 each)
+     - taken from the multiplier-adders' sums
+     - 34
+   * - ``u_jacobi.u_transform.u_mac0`` and ``u_mac1``: ``p_common``, ``p_a``
+       and ``p_b`` (29 each)
+     - products of the multiply-accumulators
+     - 174
+   * - ``u_jacobi.u_transform.u_mac0`` and ``u_mac1``: ``acc_im`` (25 each),
+       ``acc_re`` of ``u_mac1`` (1)
+     - accumulated sums of those products
+     - 51
+   * - ``u_lanes.g_lane[0]`` and ``g_lane[1]``: ``product_first``,
+       ``product_second`` and ``product_third`` (29 each)
+     - products of the datapath lanes
+     - 174
+   * - ``u_lanes.g_lane[0]`` and ``g_lane[1]``: ``s2_im`` (1 each)
+     - sums of the lane products
+     - 2
+   * - ``u_gain.m1_product``
+     - product of the error term and ``RELAY_GAIN``
+     - 19
+   * - Total
+     -
+     - 1,616
+
+The proof leaves the product registers because a multiplication of this
+width is not decided within its time. The registers behind them are left for
+the same reason, with the multiplication one register further back. The
+proof did decide most bits of the imaginary parts of the register file, but
+none of the real parts.
+
+Before the rotation rework the figure was 570, of 42,796 compare points (the
+signed-off layout at commit ``90ebdc0``). The rework cut the rotator from
+four stages to two. The register file used to take each new entry from the
+rotator's output register, two stages after the products, and now takes it
+from a sum over the product registers, so every entry of A and V written by
+the rotator has the products one register back. The angle unit was rebuilt in
+the same rework around two shared multiplier-adders and a squarer, and its
+registers in the table belong to them. The list of the earlier run was not
+kept, so the growth cannot be split between these two changes bit by bit.
+
 What is not checked
 -------------------
 
