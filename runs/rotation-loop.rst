@@ -39,15 +39,15 @@ the head of the weight queue, each side's V has one row port shared by the
 rotator and the write-back, and the multiply-accumulators start a sum from
 its rounding constant.
 
-=========  ========  ============  ===========  =============  ============
-Attempt    rotation  pass cycles   cells        synthesis      engine alone
-           (cycles)  (unit bench)  (block)      slack (ns)     (cells)
-=========  ========  ============  ===========  =============  ============
-signed off 35        10,545        90,206       n/a            55,913
-1          24        10,545        n/a          n/a            n/a
-2          23        10,545        91,288       +0.24          57,091
-3          23        10,545        89,176       +0.26          55,251
-=========  ========  ============  ===========  =============  ============
+==========  ========  ============  ===========  =============  ============
+Attempt     rotation  pass cycles   cells        synthesis      engine alone
+            (cycles)  (unit bench)  (block)      slack (ns)     (cells)
+==========  ========  ============  ===========  =============  ============
+signed off  35        10,545        90,206       n/a            55,913
+1           24        10,545        n/a          n/a            n/a
+2           23        10,545        91,288       +0.24          57,091
+3           23        10,545        89,176       +0.26          55,251
+==========  ========  ============  ===========  =============  ============
 
 The pass figures are those of pass 1 of the unit testbench; pass 2, with
 four leakage grants held 200 cycles, takes 11,060 cycles in all three. The
@@ -85,14 +85,14 @@ registers' spread, which the SRAM pins sit below. At 0.25 ns the report
 read 0.512 ns, and at 0.2 ns 0.417 ns (1.860 to 2.277 ns), so the bound is
 now 0.2 ns.
 
-===============  ==========  =========  ===========  ==========  ===============
-Skew bound (ns)  router      sign-off   sign-off     core tree   checks run
-                 setup (ns)  setup (ns) hold (ns)    skew (ns)
-===============  ==========  =========  ===========  ==========  ===============
-0.3              +0.354      +0.468     +0.095       0.660 miss  5 sign-off, own
-0.25             +0.102      n/a        n/a          0.512       tree report
-0.2              +0.150      +0.210     +0.092       0.417       6 sign-off, own
-===============  ==========  =========  ===========  ==========  ===============
+===============  ==========  ==========  ===========  ==========  ===============
+Skew bound (ns)  router      sign-off    sign-off     core tree   checks run
+                 setup (ns)  setup (ns)  hold (ns)    skew (ns)
+===============  ==========  ==========  ===========  ==========  ===============
+0.3              +0.354      +0.468      +0.095       0.660 miss  5 sign-off, own
+0.25             +0.102      n/a         n/a          0.512       tree report
+0.2              +0.150      +0.210      +0.092       0.417       6 sign-off, own
+===============  ==========  ==========  ===========  ==========  ===============
 
 The router's figures are on the slow corner's wires, hold on the fast
 corner's. The tighter bound costs setup, since the tree no longer lends the

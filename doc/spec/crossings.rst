@@ -275,8 +275,8 @@ The worst case is a two-flop synchronizer on the core clock. Of the 8.51 ns
 period, clock-to-output and setup of the flops take about 1.1 ns, which leaves
 t = 7.4 ns. The fastest data is a pointer of a stream crossing written from the
 rx side, which changes at most once per two rx cycles, f_d = 30.7 MHz, with
-f_c = 117.5 MHz. The PDK gives no tau or T_w, so we use tau = 50 ps and
-T_w = 100 ps. These two are estimates for a 130 nm flop at the slow corner,
+f_c = 117.5 MHz. The PDK gives no tau or T_w, so tau = 50 ps and
+T_w = 100 ps are taken. These two are estimates for a 130 nm flop at the slow corner,
 not measured figures.
 
 .. list-table::

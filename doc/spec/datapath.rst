@@ -45,7 +45,7 @@ Operation
 A vector costs 48 complex products: 8 for the receive combine, 16 for the
 residual FIR, 8 for the transmit spread and 16 for the LMS update. The lanes
 run one product per lane per cycle, so the initiation interval is 24 cycles at
-two lanes and 16 at three. We split the interval into two halves. In the first
+two lanes and 16 at three. The interval is split into two halves. In the first
 half the lanes work on the combine and FIR of the newest vector, and in the
 second half on the spread and LMS of the vector popped two intervals earlier,
 because the spread needs z, which needs both sums of the first half. A vector
@@ -234,7 +234,7 @@ entries, y, r, e, z and t are 16-bit. sat16 clamps, and rnd_s(v) = (v +
 * z_k = sat16(rnd6(e_k g)), g = ``RELAY_GAIN`` unsigned. The gain unit forms
   it on one 16x8 multiplier, one part per cycle, in three stages (e g + 32,
   saturation, write).
-* t_a = sat16(rnd14(sum over k of W_tx[a][k] z_k) + q_a). We fold the probe
+* t_a = sat16(rnd14(sum over k of W_tx[a][k] z_k) + q_a). The probe is folded
   into the rounding sum as (sum + 2^13 + q_a 2^14) >>> 14, which is exact.
 * LMS: h' = sat16(h + rnd_{14+m}(e_k conj(zh_j[d]))), m = ``LMS_SHIFT``, from
   the history before this vector's push. The canceller computes w = p >>>
