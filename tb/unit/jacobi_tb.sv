@@ -133,7 +133,16 @@ module jacobi_tb;
         return use_second ? leak_second[8 * subband + index] : leak_first[8 * subband + index];
     endfunction
 
-    // leakage arbiter stub with random waits
+    // Grant waits, counted from the first cycle of the request to the grant
+    // cycle. Random while negative; fixed in the worst-wait pass, where the
+    // rows also come three cycles after the grant, as the tracker sends them.
+    // Subbands 0 to 2 have a wait of their own there, since a frame cut short
+    // just before can hold their weight window longer.
+    int leak_wait = -1;
+    int weight_wait = -1;
+    int weight_wait_cut = -1;
+
+    // leakage arbiter stub
     initial begin
         forever begin
             @(negedge clk);
@@ -143,12 +152,14 @@ module jacobi_tb;
                 // in pass 2 a few grants come late enough to hold the slot boundary
                 if (use_second && (subband % 16 == 7))
                     repeat (200) @(negedge clk);
+                else if (leak_wait >= 0)
+                    repeat (leak_wait) @(negedge clk);
                 else
                     repeat ($urandom_range(0, 24)) @(negedge clk);
                 leak_jac_grant <= 1'b1;
                 @(negedge clk);
                 leak_jac_grant <= 1'b0;
-                repeat ($urandom_range(0, 3)) @(negedge clk);
+                repeat ((leak_wait >= 0) ? 2 : $urandom_range(0, 3)) @(negedge clk);
                 for (int a = 0; a < 4; a++) begin
                     leak_jac_valid <= 1'b1;
                     leak_jac_data <= {leak_word(subband, 4 + a), leak_word(subband, a)};
@@ -160,7 +171,7 @@ module jacobi_tb;
         end
     end
 
-    // weight arbiter stub with random waits, collecting every write
+    // weight arbiter stub, collecting every write
     logic [63:0] weights [0:511];
     logic [0:0]  clears [0:63];
     int          weight_writes = 0;
@@ -174,7 +185,12 @@ module jacobi_tb;
                 logic clear;
                 subband = jac_wt_subband;
                 clear = jac_wt_clear_taps;
-                repeat ($urandom_range(0, max_weight_wait)) @(negedge clk);
+                if ((weight_wait_cut >= 0) && (subband <= 2))
+                    repeat (weight_wait_cut) @(negedge clk);
+                else if (weight_wait >= 0)
+                    repeat (weight_wait) @(negedge clk);
+                else
+                    repeat ($urandom_range(0, max_weight_wait)) @(negedge clk);
                 wt_jac_grant <= 1'b1;
                 @(negedge clk);
                 wt_jac_grant <= 1'b0;
@@ -430,6 +446,34 @@ module jacobi_tb;
             end
             check(ok, "eigenbases read back through the register port");
         end
+
+        // Pass 1 again after a reset, with every grant at the longest wait
+        // the leakage and weight arbiters give at two lanes. The pass must
+        // still end within 11,750 cycles.
+        leak_wait = 24;
+        weight_wait = 97;
+        weight_wait_cut = 169;
+        void'($value$plusargs("leak_wait=%d", leak_wait));
+        void'($value$plusargs("weight_wait=%d", weight_wait));
+        void'($value$plusargs("weight_wait_cut=%d", weight_wait_cut));
+        use_second = 1'b0;
+        @(negedge clk);
+        rst_n <= 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n <= 1'b1;
+        waited = 0;
+        while (!init_done && waited < 1000) begin
+            @(negedge clk);
+            waited++;
+        end
+        check(init_done, "initialisation ends after the second reset");
+        bus_traffic = 1'b1;
+        run_pass(1);
+        compare_pass(1);
+        bus_traffic = 1'b0;
+        $display("worst-wait pass: leakage grants wait %0d cycles, weight grants %0d (subbands 0 to 2: %0d), pass %0d cycles",
+                 leak_wait, weight_wait, weight_wait_cut, pass_cycles);
+        $display("FIGURE pass_cycles_worst_wait %0d", pass_cycles);
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
