@@ -268,10 +268,19 @@ then (coefficients at t+11, last write at t+24).
        cycles and weight grants under about 125. A 90-cycle wait on every
        leakage grant gives 11,779 cycles against 11,750.
      - moderate
-     - None in this change. No worst-case grant latency of the leakage and
-       weight memories' arbiters has been derived; the passes measure 10,545
-       and 11,060 cycles with random waits.
-     - Open (listed in the README)
+     - The worst waits are derived from the arbiters' slots
+       (:doc:`spec/jacobi`, "Grant waits"). With frames of 64 vectors and
+       any register-port traffic a leakage grant waits at most 24 cycles and
+       a weight grant at most 97. After a frame that ends at subband 0 to 2,
+       the weight grant of that subband waits up to 169. With every grant at
+       these waits a pass takes 10,729 cycles. Frames of three vectors or
+       fewer sent one after another, which the interface excludes but the
+       receive port accepts, hold the weight write of subband 0, 1 or 2 off
+       without end at two lanes. That case stays open.
+     - Jacobi unit testbench (worst-wait pass, limit 11,750, FIGURE
+       pass_cycles_worst_wait); grant-wait testbench at two and three lanes
+       (FIGURE weight_grant_wait); the short-frame case is open (listed in
+       the README)
    * - J8
      - A core reset in mid-pass leaves stored weights that disagree with the
        pair records, which reset to {0, 1}.

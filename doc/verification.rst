@@ -278,6 +278,13 @@ directed cases that the bench cannot arrange at the ports, such as:
   write-back reads a side's row port while the rotator fetches a V row there,
   which it did with the receive write-back window moved into the first
   rotation's fetches.
+* The grant waits of the leakage and weight arbiters, with a vector at the
+  receive crossing in every interval and a register-port access pending in
+  every cycle, against the bounds derived in :doc:`spec/jacobi` ("Grant
+  waits"), and a refresh pass with every grant at those bounds against the
+  11,750 cycles. With a bound one cycle lower the grant testbench fails on
+  the first grant that reaches it, and the pass fails with every leakage
+  grant at 78 cycles or every weight grant at 144.
 * The angle unit alone, on 4,000 pivots through the model's ``angle()``, with
   the exact cycles of its diagonal step and coefficients (see
   :doc:`spec/jacobi`, section Verification and size). It failed with the

@@ -307,18 +307,161 @@ the next slot.
    * - Last write-backs and the weight write of subband 63
      - about 34 plus the weight grant wait
    * - Measured in the unit testbench, pass 1 with random grant waits
-     - 10,521
+     - 10,545
    * - Pass 2, where four leakage grants also wait 200 cycles
-     - 11,045
+     - 11,060
+   * - Every grant at its worst wait (see Grant waits below)
+     - 10,729
    * - Requirement
      - 11,750
 
 The leakage read of subband s is requested 92 cycles into the transform of
-s-1, and the transform of s must start by tau 27 to end by the boundary. So a
-leakage grant can wait about 70 cycles before the slot boundary is held. The
-weight write of a subband is requested at tau 24 and must end by tau 160, so a
-weight grant can wait about 125 cycles. A longer wait holds the slot boundary,
-and the pass grows by that amount.
+s-1, and the transform of s must start by tau 27 to end by the boundary. The
+weight write of a subband is requested at tau 24 and must end by tau 160.
+Measured in the unit testbench, the slot boundary is never held while every
+leakage grant waits at most 61 cycles and every weight grant at most 127.
+Each cycle beyond that holds the boundary of that slot by one cycle, so the
+pass grows by the excess summed over its grants.
+
+Grant waits
+-----------
+
+Both arbiters are fixed slots of the datapath's schedule (:doc:`datapath`,
+"Arbitration"), which repeats every initiation interval of 24 cycles at two
+lanes (16 at three) whether a vector is popped or not. The slot in which a
+grant can come depends only on the phase of the interval. A wait is counted
+from the first cycle of the request to the cycle in which the grant is high,
+so a grant one cycle after the request waits 1. The figures below are for two
+lanes, with three lanes given where they differ.
+
+The packet port takes no slot from the refresh. It handles one request at a
+time, so at most one memory access is pending, and the leakage and weight
+memories serve it in a slot of its own (18 and 20), which no grant condition
+looks at. The eigenbasis memories serve it only in a cycle the engine leaves
+free. The register port therefore never lengthens a grant wait, whatever its
+request rate.
+
+Leakage read. The tracker grants the read in the cycle after ``leak_go``,
+which the scheduler raises in slot 12 of every interval, and the four rows
+are read in slots 14 to 17. The tracker's own updates of a vector (reads of
+leak0 in slots 2 to 5, writes of leak0 with reads of leak1 in 6 to 9,
+writes of leak1 in 10 to 13) have fixed slots as well, so no vector,
+tracker update or register access can move or take the grant. A request
+that is up in slot 12 is granted in slot 13 after 1 cycle. One that rises
+in slot 13, just too late, waits for the next slot 13.
+
+.. list-table:: Longest leakage wait
+   :header-rows: 1
+
+   * - Cycle from the request
+     - Slot
+     - Event
+   * - 0
+     - 13
+     - request rises, one cycle after ``leak_go``
+   * - 23
+     - 12
+     - ``leak_go``, the request is up
+   * - 24
+     - 13
+     - grant
+   * - 27 to 30
+     - 16 to 19
+     - the four rows arrive
+
+The worst leakage wait is therefore 24 cycles (16 at three lanes, where
+``leak_go`` comes every 16 cycles). After a core reset the first request
+rises about when the scheduler starts its intervals, so it waits no longer.
+
+Weight write. The scheduler checks the request in slot 2 and opens the window
+if no vector of that subband lies between its pop and its last tap write
+(offset 57). The grant follows in slot 4 and the eight words are written in
+slots 6 to 13. In slot 2 the three vectors in flight are at offsets 2, 26
+and 50, all within 57, so each vector closes the window at the three checks
+after its pop. Within a frame the three vectors in flight are three
+consecutive subbands, and a subband comes back only 64 vectors later, so at
+most one vector can stand in the way of a request. The longest wait comes
+when the request rises one cycle after a check and the vector of its
+subband is popped at the end of that interval.
+
+.. list-table:: Longest weight wait, frames of 64 vectors
+   :header-rows: 1
+
+   * - Cycle from the request
+     - Slot
+     - Event
+   * - 0
+     - 3
+     - request for subband s rises, one cycle after the check
+   * - 20
+     - 23
+     - vector of subband s popped
+   * - 23, 47, 71
+     - 2
+     - checks find the vector at offsets 2, 26 and 50, window closed
+   * - 95
+     - 2
+     - the vector is past its last tap write (offset 74), window open
+   * - 96
+     - 3
+     - ``wt_go``
+   * - 97
+     - 4
+     - grant, words written in slots 6 to 13
+
+Without a vector of that subband in flight a weight grant waits at most 25
+cycles, and gaps in the traffic only lengthen the distance between vectors of
+one subband. The worst weight wait is therefore 97 cycles. At three lanes
+the check is in slot 14 with the vectors at offsets 14, 30 and 46, and only
+the first two are within the last tap write at 41, so a vector closes two
+checks and the worst is 49 cycles.
+
+A frame can also end early, by an order error, an rx reset or an rx clock
+stop, and a vector with ``rxs_sof`` on subband 0 always starts a new frame.
+If a frame ends after subband 0, 1 or 2 and the next one follows at once, a
+subband comes back within three vectors. The scheduler pops it only once the
+earlier vector of the subband is in its last interval in flight (offsets 48
+to 71), so 72 cycles after the first at the earliest, just when the earlier
+one stops closing the window. The window then stays closed for three more
+checks, and the
+weight grant of that subband waits up to 169 cycles. At three lanes the
+second vector can pop only after the first has passed the checks, so the
+worst stays at 49.
+
+Each further such frame in a row adds 72 cycles at two lanes. A channelizer
+that sends only frames of one to three vectors keeps a vector of subband 0,
+1 or 2 in flight at every check, and the refresh waits for that weight
+window without end. The interface defines a frame as 64 vectors, but the
+receive port accepts these short frames, so this case is not covered by the
+bound.
+
+.. list-table:: Worst grant waits in cycles, two lanes (three lanes)
+   :header-rows: 1
+
+   * - Traffic
+     - Leakage wait
+     - Weight wait
+   * - Frames of 64 vectors, any rate up to one vector per interval, any
+       register-port traffic
+     - 24 (16)
+     - 97 (49)
+   * - One frame ended after subband 0, 1 or 2 just before the request
+     - 24 (16)
+     - 169 for subbands 0 to 2 (49)
+   * - Frames of three vectors or fewer without end
+     - 24 (16)
+     - unbounded for subbands 0 to 2 (49)
+
+With every leakage grant at 24 cycles, every weight grant at 97 and those of
+subbands 0 to 2 at 169, the pass takes 10,729 cycles, 1,021 under the
+requirement. The leakage waits stay below the 61 cycles at which a slot
+boundary is held, and the weight waits of subbands 3 to 63 below 127. The 42
+cycles by which each of the three long weight waits exceeds 127 are the only
+growth over the 10,603 cycles of a pass with 97 on every weight grant. With
+the other waits as above, every leakage grant could wait 77 cycles, or every
+weight grant 143, before the pass exceeds 11,750. The 1,021 spare cycles
+also absorb 14 further short frames ahead of the weight writes of subbands 0
+to 2 in one pass.
 
 Pair choice and tap clearing
 ----------------------------
@@ -409,8 +552,28 @@ start at a held slot boundary. It measures every rotation from its pivot read
 to its last write (FIGURE ``rotation_cycles``, at most 24) and checks that
 the write-back never reads a row port in a cycle where the rotator fetches V
 from it. Finally the testbench reads both eigenbases back through the
-register port. The current result is 1041 checks passed and none failed,
-with a worst rotation of 23 cycles and passes of 10,545 and 11,060 cycles.
+register port. After a second reset it runs pass 1 again with every grant at
+its worst wait from Grant waits (leakage 24, weight 97, subbands 0 to 2 at
+169) and compares it with the same files. Every pass must end within 11,750
+cycles. The current result is 1302 checks passed and none failed, with a
+worst rotation of 23 cycles and passes of 10,545, 11,060 and 10,729 cycles
+(FIGURE ``pass_cycles_worst_wait``). With every leakage grant at 78 cycles
+the worst-wait pass takes 11,785 cycles and fails, and so it does at 11,796
+with every weight grant at 144.
+
+The same script runs ``tb/unit/jacobi_grants_tb.sv``, which puts the
+scheduler, the tracker and the spatial unit under the heaviest traffic: a
+vector waiting at the receive crossing in every interval, a register-port
+access to leak0, leak1 or the weights pending in every cycle, and leakage and
+weight requests at random phases, half of the weight requests for the
+subband that the crossing offers next. It fails on every grant that waits
+longer than the bound above and also checks that the longest wait seen
+reaches the bound, at two and three lanes, with frames of 64 vectors and
+with frames that end after subband 0 to 2 (FIGURE ``leak_grant_wait`` and
+``weight_grant_wait``: 24 and 97, 24 and 169 with short frames, 16 and 49 at
+three lanes). Run by hand with ``+short_percent=100 +short_repeat``, every
+frame is short, and at two lanes the run ends with a weight request of
+subband 0 open since cycle 2,144.
 
 ``tests/unit_angle.sh`` runs ``tb/unit/angle_tb.sv`` on 4,000 pivots from
 ``model/gen_angle_cases.py``, which takes them through the model's

@@ -101,9 +101,11 @@ for it (`bdb4ab6`), so that the block does not grow.
   the working covariance to its 24-bit limit; the first refresh then leaves
   weights that couple 1.4% of the largest eigenvalue, and the next ones
   under 4e-9 (case J3 of the design review, `model/study_saturation.py`).
-* The refresh budget holds only while leakage grants wait under about 70
-  cycles and weight grants under about 125; no worst-case grant latency of
-  their arbiters has been derived (case J7 of the design review).
+* The refresh meets its budget at the derived worst grant waits (10,729
+  cycles), but a channelizer that sends frames of three vectors or fewer one
+  after another, which the interface excludes and the receive port accepts,
+  holds the weight write of subband 0, 1 or 2 off without end at two lanes
+  (case J7 of the design review).
 * The four-state reset check cannot see a missing core reset on the RTL,
   since Verilog's `if` treats an unknown condition as false; on the routed
   netlist it can, and it passes there.
