@@ -7,6 +7,7 @@
 module fbc_jacobi (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          test_enable,
 
     output wire          eig_rx_enable,
     output wire          eig_rx_write,
@@ -204,6 +205,7 @@ module fbc_jacobi (
     fbc_jacobi_transform u_transform (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_enable  (test_enable),
         .g_load_valid (g_load_valid),
         .g_load_row   (g_load_row),
         .g_load_data  (leak_jac_data),

@@ -8,6 +8,7 @@
 module fbc_jacobi_transform (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          test_enable,
     input  wire          g_load_valid,
     input  wire [1:0]    g_load_row,
     input  wire [127:0]  g_load_data,
@@ -72,24 +73,51 @@ module fbc_jacobi_transform (
         (g_load_data[126:112] ^ {15{g_load_data[127]}});
 
     integer entry;
+    genvar  row;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 16; entry = entry + 1) begin
-                g_re[entry] <= 16'sd0;
-                g_im[entry] <= 16'sd0;
+    generate
+        for (row = 0; row < 4; row = row + 1) begin : g_g_row
+            wire row_clk;
+
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (g_load_valid && (g_load_row == row)),
+                .test_enable (test_enable),
+                .gated_clk   (row_clk)
+            );
+
+            always @(posedge row_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    for (entry = 0; entry < 4; entry = entry + 1) begin
+                        g_re[4*row + entry] <= 16'sd0;
+                        g_im[4*row + entry] <= 16'sd0;
+                    end
+                end else begin
+                    for (entry = 0; entry < 4; entry = entry + 1) begin
+                        g_re[4*row + entry] <= g_load_data[32*entry +: 16];
+                        g_im[4*row + entry] <= g_load_data[32*entry + 16 +: 16];
+                    end
+                end
             end
-            g_mask <= 15'd0;
-        end else if (g_load_valid) begin
-            for (entry = 0; entry < 4; entry = entry + 1) begin
-                g_re[{g_load_row, entry[1:0]}] <= g_load_data[32*entry +: 16];
-                g_im[{g_load_row, entry[1:0]}] <= g_load_data[32*entry + 16 +: 16];
-            end
-            if (g_load_row == 2'd0)
-                g_mask <= row_mask;
-            else
-                g_mask <= g_mask | row_mask;
         end
+    endgenerate
+
+    wire g_mask_clk;
+
+    fbc_clock_gate u_g_mask_gate (
+        .clk         (clk),
+        .enable      (g_load_valid),
+        .test_enable (test_enable),
+        .gated_clk   (g_mask_clk)
+    );
+
+    always @(posedge g_mask_clk or negedge rst_n) begin
+        if (!rst_n)
+            g_mask <= 15'd0;
+        else if (g_load_row == 2'd0)
+            g_mask <= row_mask;
+        else
+            g_mask <= g_mask | row_mask;
     end
 
     reg [3:0] g_shift;
@@ -595,54 +623,101 @@ module fbc_jacobi_transform (
     wire        b_turn = phase_a && issuing;
     wire        unused_result = |{result0_re[23:18], result0_im[23:18], result1_re[23:18], result1_im[23:18]};
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 16; entry = entry + 1) begin
-                b_re[entry] <= 18'sd0;
-                b_im[entry] <= 18'sd0;
-            end
-            b_mask <= 17'd0;
-        end else begin
-            for (entry = 0; entry < 16; entry = entry + 1) begin
-                if (b_turn || (write_b && (c_dest[3][0] == entry[3]))) begin
-                    if (entry[1:0] != 2'd3) begin
-                        b_re[entry] <= b_re[entry + 1];
-                        b_im[entry] <= b_im[entry + 1];
-                    end else if (b_turn) begin
-                        b_re[entry] <= b_re[entry - 3];
-                        b_im[entry] <= b_im[entry - 3];
-                    end else if (entry[2]) begin
-                        b_re[entry] <= result1_re[17:0];
-                        b_im[entry] <= result1_im[17:0];
-                    end else begin
-                        b_re[entry] <= result0_re[17:0];
-                        b_im[entry] <= result0_im[17:0];
+    // one gated clock per half of the rows, which shift together
+    genvar half;
+
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : g_b_half
+            wire half_clk;
+
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (b_turn || (write_b && (c_dest[3][0] == half))),
+                .test_enable (test_enable),
+                .gated_clk   (half_clk)
+            );
+
+            always @(posedge half_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    for (entry = 8*half; entry < 8*half + 8; entry = entry + 1) begin
+                        b_re[entry] <= 18'sd0;
+                        b_im[entry] <= 18'sd0;
+                    end
+                end else begin
+                    for (entry = 8*half; entry < 8*half + 8; entry = entry + 1) begin
+                        if (entry[1:0] != 2'd3) begin
+                            b_re[entry] <= b_re[entry + 1];
+                            b_im[entry] <= b_im[entry + 1];
+                        end else if (b_turn) begin
+                            b_re[entry] <= b_re[entry - 3];
+                            b_im[entry] <= b_im[entry - 3];
+                        end else if (entry[2]) begin
+                            b_re[entry] <= result1_re[17:0];
+                            b_im[entry] <= result1_im[17:0];
+                        end else begin
+                            b_re[entry] <= result0_re[17:0];
+                            b_im[entry] <= result0_im[17:0];
+                        end
                     end
                 end
             end
-            if (running && ((count == 8'd3) || (count == 8'd58)))
-                b_mask <= 17'd0;
-            else if (write_b)
-                b_mask <= b_mask | b_write_mask;
         end
+    endgenerate
+
+    wire b_clear = running && ((count == 8'd3) || (count == 8'd58));
+    wire b_mask_clk;
+
+    fbc_clock_gate u_b_mask_gate (
+        .clk         (clk),
+        .enable      (b_clear || write_b),
+        .test_enable (test_enable),
+        .gated_clk   (b_mask_clk)
+    );
+
+    always @(posedge b_mask_clk or negedge rst_n) begin
+        if (!rst_n)
+            b_mask <= 17'd0;
+        else if (b_clear)
+            b_mask <= 17'd0;
+        else
+            b_mask <= b_mask | b_write_mask;
     end
 
     // correction coefficients
-    always @(posedge clk or negedge rst_n) begin
+    wire norm_clk;
+    wire cross_clk;
+
+    fbc_clock_gate u_norm_gate (
+        .clk         (clk),
+        .enable      (write_norm),
+        .test_enable (test_enable),
+        .gated_clk   (norm_clk)
+    );
+
+    fbc_clock_gate u_cross_gate (
+        .clk         (clk),
+        .enable      (write_cross),
+        .test_enable (test_enable),
+        .gated_clk   (cross_clk)
+    );
+
+    always @(posedge norm_clk or negedge rst_n) begin
         if (!rst_n) begin
             k_p <= 16'sd0;
             k_q <= 16'sd0;
+        end else begin
+            k_p <= result0_re[15:0];
+            k_q <= result1_re[15:0];
+        end
+    end
+
+    always @(posedge cross_clk or negedge rst_n) begin
+        if (!rst_n) begin
             h_re <= 16'sd0;
             h_im <= 16'sd0;
         end else begin
-            if (write_norm) begin
-                k_p <= result0_re[15:0];
-                k_q <= result1_re[15:0];
-            end
-            if (write_cross) begin
-                h_re <= result0_re[15:0];
-                h_im <= result0_im[15:0];
-            end
+            h_re <= result0_re[15:0];
+            h_im <= result0_im[15:0];
         end
     end
 
@@ -654,43 +729,80 @@ module fbc_jacobi_transform (
 
     wire [2:0] a_slot_done = c_dest[3];
 
-    always @(posedge clk or negedge rst_n) begin
+    // one gated clock per slot
+    wire [4:0] slot_clk;
+    genvar     slot;
+
+    generate
+        for (slot = 0; slot < 5; slot = slot + 1) begin : g_a_slot
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write_a && (a_slot_done == slot)),
+                .test_enable (test_enable),
+                .gated_clk   (slot_clk[slot])
+            );
+        end
+    endgenerate
+
+    always @(posedge slot_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
-            for (entry = 0; entry < 4; entry = entry + 1)
-                an_diag[entry] <= 24'sd0;
-            for (entry = 0; entry < 6; entry = entry + 1) begin
-                an_re[entry] <= 24'sd0;
-                an_im[entry] <= 24'sd0;
-            end
-        end else if (write_a) begin
-            case (a_slot_done)
-                3'd0: begin
-                    an_diag[0] <= result0_re;
-                    an_re[0] <= result1_re;
-                    an_im[0] <= result1_im;
-                end
-                3'd1: begin
-                    an_re[1] <= result0_re;
-                    an_im[1] <= result0_im;
-                    an_re[2] <= result1_re;
-                    an_im[2] <= result1_im;
-                end
-                3'd2: begin
-                    an_diag[1] <= result0_re;
-                    an_re[3] <= result1_re;
-                    an_im[3] <= result1_im;
-                end
-                3'd3: begin
-                    an_diag[2] <= result0_re;
-                    an_re[5] <= result1_re;
-                    an_im[5] <= result1_im;
-                end
-                default: begin
-                    an_re[4] <= result0_re;
-                    an_im[4] <= result0_im;
-                    an_diag[3] <= result1_re;
-                end
-            endcase
+            an_diag[0] <= 24'sd0;
+            an_re[0] <= 24'sd0;
+            an_im[0] <= 24'sd0;
+        end else begin
+            an_diag[0] <= result0_re;
+            an_re[0] <= result1_re;
+            an_im[0] <= result1_im;
+        end
+    end
+
+    always @(posedge slot_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            an_re[1] <= 24'sd0;
+            an_im[1] <= 24'sd0;
+            an_re[2] <= 24'sd0;
+            an_im[2] <= 24'sd0;
+        end else begin
+            an_re[1] <= result0_re;
+            an_im[1] <= result0_im;
+            an_re[2] <= result1_re;
+            an_im[2] <= result1_im;
+        end
+    end
+
+    always @(posedge slot_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            an_diag[1] <= 24'sd0;
+            an_re[3] <= 24'sd0;
+            an_im[3] <= 24'sd0;
+        end else begin
+            an_diag[1] <= result0_re;
+            an_re[3] <= result1_re;
+            an_im[3] <= result1_im;
+        end
+    end
+
+    always @(posedge slot_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            an_diag[2] <= 24'sd0;
+            an_re[5] <= 24'sd0;
+            an_im[5] <= 24'sd0;
+        end else begin
+            an_diag[2] <= result0_re;
+            an_re[5] <= result1_re;
+            an_im[5] <= result1_im;
+        end
+    end
+
+    always @(posedge slot_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
+            an_re[4] <= 24'sd0;
+            an_im[4] <= 24'sd0;
+            an_diag[3] <= 24'sd0;
+        end else begin
+            an_re[4] <= result0_re;
+            an_im[4] <= result0_im;
+            an_diag[3] <= result1_re;
         end
     end
 
@@ -714,30 +826,53 @@ module fbc_jacobi_transform (
     wire       keep_p = keep_word && (correct_p[1] == b_offset[4]);
     wire       keep_q = keep_word && (correct_q[1] == b_offset[4]);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 4; entry = entry + 1) begin
-                pair_p_re[entry] <= 16'sd0;
-                pair_p_im[entry] <= 16'sd0;
-                pair_q_re[entry] <= 16'sd0;
-                pair_q_im[entry] <= 16'sd0;
+    // one gated clock per row of each column
+    generate
+        for (row = 0; row < 4; row = row + 1) begin : g_pair_row
+            wire p_clk;
+            wire q_clk;
+
+            fbc_clock_gate u_p_gate (
+                .clk         (clk),
+                .enable      (write_fix ? (fix_row == row) : (keep_p && (keep_row == row))),
+                .test_enable (test_enable),
+                .gated_clk   (p_clk)
+            );
+
+            fbc_clock_gate u_q_gate (
+                .clk         (clk),
+                .enable      (write_fix ? (fix_row == row) : (keep_q && (keep_row == row))),
+                .test_enable (test_enable),
+                .gated_clk   (q_clk)
+            );
+
+            always @(posedge p_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    pair_p_re[row] <= 16'sd0;
+                    pair_p_im[row] <= 16'sd0;
+                end else if (write_fix) begin
+                    pair_p_re[row] <= result0_re[15:0];
+                    pair_p_im[row] <= result0_im[15:0];
+                end else begin
+                    pair_p_re[row] <= correct_p[0] ? stream_word[47:32] : stream_word[15:0];
+                    pair_p_im[row] <= correct_p[0] ? stream_word[63:48] : stream_word[31:16];
+                end
             end
-        end else if (write_fix) begin
-            pair_p_re[fix_row] <= result0_re[15:0];
-            pair_p_im[fix_row] <= result0_im[15:0];
-            pair_q_re[fix_row] <= result1_re[15:0];
-            pair_q_im[fix_row] <= result1_im[15:0];
-        end else begin
-            if (keep_p) begin
-                pair_p_re[keep_row] <= correct_p[0] ? stream_word[47:32] : stream_word[15:0];
-                pair_p_im[keep_row] <= correct_p[0] ? stream_word[63:48] : stream_word[31:16];
-            end
-            if (keep_q) begin
-                pair_q_re[keep_row] <= correct_q[0] ? stream_word[47:32] : stream_word[15:0];
-                pair_q_im[keep_row] <= correct_q[0] ? stream_word[63:48] : stream_word[31:16];
+
+            always @(posedge q_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    pair_q_re[row] <= 16'sd0;
+                    pair_q_im[row] <= 16'sd0;
+                end else if (write_fix) begin
+                    pair_q_re[row] <= result1_re[15:0];
+                    pair_q_im[row] <= result1_im[15:0];
+                end else begin
+                    pair_q_re[row] <= correct_q[0] ? stream_word[47:32] : stream_word[15:0];
+                    pair_q_im[row] <= correct_q[0] ? stream_word[63:48] : stream_word[31:16];
+                end
             end
         end
-    end
+    endgenerate
 
     // eigenbasis word for the sweep, with the corrected columns put in
     wire [1:0]  load_row = load_word[2:1];
