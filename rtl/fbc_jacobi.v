@@ -110,9 +110,6 @@ module fbc_jacobi (
             slot <= 7'd0;
             tau <= 8'd0;
             cycle_count <= 16'd0;
-            correct_count <= 4'd0;
-            passes <= 16'd0;
-            pass_cycles <= 16'd0;
         end else begin
             once_pending <= (once_pending && !start_pass) || refresh_once;
             if (start_pass) begin
@@ -125,9 +122,6 @@ module fbc_jacobi (
                     cycle_count <= cycle_count + 16'd1;
                 if (end_pass) begin
                     running <= 1'b0;
-                    passes <= passes + 16'd1;
-                    pass_cycles <= cycle_count;
-                    correct_count <= (correct_count == 4'd11) ? 4'd0 : (correct_count + 4'd1);
                 end else if (advance) begin
                     slot <= slot + 7'd1;
                     tau <= 8'd0;
@@ -135,6 +129,28 @@ module fbc_jacobi (
                     tau <= tau + 8'd1;
                 end
             end
+        end
+    end
+
+    // pass counts
+    wire end_pass_clk;
+
+    fbc_clock_gate u_end_pass_gate (
+        .clk         (clk),
+        .enable      (end_pass),
+        .test_enable (test_enable),
+        .gated_clk   (end_pass_clk)
+    );
+
+    always @(posedge end_pass_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            correct_count <= 4'd0;
+            passes <= 16'd0;
+            pass_cycles <= 16'd0;
+        end else begin
+            passes <= passes + 16'd1;
+            pass_cycles <= cycle_count;
+            correct_count <= (correct_count == 4'd11) ? 4'd0 : (correct_count + 4'd1);
         end
     end
 
@@ -400,20 +416,33 @@ module fbc_jacobi (
             for (entry = 0; entry < 64; entry = entry + 1)
                 record[entry] <= 6'd0;
             record_phase <= 6'd0;
-            record_old <= 6'd0;
             record_pending <= 1'b0;
         end else begin
             for (entry = 0; entry < 63; entry = entry + 1)
                 record[entry] <= record[entry + 1];
             record[63] <= record_write ? {tx_pair_held, rx_pair_held} : record[0];
             record_phase <= record_phase + 6'd1;
-            if (record_read)
-                record_old <= record[0];
             if (tx_weights)
                 record_pending <= 1'b1;
             else if (record_write)
                 record_pending <= 1'b0;
         end
+    end
+
+    wire record_clk;
+
+    fbc_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (record_read),
+        .test_enable (test_enable),
+        .gated_clk   (record_clk)
+    );
+
+    always @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n)
+            record_old <= 6'd0;
+        else
+            record_old <= record[0];
     end
 
     // The weight buffer is a queue: receive rows 0 to 3 go in at tau 8 to 11,
@@ -425,10 +454,28 @@ module fbc_jacobi (
     // is sent. The word is only read while jac_wt_valid is high.
     assign jac_wt_data = wbuf[0];
 
-    always @(posedge clk or negedge rst_n) begin
+    wire wbuf_clk;
+
+    fbc_clock_gate u_wbuf_gate (
+        .clk         (clk),
+        .enable      (weight_load || jac_wt_valid),
+        .test_enable (test_enable),
+        .gated_clk   (wbuf_clk)
+    );
+
+    always @(posedge wbuf_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (entry = 0; entry < 8; entry = entry + 1)
                 wbuf[entry] <= 64'd0;
+        end else begin
+            for (entry = 0; entry < 7; entry = entry + 1)
+                wbuf[entry] <= wbuf[entry + 1];
+            wbuf[7] <= weight_next;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             rx_pair_held <= 3'd0;
             tx_pair_held <= 3'd0;
             wbuf_busy <= 1'b0;
@@ -444,11 +491,6 @@ module fbc_jacobi (
                 rx_pair_held <= pair_now;
             if (tx_pair_take)
                 tx_pair_held <= pair_now;
-            if (weight_load || jac_wt_valid) begin
-                for (entry = 0; entry < 7; entry = entry + 1)
-                    wbuf[entry] <= wbuf[entry + 1];
-                wbuf[7] <= weight_next;
-            end
             if (tx_weights) begin
                 jac_wt_req <= 1'b1;
                 jac_wt_subband <= prev_sub;
@@ -524,21 +566,17 @@ module fbc_jacobi (
             rx_enable <= 1'b0;
             rx_write <= 1'b0;
             rx_address <= 9'd0;
-            rx_wdata <= 64'd0;
             tx_enable <= 1'b0;
             tx_write <= 1'b0;
             tx_address <= 9'd0;
-            tx_wdata <= 64'd0;
         end else begin
             rx_enable <= rx_engine || bus_rx;
             tx_enable <= tx_engine || bus_tx;
             if (init_active) begin
                 rx_write <= 1'b1;
                 rx_address <= init_address;
-                rx_wdata <= identity_word;
                 tx_write <= 1'b1;
                 tx_address <= init_address;
-                tx_wdata <= identity_word;
             end else begin
                 if (rx_load_read) begin
                     rx_write <= 1'b0;
@@ -549,11 +587,9 @@ module fbc_jacobi (
                 end else if (rx_write_back) begin
                     rx_write <= 1'b1;
                     rx_address <= {prev_sub, tau[2:0]};
-                    rx_wdata <= back_data;
                 end else if (bus_rx) begin
                     rx_write <= mem_write;
                     rx_address <= mem_addr[8:0];
-                    rx_wdata <= mem_wdata;
                 end
                 if (tx_load_read) begin
                     tx_write <= 1'b0;
@@ -564,14 +600,54 @@ module fbc_jacobi (
                 end else if (tx_write_back) begin
                     tx_write <= 1'b1;
                     tx_address <= {prev_sub, tx_back_word[2:0]};
-                    tx_wdata <= back_data;
                 end else if (bus_tx) begin
                     tx_write <= mem_write;
                     tx_address <= mem_addr[8:0];
-                    tx_wdata <= mem_wdata;
                 end
             end
         end
+    end
+
+    // write data, loaded only where a write can be issued
+    wire rx_wdata_load = init_active || (!rx_load_read && !rx_stream && (rx_write_back || bus_rx));
+    wire tx_wdata_load = init_active || (!tx_load_read && !tx_stream && (tx_write_back || bus_tx));
+    wire rx_wdata_clk;
+    wire tx_wdata_clk;
+
+    fbc_clock_gate u_rx_wdata_gate (
+        .clk         (clk),
+        .enable      (rx_wdata_load),
+        .test_enable (test_enable),
+        .gated_clk   (rx_wdata_clk)
+    );
+
+    fbc_clock_gate u_tx_wdata_gate (
+        .clk         (clk),
+        .enable      (tx_wdata_load),
+        .test_enable (test_enable),
+        .gated_clk   (tx_wdata_clk)
+    );
+
+    always @(posedge rx_wdata_clk or negedge rst_n) begin
+        if (!rst_n)
+            rx_wdata <= 64'd0;
+        else if (init_active)
+            rx_wdata <= identity_word;
+        else if (rx_write_back)
+            rx_wdata <= back_data;
+        else
+            rx_wdata <= mem_wdata;
+    end
+
+    always @(posedge tx_wdata_clk or negedge rst_n) begin
+        if (!rst_n)
+            tx_wdata <= 64'd0;
+        else if (init_active)
+            tx_wdata <= identity_word;
+        else if (tx_write_back)
+            tx_wdata <= back_data;
+        else
+            tx_wdata <= mem_wdata;
     end
 
     // read data capture, two cycles after the address is registered
@@ -594,8 +670,6 @@ module fbc_jacobi (
             rx_read_2 <= 1'b0;
             tx_read_1 <= 1'b0;
             tx_read_2 <= 1'b0;
-            rx_capture <= 64'd0;
-            tx_capture <= 64'd0;
             rx_word_1 <= 3'd0;
             rx_word_2 <= 3'd0;
             tx_word_1 <= 3'd0;
@@ -617,11 +691,38 @@ module fbc_jacobi (
             rx_word_2 <= rx_word_1;
             tx_word_1 <= tx_load_word[2:0];
             tx_word_2 <= tx_word_1;
-            if (rx_read_2)
-                rx_capture <= eig_rx_rdata;
-            if (tx_read_2)
-                tx_capture <= eig_tx_rdata;
         end
+    end
+
+    wire rx_capture_clk;
+    wire tx_capture_clk;
+
+    fbc_clock_gate u_rx_capture_gate (
+        .clk         (clk),
+        .enable      (rx_read_2),
+        .test_enable (test_enable),
+        .gated_clk   (rx_capture_clk)
+    );
+
+    fbc_clock_gate u_tx_capture_gate (
+        .clk         (clk),
+        .enable      (tx_read_2),
+        .test_enable (test_enable),
+        .gated_clk   (tx_capture_clk)
+    );
+
+    always @(posedge rx_capture_clk or negedge rst_n) begin
+        if (!rst_n)
+            rx_capture <= 64'd0;
+        else
+            rx_capture <= eig_rx_rdata;
+    end
+
+    always @(posedge tx_capture_clk or negedge rst_n) begin
+        if (!rst_n)
+            tx_capture <= 64'd0;
+        else
+            tx_capture <= eig_tx_rdata;
     end
 
     // eigenbasis loads into the sweep
