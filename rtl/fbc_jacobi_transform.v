@@ -212,23 +212,25 @@ module fbc_jacobi_transform (
         end
     end
 
+    // Every entry of B lies within b_mask, so a left shift never overflows and
+    // a right shift with rounding can only reach 2^15.
     function signed [15:0] normalize_b;
         input signed [17:0] value;
         input signed [3:0]  amount;
-        reg   signed [18:0] rounded;
+        reg          [16:0] shifted;
+        reg                 full;
         begin
-            if (amount == 4'sd2)
-                rounded = ($signed({value[17], value}) + 19'sd2) >>> 2;
-            else if (amount == 4'sd1)
-                rounded = ($signed({value[17], value}) + 19'sd1) >>> 1;
-            else
-                rounded = $signed({value[17], value}) <<< (4'd0 - amount);
-            if (rounded > 19'sd32767)
-                normalize_b = 16'sd32767;
-            else if (rounded < -19'sd32768)
-                normalize_b = -16'sd32768;
-            else
-                normalize_b = rounded[15:0];
+            case (amount)
+                4'sd2: shifted = value[17:1];
+                4'sd1: shifted = value[16:0];
+                4'sd0: shifted = {value[15:0], 1'b0};
+                -4'sd1: shifted = {value[14:0], 2'b0};
+                -4'sd2: shifted = {value[13:0], 3'b0};
+                -4'sd3: shifted = {value[12:0], 4'b0};
+                default: shifted = {value[11:0], 5'b0};
+            endcase
+            full = !shifted[16] && (&shifted[15:1]);
+            normalize_b = shifted[16:1] + {15'd0, shifted[0] && !full};
         end
     endfunction
 
