@@ -230,6 +230,7 @@ module fbc_jacobi (
         .v_read_word    (v_read_word),
         .v_stream_rx    (rx_capture),
         .v_stream_tx    (tx_capture),
+        .load_valid     (v_load_valid),
         .load_side      (v_load_side),
         .load_word      (v_load_word),
         .load_data      (v_load_data),

@@ -17,6 +17,7 @@ module fbc_jacobi_transform (
     output wire [2:0]    v_read_word,
     input  wire [63:0]   v_stream_rx,
     input  wire [63:0]   v_stream_tx,
+    input  wire          load_valid,
     input  wire          load_side,
     input  wire [2:0]    load_word,
     input  wire [63:0]   load_data,
@@ -149,7 +150,7 @@ module fbc_jacobi_transform (
     wire [7:0] gram_offset = count - 8'd90;
     wire [7:0] fix_offset = count - 8'd102;
     wire [2:0] a_slot = a_offset[4:2];
-    wire       unused_offset = |{b_offset[7:5], a_offset[7:5], gram_offset[7:3], fix_offset[7:3]};
+    wire       unused_offset = |{b_offset[7:5], a_offset[7:5], gram_offset[7:3], fix_offset[7:1]};
 
     // eigenbasis reads, word {row, half} in the order of the B phases
     wire       read_rx = running && (count < 8'd32);
@@ -167,7 +168,8 @@ module fbc_jacobi_transform (
     assign correct_q = (correct_pair == 3'd0) ? 2'd1 : ((correct_pair == 3'd1) || (correct_pair == 3'd3)) ? 2'd2 : 2'd3;
 
     // Columns p and q of the corrected side, kept from the stream, then corrected
-    // in place. Index is the row.
+    // in place. Each column is a ring of its four rows with the row in use at
+    // entry 0, so no row needs a read multiplexer.
     reg signed [15:0] pair_p_re [0:3];
     reg signed [15:0] pair_p_im [0:3];
     reg signed [15:0] pair_q_re [0:3];
@@ -175,12 +177,11 @@ module fbc_jacobi_transform (
 
     // eigenvector operands, streamed word in the B phases, kept columns otherwise
     wire [63:0] stream_word = phase_tx_b ? v_stream_tx : v_stream_rx;
-    wire [1:0]  v_row = phase_fix ? fix_offset[2:1] : gram_offset[1:0];
 
-    wire signed [15:0] v0_re = phase_b ? stream_word[15:0] : pair_p_re[v_row];
-    wire signed [15:0] v0_im = phase_b ? stream_word[31:16] : pair_p_im[v_row];
-    wire signed [15:0] v1_re = phase_b ? stream_word[47:32] : pair_q_re[v_row];
-    wire signed [15:0] v1_im = phase_b ? stream_word[63:48] : pair_q_im[v_row];
+    wire signed [15:0] v0_re = phase_b ? stream_word[15:0] : pair_p_re[0];
+    wire signed [15:0] v0_im = phase_b ? stream_word[31:16] : pair_p_im[0];
+    wire signed [15:0] v1_re = phase_b ? stream_word[47:32] : pair_q_re[0];
+    wire signed [15:0] v1_im = phase_b ? stream_word[63:48] : pair_q_im[0];
 
     // leakage operand, shifted to the block exponent
     wire [1:0]         b_column = b_offset[3:2];
@@ -368,7 +369,6 @@ module fbc_jacobi_transform (
             first = ~fix_offset[0];
             last = fix_offset[0];
             kind = KIND_FIX;
-            dest = {1'b0, v_row};
             if (!fix_offset[0]) begin
                 x0_re = k_p;
                 x0_im = 16'sd0;
@@ -547,7 +547,6 @@ module fbc_jacobi_transform (
     wire write_norm = (c_kind[3] == KIND_NORM) && c_last[3];
     wire write_cross = (c_kind[3] == KIND_CROSS) && c_last[3];
     wire write_fix = (c_kind[3] == KIND_FIX) && c_last[3];
-    wire [1:0] fix_row = c_dest[3][1:0];
 
     // Rounding of results: B by 14 bits to 18, A by 10 bits to 24, the Gram
     // terms by 13 bits to 16 (the norms less 2^28), the correction by 16 bits
@@ -604,10 +603,10 @@ module fbc_jacobi_transform (
                                                acc0_re[9:0], acc0_im[9:0], acc1_re[9:0], acc1_im[9:0]};
 
     // correction: the entry is still unchanged in the kept columns
-    wire signed [15:0] self0_re = pair_p_re[fix_row];
-    wire signed [15:0] self0_im = pair_p_im[fix_row];
-    wire signed [15:0] self1_re = pair_q_re[fix_row];
-    wire signed [15:0] self1_im = pair_q_im[fix_row];
+    wire signed [15:0] self0_re = pair_p_re[2];
+    wire signed [15:0] self0_im = pair_p_im[2];
+    wire signed [15:0] self1_re = pair_q_re[2];
+    wire signed [15:0] self1_im = pair_q_im[2];
     wire signed [24:0] final0_re = write_fix ? (self0_re - rounded0_re) : rounded0_re;
     wire signed [24:0] final0_im = write_fix ? (self0_im - rounded0_im) : rounded0_im;
     wire signed [24:0] final1_re = write_fix ? (self1_re - rounded1_re) : rounded1_re;
@@ -822,67 +821,124 @@ module fbc_jacobi_transform (
 
     assign rx_ready = rx_written;
 
-    // kept columns: filled from the first pass of the stream, corrected in place
+    // Kept columns. The stream pushes rows 0 to 3 in at entry 3. The rings turn
+    // once a cycle for the Gram terms, so row r is at entry 0 at count 90 + r
+    // and 94 + r. In the correction they turn after every odd count from 103
+    // to 117: the operands of row r are at entry 0 at counts 102 + 2r and
+    // 103 + 2r, and its result is written into entry 2 at 106 + 2r, where the
+    // unchanged entry stands. The sweep's load of the corrected side turns them
+    // after each odd word. Each pass ends on row 0 at entry 0.
     wire       keep_word = phase_b && (phase_tx_b == correct_side) && (b_offset[3:2] == 2'd0);
-    wire [1:0] keep_row = b_offset[1:0];
     wire       keep_p = keep_word && (correct_p[1] == b_offset[4]);
     wire       keep_q = keep_word && (correct_q[1] == b_offset[4]);
+    wire       load_corrected_side = load_side == correct_side;
+    wire       fix_turn = running && (count >= 8'd103) && (count <= 8'd117) && count[0];
+    wire       load_turn = load_valid && load_corrected_side && load_word[0];
+    wire       pair_turn = phase_gram || fix_turn || load_turn;
+    wire       p_shift = pair_turn || keep_p;
+    wire       q_shift = pair_turn || keep_q;
+    wire [31:0] stream_p = correct_p[0] ? stream_word[63:32] : stream_word[31:0];
+    wire [31:0] stream_q = correct_q[0] ? stream_word[63:32] : stream_word[31:0];
+    wire       p_clk;
+    wire       q_clk;
+    wire       p_write_clk;
+    wire       q_write_clk;
 
-    // one gated clock per row of each column
-    generate
-        for (row = 0; row < 4; row = row + 1) begin : g_pair_row
-            wire p_clk;
-            wire q_clk;
+    fbc_clock_gate u_p_gate (
+        .clk         (clk),
+        .enable      (p_shift),
+        .test_enable (test_enable),
+        .gated_clk   (p_clk)
+    );
 
-            fbc_clock_gate u_p_gate (
-                .clk         (clk),
-                .enable      (write_fix ? (fix_row == row) : (keep_p && (keep_row == row))),
-                .test_enable (test_enable),
-                .gated_clk   (p_clk)
-            );
+    fbc_clock_gate u_q_gate (
+        .clk         (clk),
+        .enable      (q_shift),
+        .test_enable (test_enable),
+        .gated_clk   (q_clk)
+    );
 
-            fbc_clock_gate u_q_gate (
-                .clk         (clk),
-                .enable      (write_fix ? (fix_row == row) : (keep_q && (keep_row == row))),
-                .test_enable (test_enable),
-                .gated_clk   (q_clk)
-            );
+    fbc_clock_gate u_p_write_gate (
+        .clk         (clk),
+        .enable      (p_shift || write_fix),
+        .test_enable (test_enable),
+        .gated_clk   (p_write_clk)
+    );
 
-            always @(posedge p_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    pair_p_re[row] <= 16'sd0;
-                    pair_p_im[row] <= 16'sd0;
-                end else if (write_fix) begin
-                    pair_p_re[row] <= result0_re[15:0];
-                    pair_p_im[row] <= result0_im[15:0];
-                end else begin
-                    pair_p_re[row] <= correct_p[0] ? stream_word[47:32] : stream_word[15:0];
-                    pair_p_im[row] <= correct_p[0] ? stream_word[63:48] : stream_word[31:16];
-                end
-            end
+    fbc_clock_gate u_q_write_gate (
+        .clk         (clk),
+        .enable      (q_shift || write_fix),
+        .test_enable (test_enable),
+        .gated_clk   (q_write_clk)
+    );
 
-            always @(posedge q_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    pair_q_re[row] <= 16'sd0;
-                    pair_q_im[row] <= 16'sd0;
-                end else if (write_fix) begin
-                    pair_q_re[row] <= result1_re[15:0];
-                    pair_q_im[row] <= result1_im[15:0];
-                end else begin
-                    pair_q_re[row] <= correct_q[0] ? stream_word[47:32] : stream_word[15:0];
-                    pair_q_im[row] <= correct_q[0] ? stream_word[63:48] : stream_word[31:16];
-                end
-            end
+    always @(posedge p_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_p_re[0] <= 16'sd0;
+            pair_p_im[0] <= 16'sd0;
+            pair_p_re[1] <= 16'sd0;
+            pair_p_im[1] <= 16'sd0;
+            pair_p_re[3] <= 16'sd0;
+            pair_p_im[3] <= 16'sd0;
+        end else begin
+            pair_p_re[0] <= pair_p_re[1];
+            pair_p_im[0] <= pair_p_im[1];
+            pair_p_re[1] <= pair_p_re[2];
+            pair_p_im[1] <= pair_p_im[2];
+            pair_p_re[3] <= keep_p ? stream_p[15:0] : pair_p_re[0];
+            pair_p_im[3] <= keep_p ? stream_p[31:16] : pair_p_im[0];
         end
-    endgenerate
+    end
+
+    always @(posedge p_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_p_re[2] <= 16'sd0;
+            pair_p_im[2] <= 16'sd0;
+        end else if (write_fix) begin
+            pair_p_re[2] <= result0_re[15:0];
+            pair_p_im[2] <= result0_im[15:0];
+        end else begin
+            pair_p_re[2] <= pair_p_re[3];
+            pair_p_im[2] <= pair_p_im[3];
+        end
+    end
+
+    always @(posedge q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_q_re[0] <= 16'sd0;
+            pair_q_im[0] <= 16'sd0;
+            pair_q_re[1] <= 16'sd0;
+            pair_q_im[1] <= 16'sd0;
+            pair_q_re[3] <= 16'sd0;
+            pair_q_im[3] <= 16'sd0;
+        end else begin
+            pair_q_re[0] <= pair_q_re[1];
+            pair_q_im[0] <= pair_q_im[1];
+            pair_q_re[1] <= pair_q_re[2];
+            pair_q_im[1] <= pair_q_im[2];
+            pair_q_re[3] <= keep_q ? stream_q[15:0] : pair_q_re[0];
+            pair_q_im[3] <= keep_q ? stream_q[31:16] : pair_q_im[0];
+        end
+    end
+
+    always @(posedge q_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_q_re[2] <= 16'sd0;
+            pair_q_im[2] <= 16'sd0;
+        end else if (write_fix) begin
+            pair_q_re[2] <= result1_re[15:0];
+            pair_q_im[2] <= result1_im[15:0];
+        end else begin
+            pair_q_re[2] <= pair_q_re[3];
+            pair_q_im[2] <= pair_q_im[3];
+        end
+    end
 
     // eigenbasis word for the sweep, with the corrected columns put in
-    wire [1:0]  load_row = load_word[2:1];
     wire [1:0]  load_low = {load_word[0], 1'b0};
     wire [1:0]  load_high = {load_word[0], 1'b1};
-    wire        load_corrected_side = load_side == correct_side;
-    wire [31:0] kept_p = {pair_p_im[load_row], pair_p_re[load_row]};
-    wire [31:0] kept_q = {pair_q_im[load_row], pair_q_re[load_row]};
+    wire [31:0] kept_p = {pair_p_im[0], pair_p_re[0]};
+    wire [31:0] kept_q = {pair_q_im[0], pair_q_re[0]};
     wire [31:0] load_entry_low =
         (load_corrected_side && (load_low == correct_p)) ? kept_p :
         (load_corrected_side && (load_low == correct_q)) ? kept_q :

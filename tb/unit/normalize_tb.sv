@@ -15,6 +15,7 @@ module normalize_tb;
         .v_read_word  (),
         .v_stream_rx  (64'd0),
         .v_stream_tx  (64'd0),
+        .load_valid   (1'b0),
         .load_side    (1'b0),
         .load_word    (3'd0),
         .load_data    (64'd0),
