@@ -299,6 +299,7 @@ module fbc_jacobi_transform (
     reg               conj_y0;
     reg               conj_x1;
     reg               conj_y1;
+    reg               negate;
     reg               first;
     reg               last;
     reg [2:0]         kind;
@@ -325,6 +326,7 @@ module fbc_jacobi_transform (
         conj_y0 = 1'b0;
         conj_x1 = 1'b1;
         conj_y1 = 1'b0;
+        negate = 1'b0;
         first = (gram_offset[1:0] == 2'd0);
         last = (gram_offset[1:0] == 2'd3);
         kind = KIND_NONE;
@@ -369,6 +371,7 @@ module fbc_jacobi_transform (
             first = ~fix_offset[0];
             last = fix_offset[0];
             kind = KIND_FIX;
+            negate = 1'b1;
             if (!fix_offset[0]) begin
                 x0_re = k_p;
                 x0_im = 16'sd0;
@@ -425,6 +428,7 @@ module fbc_jacobi_transform (
     reg               f_single_conj1;
     reg               f_negate0;
     reg               f_negate1;
+    reg               f_negate_re;
     reg               f_first;
 
     always @(posedge clk or negedge rst_n) begin
@@ -445,6 +449,7 @@ module fbc_jacobi_transform (
             f_single_conj1 <= 1'b0;
             f_negate0 <= 1'b0;
             f_negate1 <= 1'b0;
+            f_negate_re <= 1'b0;
             f_first <= 1'b0;
         end else begin
             f_x0_re <= x0_re;
@@ -461,8 +466,9 @@ module fbc_jacobi_transform (
             f_sum1_b <= single_conj1 ? y1_difference : y1_sum;
             f_single_conj0 <= single_conj0;
             f_single_conj1 <= single_conj1;
-            f_negate0 <= conj_x0;
-            f_negate1 <= conj_x1;
+            f_negate0 <= conj_x0 ^ negate;
+            f_negate1 <= conj_x1 ^ negate;
+            f_negate_re <= negate;
             f_first <= first;
         end
     end
@@ -493,13 +499,21 @@ module fbc_jacobi_transform (
         end
     end
 
-    // rounding constants, in the cycle after first
+    // Rounding constants, in the cycle after first. The correction sums the
+    // negated products from 2^16 u + 2^15 - 1 for its entry u, which stands at
+    // entry 3 of the kept columns then. For any integer P,
+    // u - floor((P + 2^15) / 2^16) = floor((2^16 u - P + 2^15 - 1) / 2^16),
+    // so the corrected entry is the rounded sum itself.
+    wire               fix_start = c_kind[2] == KIND_FIX;
     wire signed [35:0] start_im =
         (c_kind[2] == KIND_B) ? 36'sd8192 :
         (c_kind[2] == KIND_A) ? 36'sd512 :
-        (c_kind[2] == KIND_FIX) ? 36'sd32768 :
         36'sd4096;
     wire signed [35:0] start_re = (c_kind[2] == KIND_NORM) ? (36'sd4096 - 36'sd268435456) : start_im;
+    wire signed [35:0] start0_re = fix_start ? {{4{pair_p_re[3][15]}}, pair_p_re[3], 16'h7fff} : start_re;
+    wire signed [35:0] start0_im = fix_start ? {{4{pair_p_im[3][15]}}, pair_p_im[3], 16'h7fff} : start_im;
+    wire signed [35:0] start1_re = fix_start ? {{4{pair_q_re[3][15]}}, pair_q_re[3], 16'h7fff} : start_re;
+    wire signed [35:0] start1_im = fix_start ? {{4{pair_q_im[3][15]}}, pair_q_im[3], 16'h7fff} : start_im;
 
     wire signed [35:0] acc0_re;
     wire signed [35:0] acc0_im;
@@ -517,9 +531,10 @@ module fbc_jacobi_transform (
         .sum_b     (f_sum0_b),
         .single_conj (f_single_conj0),
         .negate_im (f_negate0),
+        .negate_re (f_negate_re),
         .first     (f_first),
-        .start_re  (start_re),
-        .start_im  (start_im),
+        .start_re  (start0_re),
+        .start_im  (start0_im),
         .acc_re    (acc0_re),
         .acc_im    (acc0_im)
     );
@@ -535,9 +550,10 @@ module fbc_jacobi_transform (
         .sum_b     (f_sum1_b),
         .single_conj (f_single_conj1),
         .negate_im (f_negate1),
+        .negate_re (f_negate_re),
         .first     (f_first),
-        .start_re  (start_re),
-        .start_im  (start_im),
+        .start_re  (start1_re),
+        .start_im  (start1_im),
         .acc_re    (acc1_re),
         .acc_im    (acc1_im)
     );
@@ -549,10 +565,10 @@ module fbc_jacobi_transform (
     wire write_fix = (c_kind[3] == KIND_FIX) && c_last[3];
 
     // Rounding of results: B by 14 bits to 18, A by 10 bits to 24, the Gram
-    // terms by 13 bits to 16 (the norms less 2^28), the correction by 16 bits
-    // and subtracted from its entry. The accumulators start from the rounding
-    // constant. A finished sum is below 2^33 + 2^28, so 35 bits of it and 25
-    // bits after the shift carry every result.
+    // terms by 13 bits to 16 (the norms less 2^28), the corrected entries by
+    // 16 bits. The accumulators start from the rounding constant. A finished
+    // sum is below 2^33 + 2^28, so 35 bits of it and 25 bits after the shift
+    // carry every result.
     function signed [24:0] round_result;
         input signed [35:0] value;
         input [2:0]         result_kind;
@@ -602,20 +618,10 @@ module fbc_jacobi_transform (
     wire               unused_accumulators = |{acc0_re[35], acc0_im[35], acc1_re[35], acc1_im[35],
                                                acc0_re[9:0], acc0_im[9:0], acc1_re[9:0], acc1_im[9:0]};
 
-    // correction: the entry is still unchanged in the kept columns
-    wire signed [15:0] self0_re = pair_p_re[2];
-    wire signed [15:0] self0_im = pair_p_im[2];
-    wire signed [15:0] self1_re = pair_q_re[2];
-    wire signed [15:0] self1_im = pair_q_im[2];
-    wire signed [24:0] final0_re = write_fix ? (self0_re - rounded0_re) : rounded0_re;
-    wire signed [24:0] final0_im = write_fix ? (self0_im - rounded0_im) : rounded0_im;
-    wire signed [24:0] final1_re = write_fix ? (self1_re - rounded1_re) : rounded1_re;
-    wire signed [24:0] final1_im = write_fix ? (self1_im - rounded1_im) : rounded1_im;
-
-    wire signed [23:0] result0_re = clamp_result(final0_re, c_kind[3]);
-    wire signed [23:0] result0_im = clamp_result(final0_im, c_kind[3]);
-    wire signed [23:0] result1_re = clamp_result(final1_re, c_kind[3]);
-    wire signed [23:0] result1_im = clamp_result(final1_im, c_kind[3]);
+    wire signed [23:0] result0_re = clamp_result(rounded0_re, c_kind[3]);
+    wire signed [23:0] result0_im = clamp_result(rounded0_im, c_kind[3]);
+    wire signed [23:0] result1_re = clamp_result(rounded1_re, c_kind[3]);
+    wire signed [23:0] result1_im = clamp_result(rounded1_im, c_kind[3]);
 
     // B store
     wire [16:0] b_write_mask =
@@ -825,8 +831,8 @@ module fbc_jacobi_transform (
     // once a cycle for the Gram terms, so row r is at entry 0 at count 90 + r
     // and 94 + r. In the correction they turn after every odd count from 103
     // to 117: the operands of row r are at entry 0 at counts 102 + 2r and
-    // 103 + 2r, and its result is written into entry 2 at 106 + 2r, where the
-    // unchanged entry stands. The sweep's load of the corrected side turns them
+    // 103 + 2r, its unchanged entries at entry 3 at 104 + 2r, and its result
+    // is written into entry 2 at 106 + 2r. The sweep's load of the corrected side turns them
     // after each odd word. Each pass ends on row 0 at entry 0.
     wire       keep_word = phase_b && (phase_tx_b == correct_side) && (b_offset[3:2] == 2'd0);
     wire       keep_p = keep_word && (correct_p[1] == b_offset[4]);
