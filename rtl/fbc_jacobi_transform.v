@@ -8,6 +8,7 @@
 module fbc_jacobi_transform (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          test_enable,
     input  wire          g_load_valid,
     input  wire [1:0]    g_load_row,
     input  wire [127:0]  g_load_data,
@@ -16,6 +17,7 @@ module fbc_jacobi_transform (
     output wire [2:0]    v_read_word,
     input  wire [63:0]   v_stream_rx,
     input  wire [63:0]   v_stream_tx,
+    input  wire          load_valid,
     input  wire          load_side,
     input  wire [2:0]    load_word,
     input  wire [63:0]   load_data,
@@ -72,24 +74,51 @@ module fbc_jacobi_transform (
         (g_load_data[126:112] ^ {15{g_load_data[127]}});
 
     integer entry;
+    genvar  row;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 16; entry = entry + 1) begin
-                g_re[entry] <= 16'sd0;
-                g_im[entry] <= 16'sd0;
+    generate
+        for (row = 0; row < 4; row = row + 1) begin : g_g_row
+            wire row_clk;
+
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (g_load_valid && (g_load_row == row)),
+                .test_enable (test_enable),
+                .gated_clk   (row_clk)
+            );
+
+            always @(posedge row_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    for (entry = 0; entry < 4; entry = entry + 1) begin
+                        g_re[4*row + entry] <= 16'sd0;
+                        g_im[4*row + entry] <= 16'sd0;
+                    end
+                end else begin
+                    for (entry = 0; entry < 4; entry = entry + 1) begin
+                        g_re[4*row + entry] <= g_load_data[32*entry +: 16];
+                        g_im[4*row + entry] <= g_load_data[32*entry + 16 +: 16];
+                    end
+                end
             end
-            g_mask <= 15'd0;
-        end else if (g_load_valid) begin
-            for (entry = 0; entry < 4; entry = entry + 1) begin
-                g_re[{g_load_row, entry[1:0]}] <= g_load_data[32*entry +: 16];
-                g_im[{g_load_row, entry[1:0]}] <= g_load_data[32*entry + 16 +: 16];
-            end
-            if (g_load_row == 2'd0)
-                g_mask <= row_mask;
-            else
-                g_mask <= g_mask | row_mask;
         end
+    endgenerate
+
+    wire g_mask_clk;
+
+    fbc_clock_gate u_g_mask_gate (
+        .clk         (clk),
+        .enable      (g_load_valid),
+        .test_enable (test_enable),
+        .gated_clk   (g_mask_clk)
+    );
+
+    always @(posedge g_mask_clk or negedge rst_n) begin
+        if (!rst_n)
+            g_mask <= 15'd0;
+        else if (g_load_row == 2'd0)
+            g_mask <= row_mask;
+        else
+            g_mask <= g_mask | row_mask;
     end
 
     reg [3:0] g_shift;
@@ -121,7 +150,7 @@ module fbc_jacobi_transform (
     wire [7:0] gram_offset = count - 8'd90;
     wire [7:0] fix_offset = count - 8'd102;
     wire [2:0] a_slot = a_offset[4:2];
-    wire       unused_offset = |{b_offset[7:5], a_offset[7:5], gram_offset[7:3], fix_offset[7:3]};
+    wire       unused_offset = |{b_offset[7:5], a_offset[7:5], gram_offset[7:3], fix_offset[7:1]};
 
     // eigenbasis reads, word {row, half} in the order of the B phases
     wire       read_rx = running && (count < 8'd32);
@@ -139,7 +168,8 @@ module fbc_jacobi_transform (
     assign correct_q = (correct_pair == 3'd0) ? 2'd1 : ((correct_pair == 3'd1) || (correct_pair == 3'd3)) ? 2'd2 : 2'd3;
 
     // Columns p and q of the corrected side, kept from the stream, then corrected
-    // in place. Index is the row.
+    // in place. Each column is a ring of its four rows with the row in use at
+    // entry 0, so no row needs a read multiplexer.
     reg signed [15:0] pair_p_re [0:3];
     reg signed [15:0] pair_p_im [0:3];
     reg signed [15:0] pair_q_re [0:3];
@@ -147,12 +177,11 @@ module fbc_jacobi_transform (
 
     // eigenvector operands, streamed word in the B phases, kept columns otherwise
     wire [63:0] stream_word = phase_tx_b ? v_stream_tx : v_stream_rx;
-    wire [1:0]  v_row = phase_fix ? fix_offset[2:1] : gram_offset[1:0];
 
-    wire signed [15:0] v0_re = phase_b ? stream_word[15:0] : pair_p_re[v_row];
-    wire signed [15:0] v0_im = phase_b ? stream_word[31:16] : pair_p_im[v_row];
-    wire signed [15:0] v1_re = phase_b ? stream_word[47:32] : pair_q_re[v_row];
-    wire signed [15:0] v1_im = phase_b ? stream_word[63:48] : pair_q_im[v_row];
+    wire signed [15:0] v0_re = phase_b ? stream_word[15:0] : pair_p_re[0];
+    wire signed [15:0] v0_im = phase_b ? stream_word[31:16] : pair_p_im[0];
+    wire signed [15:0] v1_re = phase_b ? stream_word[47:32] : pair_q_re[0];
+    wire signed [15:0] v1_im = phase_b ? stream_word[63:48] : pair_q_im[0];
 
     // leakage operand, shifted to the block exponent
     wire [1:0]         b_column = b_offset[3:2];
@@ -184,23 +213,25 @@ module fbc_jacobi_transform (
         end
     end
 
+    // Every entry of B lies within b_mask, so a left shift never overflows and
+    // a right shift with rounding can only reach 2^15.
     function signed [15:0] normalize_b;
         input signed [17:0] value;
         input signed [3:0]  amount;
-        reg   signed [18:0] rounded;
+        reg          [16:0] shifted;
+        reg                 full;
         begin
-            if (amount == 4'sd2)
-                rounded = ($signed({value[17], value}) + 19'sd2) >>> 2;
-            else if (amount == 4'sd1)
-                rounded = ($signed({value[17], value}) + 19'sd1) >>> 1;
-            else
-                rounded = $signed({value[17], value}) <<< (4'd0 - amount);
-            if (rounded > 19'sd32767)
-                normalize_b = 16'sd32767;
-            else if (rounded < -19'sd32768)
-                normalize_b = -16'sd32768;
-            else
-                normalize_b = rounded[15:0];
+            case (amount)
+                4'sd2: shifted = value[17:1];
+                4'sd1: shifted = value[16:0];
+                4'sd0: shifted = {value[15:0], 1'b0};
+                -4'sd1: shifted = {value[14:0], 2'b0};
+                -4'sd2: shifted = {value[13:0], 3'b0};
+                -4'sd3: shifted = {value[12:0], 4'b0};
+                default: shifted = {value[11:0], 5'b0};
+            endcase
+            full = !shifted[16] && (&shifted[15:1]);
+            normalize_b = shifted[16:1] + {15'd0, shifted[0] && !full};
         end
     endfunction
 
@@ -268,6 +299,7 @@ module fbc_jacobi_transform (
     reg               conj_y0;
     reg               conj_x1;
     reg               conj_y1;
+    reg               negate;
     reg               first;
     reg               last;
     reg [2:0]         kind;
@@ -294,6 +326,7 @@ module fbc_jacobi_transform (
         conj_y0 = 1'b0;
         conj_x1 = 1'b1;
         conj_y1 = 1'b0;
+        negate = 1'b0;
         first = (gram_offset[1:0] == 2'd0);
         last = (gram_offset[1:0] == 2'd3);
         kind = KIND_NONE;
@@ -338,7 +371,7 @@ module fbc_jacobi_transform (
             first = ~fix_offset[0];
             last = fix_offset[0];
             kind = KIND_FIX;
-            dest = {1'b0, v_row};
+            negate = 1'b1;
             if (!fix_offset[0]) begin
                 x0_re = k_p;
                 x0_im = 16'sd0;
@@ -395,6 +428,7 @@ module fbc_jacobi_transform (
     reg               f_single_conj1;
     reg               f_negate0;
     reg               f_negate1;
+    reg               f_negate_re;
     reg               f_first;
 
     always @(posedge clk or negedge rst_n) begin
@@ -415,6 +449,7 @@ module fbc_jacobi_transform (
             f_single_conj1 <= 1'b0;
             f_negate0 <= 1'b0;
             f_negate1 <= 1'b0;
+            f_negate_re <= 1'b0;
             f_first <= 1'b0;
         end else begin
             f_x0_re <= x0_re;
@@ -431,8 +466,9 @@ module fbc_jacobi_transform (
             f_sum1_b <= single_conj1 ? y1_difference : y1_sum;
             f_single_conj0 <= single_conj0;
             f_single_conj1 <= single_conj1;
-            f_negate0 <= conj_x0;
-            f_negate1 <= conj_x1;
+            f_negate0 <= conj_x0 ^ negate;
+            f_negate1 <= conj_x1 ^ negate;
+            f_negate_re <= negate;
             f_first <= first;
         end
     end
@@ -463,13 +499,21 @@ module fbc_jacobi_transform (
         end
     end
 
-    // rounding constants, in the cycle after first
+    // Rounding constants, in the cycle after first. The correction sums the
+    // negated products from 2^16 u + 2^15 - 1 for its entry u, which stands at
+    // entry 3 of the kept columns then. For any integer P,
+    // u - floor((P + 2^15) / 2^16) = floor((2^16 u - P + 2^15 - 1) / 2^16),
+    // so the corrected entry is the rounded sum itself.
+    wire               fix_start = c_kind[2] == KIND_FIX;
     wire signed [35:0] start_im =
         (c_kind[2] == KIND_B) ? 36'sd8192 :
         (c_kind[2] == KIND_A) ? 36'sd512 :
-        (c_kind[2] == KIND_FIX) ? 36'sd32768 :
         36'sd4096;
     wire signed [35:0] start_re = (c_kind[2] == KIND_NORM) ? (36'sd4096 - 36'sd268435456) : start_im;
+    wire signed [35:0] start0_re = fix_start ? {{4{pair_p_re[3][15]}}, pair_p_re[3], 16'h7fff} : start_re;
+    wire signed [35:0] start0_im = fix_start ? {{4{pair_p_im[3][15]}}, pair_p_im[3], 16'h7fff} : start_im;
+    wire signed [35:0] start1_re = fix_start ? {{4{pair_q_re[3][15]}}, pair_q_re[3], 16'h7fff} : start_re;
+    wire signed [35:0] start1_im = fix_start ? {{4{pair_q_im[3][15]}}, pair_q_im[3], 16'h7fff} : start_im;
 
     wire signed [35:0] acc0_re;
     wire signed [35:0] acc0_im;
@@ -487,9 +531,10 @@ module fbc_jacobi_transform (
         .sum_b     (f_sum0_b),
         .single_conj (f_single_conj0),
         .negate_im (f_negate0),
+        .negate_re (f_negate_re),
         .first     (f_first),
-        .start_re  (start_re),
-        .start_im  (start_im),
+        .start_re  (start0_re),
+        .start_im  (start0_im),
         .acc_re    (acc0_re),
         .acc_im    (acc0_im)
     );
@@ -505,9 +550,10 @@ module fbc_jacobi_transform (
         .sum_b     (f_sum1_b),
         .single_conj (f_single_conj1),
         .negate_im (f_negate1),
+        .negate_re (f_negate_re),
         .first     (f_first),
-        .start_re  (start_re),
-        .start_im  (start_im),
+        .start_re  (start1_re),
+        .start_im  (start1_im),
         .acc_re    (acc1_re),
         .acc_im    (acc1_im)
     );
@@ -517,13 +563,12 @@ module fbc_jacobi_transform (
     wire write_norm = (c_kind[3] == KIND_NORM) && c_last[3];
     wire write_cross = (c_kind[3] == KIND_CROSS) && c_last[3];
     wire write_fix = (c_kind[3] == KIND_FIX) && c_last[3];
-    wire [1:0] fix_row = c_dest[3][1:0];
 
     // Rounding of results: B by 14 bits to 18, A by 10 bits to 24, the Gram
-    // terms by 13 bits to 16 (the norms less 2^28), the correction by 16 bits
-    // and subtracted from its entry. The accumulators start from the rounding
-    // constant. A finished sum is below 2^33 + 2^28, so 35 bits of it and 25
-    // bits after the shift carry every result.
+    // terms by 13 bits to 16 (the norms less 2^28), the corrected entries by
+    // 16 bits. The accumulators start from the rounding constant. A finished
+    // sum is below 2^33 + 2^28, so 35 bits of it and 25 bits after the shift
+    // carry every result.
     function signed [24:0] round_result;
         input signed [35:0] value;
         input [2:0]         result_kind;
@@ -573,20 +618,10 @@ module fbc_jacobi_transform (
     wire               unused_accumulators = |{acc0_re[35], acc0_im[35], acc1_re[35], acc1_im[35],
                                                acc0_re[9:0], acc0_im[9:0], acc1_re[9:0], acc1_im[9:0]};
 
-    // correction: the entry is still unchanged in the kept columns
-    wire signed [15:0] self0_re = pair_p_re[fix_row];
-    wire signed [15:0] self0_im = pair_p_im[fix_row];
-    wire signed [15:0] self1_re = pair_q_re[fix_row];
-    wire signed [15:0] self1_im = pair_q_im[fix_row];
-    wire signed [24:0] final0_re = write_fix ? (self0_re - rounded0_re) : rounded0_re;
-    wire signed [24:0] final0_im = write_fix ? (self0_im - rounded0_im) : rounded0_im;
-    wire signed [24:0] final1_re = write_fix ? (self1_re - rounded1_re) : rounded1_re;
-    wire signed [24:0] final1_im = write_fix ? (self1_im - rounded1_im) : rounded1_im;
-
-    wire signed [23:0] result0_re = clamp_result(final0_re, c_kind[3]);
-    wire signed [23:0] result0_im = clamp_result(final0_im, c_kind[3]);
-    wire signed [23:0] result1_re = clamp_result(final1_re, c_kind[3]);
-    wire signed [23:0] result1_im = clamp_result(final1_im, c_kind[3]);
+    wire signed [23:0] result0_re = clamp_result(rounded0_re, c_kind[3]);
+    wire signed [23:0] result0_im = clamp_result(rounded0_im, c_kind[3]);
+    wire signed [23:0] result1_re = clamp_result(rounded1_re, c_kind[3]);
+    wire signed [23:0] result1_im = clamp_result(rounded1_im, c_kind[3]);
 
     // B store
     wire [16:0] b_write_mask =
@@ -595,54 +630,101 @@ module fbc_jacobi_transform (
     wire        b_turn = phase_a && issuing;
     wire        unused_result = |{result0_re[23:18], result0_im[23:18], result1_re[23:18], result1_im[23:18]};
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 16; entry = entry + 1) begin
-                b_re[entry] <= 18'sd0;
-                b_im[entry] <= 18'sd0;
-            end
-            b_mask <= 17'd0;
-        end else begin
-            for (entry = 0; entry < 16; entry = entry + 1) begin
-                if (b_turn || (write_b && (c_dest[3][0] == entry[3]))) begin
-                    if (entry[1:0] != 2'd3) begin
-                        b_re[entry] <= b_re[entry + 1];
-                        b_im[entry] <= b_im[entry + 1];
-                    end else if (b_turn) begin
-                        b_re[entry] <= b_re[entry - 3];
-                        b_im[entry] <= b_im[entry - 3];
-                    end else if (entry[2]) begin
-                        b_re[entry] <= result1_re[17:0];
-                        b_im[entry] <= result1_im[17:0];
-                    end else begin
-                        b_re[entry] <= result0_re[17:0];
-                        b_im[entry] <= result0_im[17:0];
+    // one gated clock per half of the rows, which shift together
+    genvar half;
+
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : g_b_half
+            wire half_clk;
+
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (b_turn || (write_b && (c_dest[3][0] == half))),
+                .test_enable (test_enable),
+                .gated_clk   (half_clk)
+            );
+
+            always @(posedge half_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    for (entry = 8*half; entry < 8*half + 8; entry = entry + 1) begin
+                        b_re[entry] <= 18'sd0;
+                        b_im[entry] <= 18'sd0;
+                    end
+                end else begin
+                    for (entry = 8*half; entry < 8*half + 8; entry = entry + 1) begin
+                        if (entry[1:0] != 2'd3) begin
+                            b_re[entry] <= b_re[entry + 1];
+                            b_im[entry] <= b_im[entry + 1];
+                        end else if (b_turn) begin
+                            b_re[entry] <= b_re[entry - 3];
+                            b_im[entry] <= b_im[entry - 3];
+                        end else if (entry[2]) begin
+                            b_re[entry] <= result1_re[17:0];
+                            b_im[entry] <= result1_im[17:0];
+                        end else begin
+                            b_re[entry] <= result0_re[17:0];
+                            b_im[entry] <= result0_im[17:0];
+                        end
                     end
                 end
             end
-            if (running && ((count == 8'd3) || (count == 8'd58)))
-                b_mask <= 17'd0;
-            else if (write_b)
-                b_mask <= b_mask | b_write_mask;
         end
+    endgenerate
+
+    wire b_clear = running && ((count == 8'd3) || (count == 8'd58));
+    wire b_mask_clk;
+
+    fbc_clock_gate u_b_mask_gate (
+        .clk         (clk),
+        .enable      (b_clear || write_b),
+        .test_enable (test_enable),
+        .gated_clk   (b_mask_clk)
+    );
+
+    always @(posedge b_mask_clk or negedge rst_n) begin
+        if (!rst_n)
+            b_mask <= 17'd0;
+        else if (b_clear)
+            b_mask <= 17'd0;
+        else
+            b_mask <= b_mask | b_write_mask;
     end
 
     // correction coefficients
-    always @(posedge clk or negedge rst_n) begin
+    wire norm_clk;
+    wire cross_clk;
+
+    fbc_clock_gate u_norm_gate (
+        .clk         (clk),
+        .enable      (write_norm),
+        .test_enable (test_enable),
+        .gated_clk   (norm_clk)
+    );
+
+    fbc_clock_gate u_cross_gate (
+        .clk         (clk),
+        .enable      (write_cross),
+        .test_enable (test_enable),
+        .gated_clk   (cross_clk)
+    );
+
+    always @(posedge norm_clk or negedge rst_n) begin
         if (!rst_n) begin
             k_p <= 16'sd0;
             k_q <= 16'sd0;
+        end else begin
+            k_p <= result0_re[15:0];
+            k_q <= result1_re[15:0];
+        end
+    end
+
+    always @(posedge cross_clk or negedge rst_n) begin
+        if (!rst_n) begin
             h_re <= 16'sd0;
             h_im <= 16'sd0;
         end else begin
-            if (write_norm) begin
-                k_p <= result0_re[15:0];
-                k_q <= result1_re[15:0];
-            end
-            if (write_cross) begin
-                h_re <= result0_re[15:0];
-                h_im <= result0_im[15:0];
-            end
+            h_re <= result0_re[15:0];
+            h_im <= result0_im[15:0];
         end
     end
 
@@ -654,43 +736,80 @@ module fbc_jacobi_transform (
 
     wire [2:0] a_slot_done = c_dest[3];
 
-    always @(posedge clk or negedge rst_n) begin
+    // one gated clock per slot
+    wire [4:0] slot_clk;
+    genvar     slot;
+
+    generate
+        for (slot = 0; slot < 5; slot = slot + 1) begin : g_a_slot
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write_a && (a_slot_done == slot)),
+                .test_enable (test_enable),
+                .gated_clk   (slot_clk[slot])
+            );
+        end
+    endgenerate
+
+    always @(posedge slot_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
-            for (entry = 0; entry < 4; entry = entry + 1)
-                an_diag[entry] <= 24'sd0;
-            for (entry = 0; entry < 6; entry = entry + 1) begin
-                an_re[entry] <= 24'sd0;
-                an_im[entry] <= 24'sd0;
-            end
-        end else if (write_a) begin
-            case (a_slot_done)
-                3'd0: begin
-                    an_diag[0] <= result0_re;
-                    an_re[0] <= result1_re;
-                    an_im[0] <= result1_im;
-                end
-                3'd1: begin
-                    an_re[1] <= result0_re;
-                    an_im[1] <= result0_im;
-                    an_re[2] <= result1_re;
-                    an_im[2] <= result1_im;
-                end
-                3'd2: begin
-                    an_diag[1] <= result0_re;
-                    an_re[3] <= result1_re;
-                    an_im[3] <= result1_im;
-                end
-                3'd3: begin
-                    an_diag[2] <= result0_re;
-                    an_re[5] <= result1_re;
-                    an_im[5] <= result1_im;
-                end
-                default: begin
-                    an_re[4] <= result0_re;
-                    an_im[4] <= result0_im;
-                    an_diag[3] <= result1_re;
-                end
-            endcase
+            an_diag[0] <= 24'sd0;
+            an_re[0] <= 24'sd0;
+            an_im[0] <= 24'sd0;
+        end else begin
+            an_diag[0] <= result0_re;
+            an_re[0] <= result1_re;
+            an_im[0] <= result1_im;
+        end
+    end
+
+    always @(posedge slot_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            an_re[1] <= 24'sd0;
+            an_im[1] <= 24'sd0;
+            an_re[2] <= 24'sd0;
+            an_im[2] <= 24'sd0;
+        end else begin
+            an_re[1] <= result0_re;
+            an_im[1] <= result0_im;
+            an_re[2] <= result1_re;
+            an_im[2] <= result1_im;
+        end
+    end
+
+    always @(posedge slot_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            an_diag[1] <= 24'sd0;
+            an_re[3] <= 24'sd0;
+            an_im[3] <= 24'sd0;
+        end else begin
+            an_diag[1] <= result0_re;
+            an_re[3] <= result1_re;
+            an_im[3] <= result1_im;
+        end
+    end
+
+    always @(posedge slot_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            an_diag[2] <= 24'sd0;
+            an_re[5] <= 24'sd0;
+            an_im[5] <= 24'sd0;
+        end else begin
+            an_diag[2] <= result0_re;
+            an_re[5] <= result1_re;
+            an_im[5] <= result1_im;
+        end
+    end
+
+    always @(posedge slot_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
+            an_re[4] <= 24'sd0;
+            an_im[4] <= 24'sd0;
+            an_diag[3] <= 24'sd0;
+        end else begin
+            an_re[4] <= result0_re;
+            an_im[4] <= result0_im;
+            an_diag[3] <= result1_re;
         end
     end
 
@@ -708,44 +827,124 @@ module fbc_jacobi_transform (
 
     assign rx_ready = rx_written;
 
-    // kept columns: filled from the first pass of the stream, corrected in place
+    // Kept columns. The stream pushes rows 0 to 3 in at entry 3. The rings turn
+    // once a cycle for the Gram terms, so row r is at entry 0 at count 90 + r
+    // and 94 + r. In the correction they turn after every odd count from 103
+    // to 117: the operands of row r are at entry 0 at counts 102 + 2r and
+    // 103 + 2r, its unchanged entries at entry 3 at 104 + 2r, and its result
+    // is written into entry 2 at 106 + 2r. The sweep's load of the corrected side turns them
+    // after each odd word. Each pass ends on row 0 at entry 0.
     wire       keep_word = phase_b && (phase_tx_b == correct_side) && (b_offset[3:2] == 2'd0);
-    wire [1:0] keep_row = b_offset[1:0];
     wire       keep_p = keep_word && (correct_p[1] == b_offset[4]);
     wire       keep_q = keep_word && (correct_q[1] == b_offset[4]);
+    wire       load_corrected_side = load_side == correct_side;
+    wire       fix_turn = running && (count >= 8'd103) && (count <= 8'd117) && count[0];
+    wire       load_turn = load_valid && load_corrected_side && load_word[0];
+    wire       pair_turn = phase_gram || fix_turn || load_turn;
+    wire       p_shift = pair_turn || keep_p;
+    wire       q_shift = pair_turn || keep_q;
+    wire [31:0] stream_p = correct_p[0] ? stream_word[63:32] : stream_word[31:0];
+    wire [31:0] stream_q = correct_q[0] ? stream_word[63:32] : stream_word[31:0];
+    wire       p_clk;
+    wire       q_clk;
+    wire       p_write_clk;
+    wire       q_write_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    fbc_clock_gate u_p_gate (
+        .clk         (clk),
+        .enable      (p_shift),
+        .test_enable (test_enable),
+        .gated_clk   (p_clk)
+    );
+
+    fbc_clock_gate u_q_gate (
+        .clk         (clk),
+        .enable      (q_shift),
+        .test_enable (test_enable),
+        .gated_clk   (q_clk)
+    );
+
+    fbc_clock_gate u_p_write_gate (
+        .clk         (clk),
+        .enable      (p_shift || write_fix),
+        .test_enable (test_enable),
+        .gated_clk   (p_write_clk)
+    );
+
+    fbc_clock_gate u_q_write_gate (
+        .clk         (clk),
+        .enable      (q_shift || write_fix),
+        .test_enable (test_enable),
+        .gated_clk   (q_write_clk)
+    );
+
+    always @(posedge p_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (entry = 0; entry < 4; entry = entry + 1) begin
-                pair_p_re[entry] <= 16'sd0;
-                pair_p_im[entry] <= 16'sd0;
-                pair_q_re[entry] <= 16'sd0;
-                pair_q_im[entry] <= 16'sd0;
-            end
-        end else if (write_fix) begin
-            pair_p_re[fix_row] <= result0_re[15:0];
-            pair_p_im[fix_row] <= result0_im[15:0];
-            pair_q_re[fix_row] <= result1_re[15:0];
-            pair_q_im[fix_row] <= result1_im[15:0];
+            pair_p_re[0] <= 16'sd0;
+            pair_p_im[0] <= 16'sd0;
+            pair_p_re[1] <= 16'sd0;
+            pair_p_im[1] <= 16'sd0;
+            pair_p_re[3] <= 16'sd0;
+            pair_p_im[3] <= 16'sd0;
         end else begin
-            if (keep_p) begin
-                pair_p_re[keep_row] <= correct_p[0] ? stream_word[47:32] : stream_word[15:0];
-                pair_p_im[keep_row] <= correct_p[0] ? stream_word[63:48] : stream_word[31:16];
-            end
-            if (keep_q) begin
-                pair_q_re[keep_row] <= correct_q[0] ? stream_word[47:32] : stream_word[15:0];
-                pair_q_im[keep_row] <= correct_q[0] ? stream_word[63:48] : stream_word[31:16];
-            end
+            pair_p_re[0] <= pair_p_re[1];
+            pair_p_im[0] <= pair_p_im[1];
+            pair_p_re[1] <= pair_p_re[2];
+            pair_p_im[1] <= pair_p_im[2];
+            pair_p_re[3] <= keep_p ? stream_p[15:0] : pair_p_re[0];
+            pair_p_im[3] <= keep_p ? stream_p[31:16] : pair_p_im[0];
+        end
+    end
+
+    always @(posedge p_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_p_re[2] <= 16'sd0;
+            pair_p_im[2] <= 16'sd0;
+        end else if (write_fix) begin
+            pair_p_re[2] <= result0_re[15:0];
+            pair_p_im[2] <= result0_im[15:0];
+        end else begin
+            pair_p_re[2] <= pair_p_re[3];
+            pair_p_im[2] <= pair_p_im[3];
+        end
+    end
+
+    always @(posedge q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_q_re[0] <= 16'sd0;
+            pair_q_im[0] <= 16'sd0;
+            pair_q_re[1] <= 16'sd0;
+            pair_q_im[1] <= 16'sd0;
+            pair_q_re[3] <= 16'sd0;
+            pair_q_im[3] <= 16'sd0;
+        end else begin
+            pair_q_re[0] <= pair_q_re[1];
+            pair_q_im[0] <= pair_q_im[1];
+            pair_q_re[1] <= pair_q_re[2];
+            pair_q_im[1] <= pair_q_im[2];
+            pair_q_re[3] <= keep_q ? stream_q[15:0] : pair_q_re[0];
+            pair_q_im[3] <= keep_q ? stream_q[31:16] : pair_q_im[0];
+        end
+    end
+
+    always @(posedge q_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_q_re[2] <= 16'sd0;
+            pair_q_im[2] <= 16'sd0;
+        end else if (write_fix) begin
+            pair_q_re[2] <= result1_re[15:0];
+            pair_q_im[2] <= result1_im[15:0];
+        end else begin
+            pair_q_re[2] <= pair_q_re[3];
+            pair_q_im[2] <= pair_q_im[3];
         end
     end
 
     // eigenbasis word for the sweep, with the corrected columns put in
-    wire [1:0]  load_row = load_word[2:1];
     wire [1:0]  load_low = {load_word[0], 1'b0};
     wire [1:0]  load_high = {load_word[0], 1'b1};
-    wire        load_corrected_side = load_side == correct_side;
-    wire [31:0] kept_p = {pair_p_im[load_row], pair_p_re[load_row]};
-    wire [31:0] kept_q = {pair_q_im[load_row], pair_q_re[load_row]};
+    wire [31:0] kept_p = {pair_p_im[0], pair_p_re[0]};
+    wire [31:0] kept_q = {pair_q_im[0], pair_q_re[0]};
     wire [31:0] load_entry_low =
         (load_corrected_side && (load_low == correct_p)) ? kept_p :
         (load_corrected_side && (load_low == correct_q)) ? kept_q :
