@@ -8,6 +8,7 @@
 module fbc_jacobi_sweep (
     input  wire            clk,
     input  wire            rst_n,
+    input  wire            test_enable,
     input  wire            swap_valid,
     input  wire            swap_side,
     input  wire [95:0]     next_diag,
@@ -291,67 +292,90 @@ module fbc_jacobi_sweep (
     wire signed [23:0] write_im = write_swapped ? negate24(rotated_im) : rotated_im;
     wire               unused_target = rotated_target[4];
 
-    integer entry;
+    // register files, one gated clock per entry, forced on in test mode
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_diag
+            wire swap_write = swap_valid && (swap_side == entry[2]);
+            wire p_write = delta_valid && (entry[2:0] == delta_p_index);
+            wire q_write = delta_valid && (entry[2:0] == delta_q_index);
+            wire gated_clk;
 
-    // diagonal entries
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 8; entry = entry + 1)
-                diag[entry] <= 24'sd0;
-        end else begin
-            for (entry = 0; entry < 8; entry = entry + 1) begin
-                if (swap_valid && (swap_side == entry[2]))
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (swap_write || p_write || q_write),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n)
+                    diag[entry] <= 24'sd0;
+                else if (swap_write)
                     diag[entry] <= next_diag[24*(entry & 3) +: 24];
-                else if (delta_valid && (entry[2:0] == delta_p_index))
+                else if (p_write)
                     diag[entry] <= diag_p_new;
-                else if (delta_valid && (entry[2:0] == delta_q_index))
+                else
                     diag[entry] <= diag_q_new;
             end
         end
-    end
 
-    // upper entries
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 12; entry = entry + 1) begin
-                off_re[entry] <= 24'sd0;
-                off_im[entry] <= 24'sd0;
-            end
-        end else begin
-            for (entry = 0; entry < 12; entry = entry + 1) begin
-                if (swap_valid && (swap_side == (entry >= 6))) begin
-                    off_re[entry] <= next_off[48*(entry % 6) +: 24];
-                    off_im[entry] <= next_off[48*(entry % 6) + 24 +: 24];
-                end else if (delta_valid && (entry[3:0] == delta_off_index)) begin
+        for (entry = 0; entry < 12; entry = entry + 1) begin : g_off
+            wire swap_write = swap_valid && (swap_side == (entry >= 6));
+            wire clear_write = delta_valid && (entry[3:0] == delta_off_index);
+            wire rotate_write = rotated_valid && write_is_a && (entry[3:0] == write_off_index);
+            wire gated_clk;
+
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (swap_write || clear_write || rotate_write),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
                     off_re[entry] <= 24'sd0;
                     off_im[entry] <= 24'sd0;
-                end else if (rotated_valid && write_is_a && (entry[3:0] == write_off_index)) begin
+                end else if (swap_write) begin
+                    off_re[entry] <= next_off[48*(entry % 6) +: 24];
+                    off_im[entry] <= next_off[48*(entry % 6) + 24 +: 24];
+                end else if (clear_write) begin
+                    off_re[entry] <= 24'sd0;
+                    off_im[entry] <= 24'sd0;
+                end else begin
                     off_re[entry] <= rotated_re;
                     off_im[entry] <= write_im;
                 end
             end
         end
-    end
 
-    // eigenvector entries
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 32; entry = entry + 1) begin
-                v_re[entry] <= 16'sd0;
-                v_im[entry] <= 16'sd0;
-            end
-        end else begin
-            for (entry = 0; entry < 32; entry = entry + 1) begin
-                if (v_load_valid && (entry[4:1] == {v_load_side, v_load_word})) begin
+        for (entry = 0; entry < 32; entry = entry + 1) begin : g_v
+            wire load_write = v_load_valid && (entry[4:1] == {v_load_side, v_load_word});
+            wire rotate_write = rotated_valid && !write_is_a && (entry[4:0] == write_v_index);
+            wire gated_clk;
+
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load_write || rotate_write),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    v_re[entry] <= 16'sd0;
+                    v_im[entry] <= 16'sd0;
+                end else if (load_write) begin
                     v_re[entry] <= v_load_data[32*entry[0] +: 16];
                     v_im[entry] <= v_load_data[32*entry[0] + 16 +: 16];
-                end else if (rotated_valid && !write_is_a && (entry[4:0] == write_v_index)) begin
+                end else begin
                     v_re[entry] <= rotated_re[15:0];
                     v_im[entry] <= rotated_im[15:0];
                 end
             end
         end
-    end
+    endgenerate
 
     // outputs
     genvar out_index;
