@@ -7,6 +7,7 @@
 module fbc_jacobi (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          test_enable,
 
     output wire          eig_rx_enable,
     output wire          eig_rx_write,
@@ -230,6 +231,7 @@ module fbc_jacobi (
     fbc_jacobi_sweep u_sweep (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (test_enable),
         .swap_valid  (rx_swap || tx_swap),
         .swap_side   (tx_swap),
         .next_diag   (next_diag),

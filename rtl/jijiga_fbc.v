@@ -362,6 +362,7 @@ module jijiga_fbc #(
     fbc_jacobi u_jacobi (
         .clk               (core_clk_g),
         .rst_n             (core_rst_region_n[2]),
+        .test_enable       (test_mode),
         .eig_rx_enable     (eig_rx_enable),
         .eig_rx_write      (eig_rx_write),
         .eig_rx_addr       (eig_rx_addr),
