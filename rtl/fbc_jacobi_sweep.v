@@ -81,8 +81,18 @@ module fbc_jacobi_sweep (
     wire [2:0] pivot_q_index = {pivot_side, pair_q(pivot_index)};
     wire [3:0] pivot_off_index = pivot_side ? (4'd6 + {1'b0, pivot_index}) : {1'b0, pivot_index};
 
-    // angle unit
+    // Diagonal read ports, shared by the pivot read and the diagonal step.
+    // Pivots come at tau 1 + 12k and steps 7 cycles after them, so the two
+    // never meet, and no swap lands on a side between its pivot and step.
+    wire [2:0]         delta_p_index;
+    wire [2:0]         delta_q_index;
     wire               delta_valid;
+    wire [2:0]         diag_p_index = delta_valid ? delta_p_index : pivot_p_index;
+    wire [2:0]         diag_q_index = delta_valid ? delta_q_index : pivot_q_index;
+    wire signed [23:0] diag_p = diag[diag_p_index];
+    wire signed [23:0] diag_q = diag[diag_q_index];
+
+    // angle unit
     wire [3:0]         delta_tag;
     wire signed [29:0] delta;
     wire               coef_valid;
@@ -96,8 +106,8 @@ module fbc_jacobi_sweep (
         .rst_n       (rst_n),
         .in_valid    (pivot_valid),
         .in_tag      ({pivot_side, pivot_index}),
-        .in_a        (diag[pivot_p_index]),
-        .in_d        (diag[pivot_q_index]),
+        .in_a        (diag_p),
+        .in_d        (diag_q),
         .in_b_re     (off_re[pivot_off_index]),
         .in_b_im     (off_im[pivot_off_index]),
         .delta_valid (delta_valid),
@@ -111,11 +121,11 @@ module fbc_jacobi_sweep (
     );
 
     // diagonal step
-    wire [2:0]         delta_p_index = {delta_tag[3], pair_p(delta_tag[2:0])};
-    wire [2:0]         delta_q_index = {delta_tag[3], pair_q(delta_tag[2:0])};
+    assign             delta_p_index = {delta_tag[3], pair_p(delta_tag[2:0])};
+    assign             delta_q_index = {delta_tag[3], pair_q(delta_tag[2:0])};
     wire [3:0]         delta_off_index = delta_tag[3] ? (4'd6 + {1'b0, delta_tag[2:0]}) : {1'b0, delta_tag[2:0]};
-    wire signed [30:0] diag_p_wide = {{7{diag[delta_p_index][23]}}, diag[delta_p_index]} - {delta[29], delta};
-    wire signed [30:0] diag_q_wide = {{7{diag[delta_q_index][23]}}, diag[delta_q_index]} + {delta[29], delta};
+    wire signed [30:0] diag_p_wide = {{7{diag_p[23]}}, diag_p} - {delta[29], delta};
+    wire signed [30:0] diag_q_wide = {{7{diag_q[23]}}, diag_q} + {delta[29], delta};
 
     function signed [23:0] saturate24;
         input signed [30:0] value;
