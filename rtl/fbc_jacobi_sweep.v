@@ -76,10 +76,26 @@ module fbc_jacobi_sweep (
         end
     endfunction
 
+    function [23:0] pick_pair;
+        input [143:0] entries;
+        input [2:0]   index;
+        begin
+            case (index)
+                3'd0: pick_pair = entries[23:0];
+                3'd1: pick_pair = entries[47:24];
+                3'd2: pick_pair = entries[71:48];
+                3'd3: pick_pair = entries[95:72];
+                3'd4: pick_pair = entries[119:96];
+                default: pick_pair = entries[143:120];
+            endcase
+        end
+    endfunction
+
     // pivot read
     wire [2:0] pivot_p_index = {pivot_side, pair_p(pivot_index)};
     wire [2:0] pivot_q_index = {pivot_side, pair_q(pivot_index)};
-    wire [3:0] pivot_off_index = pivot_side ? (4'd6 + {1'b0, pivot_index}) : {1'b0, pivot_index};
+    wire signed [23:0] pivot_b_re;
+    wire signed [23:0] pivot_b_im;
 
     // Diagonal read ports, shared by the pivot read and the diagonal step.
     // Pivots come at tau 1 + 12k and steps 7 cycles after them, so the two
@@ -108,8 +124,8 @@ module fbc_jacobi_sweep (
         .in_tag      ({pivot_side, pivot_index}),
         .in_a        (diag_p),
         .in_d        (diag_q),
-        .in_b_re     (off_re[pivot_off_index]),
-        .in_b_im     (off_im[pivot_off_index]),
+        .in_b_re     (pivot_b_re),
+        .in_b_im     (pivot_b_im),
         .delta_valid (delta_valid),
         .delta_tag   (delta_tag),
         .delta       (delta),
@@ -237,8 +253,28 @@ module fbc_jacobi_sweep (
     wire       other_swapped = step_row > other_column;
     wire [2:0] self_pair = self_swapped ? pair_of(self_column, step_row) : pair_of(step_row, self_column);
     wire [2:0] other_pair = other_swapped ? pair_of(other_column, step_row) : pair_of(step_row, other_column);
-    wire [3:0] a_self_index = sequence_side ? (4'd6 + {1'b0, self_pair}) : {1'b0, self_pair};
-    wire [3:0] a_other_index = sequence_side ? (4'd6 + {1'b0, other_pair}) : {1'b0, other_pair};
+
+    // Upper-entry read ports, two per side. The pivot read of a side takes
+    // the first port of that side, since the rotator then fetches the other
+    // side or nothing: a side's A fetches run from 10 to 13 cycles after its
+    // pivot, and the other side's pivot comes 12 cycles after it.
+    wire [2:0]         rx_first_pair = (sequence_valid && !sequence_side) ? self_pair : pivot_index;
+    wire [2:0]         tx_first_pair = (sequence_valid && sequence_side) ? self_pair : pivot_index;
+    wire [143:0]       rx_re = {off_re[5], off_re[4], off_re[3], off_re[2], off_re[1], off_re[0]};
+    wire [143:0]       rx_im = {off_im[5], off_im[4], off_im[3], off_im[2], off_im[1], off_im[0]};
+    wire [143:0]       tx_re = {off_re[11], off_re[10], off_re[9], off_re[8], off_re[7], off_re[6]};
+    wire [143:0]       tx_im = {off_im[11], off_im[10], off_im[9], off_im[8], off_im[7], off_im[6]};
+    wire signed [23:0] rx_first_re = pick_pair(rx_re, rx_first_pair);
+    wire signed [23:0] rx_first_im = pick_pair(rx_im, rx_first_pair);
+    wire signed [23:0] tx_first_re = pick_pair(tx_re, tx_first_pair);
+    wire signed [23:0] tx_first_im = pick_pair(tx_im, tx_first_pair);
+    wire signed [23:0] rx_second_re = pick_pair(rx_re, other_pair);
+    wire signed [23:0] rx_second_im = pick_pair(rx_im, other_pair);
+    wire signed [23:0] tx_second_re = pick_pair(tx_re, other_pair);
+    wire signed [23:0] tx_second_im = pick_pair(tx_im, other_pair);
+
+    assign pivot_b_re = pivot_side ? tx_first_re : rx_first_re;
+    assign pivot_b_im = pivot_side ? tx_first_im : rx_first_im;
 
     function signed [23:0] negate24;
         input signed [23:0] value;
@@ -250,11 +286,11 @@ module fbc_jacobi_sweep (
         end
     endfunction
 
-    wire signed [23:0] a_self_re = off_re[a_self_index];
-    wire signed [23:0] a_self_im_stored = off_im[a_self_index];
+    wire signed [23:0] a_self_re = sequence_side ? tx_first_re : rx_first_re;
+    wire signed [23:0] a_self_im_stored = sequence_side ? tx_first_im : rx_first_im;
     wire signed [23:0] a_self_im = self_swapped ? negate24(a_self_im_stored) : a_self_im_stored;
-    wire signed [23:0] a_other_re = off_re[a_other_index];
-    wire signed [23:0] a_other_im_stored = off_im[a_other_index];
+    wire signed [23:0] a_other_re = sequence_side ? tx_second_re : rx_second_re;
+    wire signed [23:0] a_other_im_stored = sequence_side ? tx_second_im : rx_second_im;
     wire signed [23:0] a_other_im = other_swapped ? negate24(a_other_im_stored) : a_other_im_stored;
 
     wire signed [23:0] self_re = step_is_a ? a_self_re : {{8{v_self_re[15]}}, v_self_re};
