@@ -395,6 +395,20 @@ module fbc_jacobi_sweep (
                 end
             end
         end
+    endgenerate
+
+    // Eigenvector write data, one bus per half of the rows (bus[1]) and
+    // column parity (bus[0]).
+    // A load and a rotator write can land in one cycle, but then the load
+    // writes row r + 2 and the rotator row r, so they never meet in a half.
+    wire [31:0] rotated_entry = {rotated_im[15:0], rotated_re[15:0]};
+    wire [31:0] v_bus [0:3];
+
+    genvar bus;
+    generate
+        for (bus = 0; bus < 4; bus = bus + 1) begin : g_v_bus
+            assign v_bus[bus] = (v_load_valid && (v_load_word[2] == bus[1])) ? v_load_data[32*bus[0] +: 32] : rotated_entry;
+        end
 
         for (entry = 0; entry < 32; entry = entry + 1) begin : g_v
             wire load_write = v_load_valid && (entry[4:1] == {v_load_side, v_load_word});
@@ -412,12 +426,9 @@ module fbc_jacobi_sweep (
                 if (!rst_n) begin
                     v_re[entry] <= 16'sd0;
                     v_im[entry] <= 16'sd0;
-                end else if (load_write) begin
-                    v_re[entry] <= v_load_data[32*entry[0] +: 16];
-                    v_im[entry] <= v_load_data[32*entry[0] + 16 +: 16];
                 end else begin
-                    v_re[entry] <= rotated_re[15:0];
-                    v_im[entry] <= rotated_im[15:0];
+                    v_re[entry] <= v_bus[{entry[3], entry[0]}][15:0];
+                    v_im[entry] <= v_bus[{entry[3], entry[0]}][31:16];
                 end
             end
         end
