@@ -365,7 +365,14 @@ module fbc_jacobi_sweep (
                     diag[entry] <= diag_q_new;
             end
         end
+    endgenerate
 
+    // Upper-entry write data other than a swap: zero when the pivot is
+    // cleared, else the rotated entry. Clears come at tau 8 + 12k and A
+    // writes at 0 to 3 + 12k, so the two never meet.
+    wire [47:0] off_bus = delta_valid ? 48'd0 : {write_im, rotated_re};
+
+    generate
         for (entry = 0; entry < 12; entry = entry + 1) begin : g_off
             wire swap_write = swap_valid && (swap_side == (entry >= 6));
             wire clear_write = delta_valid && (entry[3:0] == delta_off_index);
@@ -386,12 +393,9 @@ module fbc_jacobi_sweep (
                 end else if (swap_write) begin
                     off_re[entry] <= next_off[48*(entry % 6) +: 24];
                     off_im[entry] <= next_off[48*(entry % 6) + 24 +: 24];
-                end else if (clear_write) begin
-                    off_re[entry] <= 24'sd0;
-                    off_im[entry] <= 24'sd0;
                 end else begin
-                    off_re[entry] <= rotated_re;
-                    off_im[entry] <= write_im;
+                    off_re[entry] <= off_bus[23:0];
+                    off_im[entry] <= off_bus[47:24];
                 end
             end
         end
