@@ -36,7 +36,7 @@ module fbc_jacobi_rotator (
     reg signed [24:0] p_other_difference;
     reg signed [24:0] p_other_sum;
     reg signed [17:0] p_coefficient;
-    reg signed [15:0] p_c_minus;
+    reg        [14:0] p_c_minus;
     reg signed [16:0] p_sigma_re;
     reg signed [16:0] p_sigma_im;
 
@@ -57,7 +57,7 @@ module fbc_jacobi_rotator (
             p_other_difference <= 25'sd0;
             p_other_sum <= 25'sd0;
             p_coefficient <= 18'sd0;
-            p_c_minus <= 16'sd0;
+            p_c_minus <= 15'd0;
             p_sigma_re <= 17'sd0;
             p_sigma_im <= 17'sd0;
         end else begin
@@ -71,14 +71,14 @@ module fbc_jacobi_rotator (
             p_other_difference <= other_im_wide - other_re_wide;
             p_other_sum <= other_re_wide + other_im_wide;
             p_coefficient <= in_first ? (sigma_re_wide - sigma_im_wide) : (18'sd0 - sigma_re_wide - sigma_im_wide);
-            p_c_minus <= c_minus[15:0];
+            p_c_minus <= c_minus[14:0];
             p_sigma_re <= sigma_re;
             p_sigma_im <= sigma_im;
         end
     end
 
-    // c' = 1 - c is at most 1 - 1/sqrt(2), below 2^15 in Q.16, so 16 bits carry it
-    wire               unused_c_minus = c_minus[16];
+    // c' = 1 - c is at most 1 - 1/sqrt(2), 19,196 in Q.16, so 15 bits carry it
+    wire               unused_c_minus = |c_minus[16:15];
 
     // products
     reg               m_valid;
@@ -87,11 +87,11 @@ module fbc_jacobi_rotator (
     reg               m_narrow;
     reg signed [23:0] m_self_re;
     reg signed [23:0] m_self_im;
-    reg signed [39:0] m_cu_re;
-    reg signed [39:0] m_cu_im;
-    reg signed [41:0] m_common;
-    reg signed [41:0] m_difference;
-    reg signed [41:0] m_sum;
+    reg signed [38:0] m_cu_re;
+    reg signed [38:0] m_cu_im;
+    reg signed [40:0] m_common;
+    reg signed [40:0] m_difference;
+    reg signed [40:0] m_sum;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -101,11 +101,11 @@ module fbc_jacobi_rotator (
             m_narrow <= 1'b0;
             m_self_re <= 24'sd0;
             m_self_im <= 24'sd0;
-            m_cu_re <= 40'sd0;
-            m_cu_im <= 40'sd0;
-            m_common <= 42'sd0;
-            m_difference <= 42'sd0;
-            m_sum <= 42'sd0;
+            m_cu_re <= 39'sd0;
+            m_cu_im <= 39'sd0;
+            m_common <= 41'sd0;
+            m_difference <= 41'sd0;
+            m_sum <= 41'sd0;
         end else begin
             m_valid <= p_valid;
             m_target <= p_target;
@@ -113,8 +113,8 @@ module fbc_jacobi_rotator (
             m_narrow <= p_narrow;
             m_self_re <= p_self_re;
             m_self_im <= p_self_im;
-            m_cu_re <= p_c_minus * p_self_re;
-            m_cu_im <= p_c_minus * p_self_im;
+            m_cu_re <= $signed({1'b0, p_c_minus}) * p_self_re;
+            m_cu_im <= $signed({1'b0, p_c_minus}) * p_self_im;
             m_common <= p_coefficient * p_other_re;
             m_difference <= p_sigma_re * p_other_difference;
             m_sum <= p_sigma_im * p_other_sum;
@@ -124,11 +124,11 @@ module fbc_jacobi_rotator (
     // new entry
     // The rounding and the subtraction are one sum: for an integer P,
     // u - floor((P + 2^15) / 2^16) = floor((2^16 u - P + 2^15 - 1) / 2^16).
-    wire signed [45:0] cu_re = {{6{m_cu_re[39]}}, m_cu_re};
-    wire signed [45:0] cu_im = {{6{m_cu_im[39]}}, m_cu_im};
-    wire signed [45:0] common = {{4{m_common[41]}}, m_common};
-    wire signed [45:0] difference = {{4{m_difference[41]}}, m_difference};
-    wire signed [45:0] sum = {{4{m_sum[41]}}, m_sum};
+    wire signed [45:0] cu_re = {{7{m_cu_re[38]}}, m_cu_re};
+    wire signed [45:0] cu_im = {{7{m_cu_im[38]}}, m_cu_im};
+    wire signed [45:0] common = {{5{m_common[40]}}, m_common};
+    wire signed [45:0] difference = {{5{m_difference[40]}}, m_difference};
+    wire signed [45:0] sum = {{5{m_sum[40]}}, m_sum};
     wire signed [45:0] self_re = {{6{m_self_re[23]}}, m_self_re, 16'd0};
     wire signed [45:0] self_im = {{6{m_self_im[23]}}, m_self_im, 16'd0};
     wire signed [45:0] bias = 46'sd32767;
