@@ -26,9 +26,10 @@ module fbc_jacobi_rotator (
 );
 
     // operand sums
+    // sigma_re goes in negated for column q, so that the imaginary part is
+    // one sum for both columns. |sigma_re| stays below 2^16.
     reg               p_valid;
     reg [7:0]         p_target;
-    reg               p_first;
     reg               p_narrow;
     reg signed [23:0] p_self_re;
     reg signed [23:0] p_self_im;
@@ -49,7 +50,6 @@ module fbc_jacobi_rotator (
         if (!rst_n) begin
             p_valid <= 1'b0;
             p_target <= 8'd0;
-            p_first <= 1'b0;
             p_narrow <= 1'b0;
             p_self_re <= 24'sd0;
             p_self_im <= 24'sd0;
@@ -63,7 +63,6 @@ module fbc_jacobi_rotator (
         end else begin
             p_valid <= in_valid;
             p_target <= in_target;
-            p_first <= in_first;
             p_narrow <= in_narrow;
             p_self_re <= in_self_re;
             p_self_im <= in_self_im;
@@ -72,7 +71,7 @@ module fbc_jacobi_rotator (
             p_other_sum <= other_re_wide + other_im_wide;
             p_coefficient <= in_first ? (sigma_re_wide - sigma_im_wide) : (18'sd0 - sigma_re_wide - sigma_im_wide);
             p_c_minus <= c_minus[14:0];
-            p_sigma_re <= sigma_re;
+            p_sigma_re <= in_first ? sigma_re : (17'sd0 - sigma_re);
             p_sigma_im <= sigma_im;
         end
     end
@@ -83,7 +82,6 @@ module fbc_jacobi_rotator (
     // products
     reg               m_valid;
     reg [7:0]         m_target;
-    reg               m_first;
     reg               m_narrow;
     reg signed [23:0] m_self_re;
     reg signed [23:0] m_self_im;
@@ -97,7 +95,6 @@ module fbc_jacobi_rotator (
         if (!rst_n) begin
             m_valid <= 1'b0;
             m_target <= 8'd0;
-            m_first <= 1'b0;
             m_narrow <= 1'b0;
             m_self_re <= 24'sd0;
             m_self_im <= 24'sd0;
@@ -109,7 +106,6 @@ module fbc_jacobi_rotator (
         end else begin
             m_valid <= p_valid;
             m_target <= p_target;
-            m_first <= p_first;
             m_narrow <= p_narrow;
             m_self_re <= p_self_re;
             m_self_im <= p_self_im;
@@ -133,8 +129,7 @@ module fbc_jacobi_rotator (
     wire signed [45:0] self_im = {{6{m_self_im[23]}}, m_self_im, 16'd0};
     wire signed [45:0] bias = 46'sd32767;
     wire signed [45:0] total_re = self_re - cu_re - common - sum + bias;
-    wire signed [45:0] total_im = m_first ? (self_im - cu_im - common - difference + bias)
-                                          : (self_im - cu_im - common + difference + bias);
+    wire signed [45:0] total_im = self_im - cu_im - common - difference + bias;
     wire signed [29:0] new_re = total_re[45:16];
     wire signed [29:0] new_im = total_im[45:16];
     wire               unused_fraction = |{total_re[15:0], total_im[15:0]};
