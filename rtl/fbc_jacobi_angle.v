@@ -68,12 +68,12 @@ module fbc_jacobi_angle (
 
     // The reciprocal table is read with the leading one of u dropped, and
     // h^2 / 2^7 sits beside it, so t^2 needs only one product after h.
-    // The cosine table gives the entry and its step to the next one, which
-    // is 0 at the last entry.
+    // The cosine table gives the entry less 2^17, in [-38391, 0], and its
+    // step to the next one, which is 0 at the last entry.
     wire [12*128-1:0] sqrt_table;
     wire [12*64-1:0]  recip_table;
     wire [17*64-1:0]  recip_square_table;
-    wire [18*128-1:0] cos_table;
+    wire [17*128-1:0] cos_table;
     wire [11*128-1:0] cos_step_table;
 
     genvar entry;
@@ -97,16 +97,17 @@ module fbc_jacobi_angle (
                 wire [63:0] value = cos_entry(entry);
                 wire [63:0] next = cos_entry(entry + 1);
                 wire [63:0] change = next - value;
-                wire        unused_high = |{value[63:18], change[63:11]};
-                assign cos_table[18*entry +: 18] = value[17:0];
+                wire [63:0] offset = value - 64'd131072;
+                wire        unused_high = |{offset[63:17], change[63:11]};
+                assign cos_table[17*entry +: 17] = offset[16:0];
                 assign cos_step_table[11*entry +: 11] = change[10:0];
             end else if (entry == 64) begin : g_cos_last
-                wire [63:0] value = cos_entry(entry);
-                wire        unused_high = |value[63:18];
-                assign cos_table[18*entry +: 18] = value[17:0];
+                wire [63:0] offset = cos_entry(entry) - 64'd131072;
+                wire        unused_high = |offset[63:17];
+                assign cos_table[17*entry +: 17] = offset[16:0];
                 assign cos_step_table[11*entry +: 11] = 11'd0;
             end else begin : g_cos_empty
-                assign cos_table[18*entry +: 18] = 18'd0;
+                assign cos_table[17*entry +: 17] = 17'd0;
                 assign cos_step_table[11*entry +: 11] = 11'd0;
             end
         end
@@ -191,10 +192,11 @@ module fbc_jacobi_angle (
     // Every operand is a register, written in the cycle before its product:
     // b and b at t+1, qb_top with h^2 or h at t+3 and t+4, the cosine step,
     // fraction and entry at t+6, c at t+7 and +-b with hc at t+8. The x
-    // square has a multiplier of its own.
+    // square has a multiplier of its own. c goes in as c - 2^17 with h 2^17
+    // added, which keeps the operands of q within 17 and 18 bits.
     reg signed [17:0] left_p;
     reg signed [17:0] right_p;
-    reg signed [18:0] left_q;
+    reg signed [16:0] left_q;
     reg signed [17:0] right_q;
     reg signed [35:0] addend_p;
     reg signed [36:0] addend_q;
@@ -265,7 +267,7 @@ module fbc_jacobi_angle (
     wire [33:0] t2_full = held_p >> t2_shift;
     wire [18:0] t2 = (t2_full > 34'd262144) ? 19'd262144 : t2_full[18:0];
     wire [6:0]  cos_index = t2[18:12];
-    wire [17:0] cos_low = cos_table[18*cos_index +: 18];
+    wire [16:0] cos_low = cos_table[17*cos_index +: 17];
     wire [10:0] cos_step = cos_step_table[11*cos_index +: 11];
 
     // t+6: diagonal step |b|^2 h, shifted and signed
@@ -274,9 +276,9 @@ module fbc_jacobi_angle (
     wire signed [29:0] delta_signed = negative ? (30'sd0 - $signed({1'b0, delta_magnitude})) : $signed({1'b0, delta_magnitude});
     wire               unused_delta = |held_q[30:29];
 
-    // t+7: c = cos_low + step x fraction / 2^12, floor, as one product with
-    // cos_low x 2^12 added. t+8: hc = h c / 2^12.
-    wire [17:0] cosine = sum_p[29:12];
+    // t+7: c - 2^17 = cos_low + step x fraction / 2^12, floor, as one
+    // product with cos_low x 2^12 added. t+8: hc = h c / 2^12.
+    wire [16:0] cosine = sum_p[28:12];
     wire [16:0] hc = sum_q[28:12];
 
     // t+9: sigma, rounded. For a negative x, -b goes into the product
@@ -299,13 +301,15 @@ module fbc_jacobi_angle (
         end
     end
 
-    wire [17:0] c_complement = 18'd131073 - held_q[17:0];
+    wire [17:0] c_complement = 18'd1 - {held_q[16], held_q[16:0]};
 
     always @(*) begin
         addend_p = 36'sd0;
         addend_q = 37'sd0;
         if (step[7])
-            addend_p = $signed({6'd0, left_q[17:0], 12'd0});
+            addend_p = $signed({{7{right_q[16]}}, right_q[16:0], 12'd0});
+        if (step[8])
+            addend_q = $signed({8'd0, left_q[11:0], 17'd0});
         if (step[9]) begin
             addend_p = $signed({19'd0, rounding});
             addend_q = $signed({20'd0, rounding});
@@ -316,7 +320,7 @@ module fbc_jacobi_angle (
         if (!rst_n) begin
             left_p <= 18'sd0;
             right_p <= 18'sd0;
-            left_q <= 19'sd0;
+            left_q <= 17'sd0;
             right_q <= 18'sd0;
             held_p <= 34'd0;
             held_q <= 31'd0;
@@ -330,28 +334,28 @@ module fbc_jacobi_angle (
             if (step[1]) begin
                 left_p <= {{2{br_wide[15]}}, br_wide[15:0]};
                 right_p <= {{2{br_wide[15]}}, br_wide[15:0]};
-                left_q <= {{3{bi_wide[15]}}, bi_wide[15:0]};
+                left_q <= {bi_wide[15], bi_wide[15:0]};
                 right_q <= {{2{bi_wide[15]}}, bi_wide[15:0]};
             end
             if (step[3]) begin
                 left_p <= {1'b0, qb_scaled[16:0]};
-                left_q <= {2'd0, qb_scaled[16:0]};
+                right_q <= {1'b0, qb_scaled[16:0]};
             end
             if (step[4]) begin
                 right_p <= {1'b0, h_square};
-                right_q <= {6'd0, h};
+                left_q <= {5'd0, h};
             end
             if (step[6]) begin
                 left_p <= {{7{cos_step[10]}}, cos_step};
                 right_p <= {6'd0, t2[11:0]};
-                left_q <= {1'b0, cos_low};
+                right_q <= {cos_low[16], cos_low};
             end
             if (step[7])
-                left_q <= {1'b0, cosine};
+                right_q <= {cosine[16], cosine};
             if (step[8]) begin
                 left_p <= {br_signed[16], br_signed};
                 right_p <= {1'b0, hc};
-                left_q <= {{2{bi_signed[16]}}, bi_signed};
+                left_q <= bi_signed;
                 right_q <= {1'b0, hc};
             end
 
@@ -366,7 +370,7 @@ module fbc_jacobi_angle (
                 held_q <= sum_q[30:0];
             end
             if (step[7])
-                held_q <= {13'd0, cosine};
+                held_q <= {14'd0, cosine};
 
             // root and reciprocal
             if (step[3]) begin
