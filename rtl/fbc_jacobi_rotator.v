@@ -26,8 +26,10 @@ module fbc_jacobi_rotator (
 );
 
     // operand sums
-    // sigma_re goes in negated for column q, so that the imaginary part is
-    // one sum for both columns. |sigma_re| stays below 2^16.
+    // The real part of g, sigma_re for column p and -sigma_re for column q,
+    // is formed once and feeds both the common coefficient and the
+    // difference product, so the imaginary part is one sum for both columns.
+    // |sigma_re| stays below 2^16, so the negation fits the 17 bits.
     reg               p_valid;
     reg [7:0]         p_target;
     reg               p_narrow;
@@ -43,7 +45,8 @@ module fbc_jacobi_rotator (
 
     wire signed [24:0] other_re_wide = {in_other_re[23], in_other_re};
     wire signed [24:0] other_im_wide = {in_other_im[23], in_other_im};
-    wire signed [17:0] sigma_re_wide = {sigma_re[16], sigma_re};
+    wire signed [16:0] sigma_re_signed = in_first ? sigma_re : (17'sd0 - sigma_re);
+    wire signed [17:0] sigma_re_wide = {sigma_re_signed[16], sigma_re_signed};
     wire signed [17:0] sigma_im_wide = {sigma_im[16], sigma_im};
 
     always @(posedge clk or negedge rst_n) begin
@@ -69,9 +72,9 @@ module fbc_jacobi_rotator (
             p_other_re <= in_other_re;
             p_other_difference <= other_im_wide - other_re_wide;
             p_other_sum <= other_re_wide + other_im_wide;
-            p_coefficient <= in_first ? (sigma_re_wide - sigma_im_wide) : (18'sd0 - sigma_re_wide - sigma_im_wide);
+            p_coefficient <= sigma_re_wide - sigma_im_wide;
             p_c_minus <= c_minus[14:0];
-            p_sigma_re <= in_first ? sigma_re : (17'sd0 - sigma_re);
+            p_sigma_re <= sigma_re_signed;
             p_sigma_im <= sigma_im;
         end
     end
