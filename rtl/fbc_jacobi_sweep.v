@@ -8,6 +8,7 @@
 module fbc_jacobi_sweep (
     input  wire            clk,
     input  wire            rst_n,
+    input  wire            test_enable,
     input  wire            swap_valid,
     input  wire            swap_side,
     input  wire [95:0]     next_diag,
@@ -75,13 +76,39 @@ module fbc_jacobi_sweep (
         end
     endfunction
 
+    function [23:0] pick_pair;
+        input [143:0] entries;
+        input [2:0]   index;
+        begin
+            case (index)
+                3'd0: pick_pair = entries[23:0];
+                3'd1: pick_pair = entries[47:24];
+                3'd2: pick_pair = entries[71:48];
+                3'd3: pick_pair = entries[95:72];
+                3'd4: pick_pair = entries[119:96];
+                default: pick_pair = entries[143:120];
+            endcase
+        end
+    endfunction
+
     // pivot read
     wire [2:0] pivot_p_index = {pivot_side, pair_p(pivot_index)};
     wire [2:0] pivot_q_index = {pivot_side, pair_q(pivot_index)};
-    wire [3:0] pivot_off_index = pivot_side ? (4'd6 + {1'b0, pivot_index}) : {1'b0, pivot_index};
+    wire signed [23:0] pivot_b_re;
+    wire signed [23:0] pivot_b_im;
+
+    // Diagonal read ports, shared by the pivot read and the diagonal step.
+    // Pivots come at tau 1 + 12k and steps 7 cycles after them, so the two
+    // never meet, and no swap lands on a side between its pivot and step.
+    wire [2:0]         delta_p_index;
+    wire [2:0]         delta_q_index;
+    wire               delta_valid;
+    wire [2:0]         diag_p_index = delta_valid ? delta_p_index : pivot_p_index;
+    wire [2:0]         diag_q_index = delta_valid ? delta_q_index : pivot_q_index;
+    wire signed [23:0] diag_p = diag[diag_p_index];
+    wire signed [23:0] diag_q = diag[diag_q_index];
 
     // angle unit
-    wire               delta_valid;
     wire [3:0]         delta_tag;
     wire signed [29:0] delta;
     wire               coef_valid;
@@ -95,10 +122,10 @@ module fbc_jacobi_sweep (
         .rst_n       (rst_n),
         .in_valid    (pivot_valid),
         .in_tag      ({pivot_side, pivot_index}),
-        .in_a        (diag[pivot_p_index]),
-        .in_d        (diag[pivot_q_index]),
-        .in_b_re     (off_re[pivot_off_index]),
-        .in_b_im     (off_im[pivot_off_index]),
+        .in_a        (diag_p),
+        .in_d        (diag_q),
+        .in_b_re     (pivot_b_re),
+        .in_b_im     (pivot_b_im),
         .delta_valid (delta_valid),
         .delta_tag   (delta_tag),
         .delta       (delta),
@@ -110,11 +137,11 @@ module fbc_jacobi_sweep (
     );
 
     // diagonal step
-    wire [2:0]         delta_p_index = {delta_tag[3], pair_p(delta_tag[2:0])};
-    wire [2:0]         delta_q_index = {delta_tag[3], pair_q(delta_tag[2:0])};
+    assign             delta_p_index = {delta_tag[3], pair_p(delta_tag[2:0])};
+    assign             delta_q_index = {delta_tag[3], pair_q(delta_tag[2:0])};
     wire [3:0]         delta_off_index = delta_tag[3] ? (4'd6 + {1'b0, delta_tag[2:0]}) : {1'b0, delta_tag[2:0]};
-    wire signed [30:0] diag_p_wide = {{7{diag[delta_p_index][23]}}, diag[delta_p_index]} - {delta[29], delta};
-    wire signed [30:0] diag_q_wide = {{7{diag[delta_q_index][23]}}, diag[delta_q_index]} + {delta[29], delta};
+    wire signed [30:0] diag_p_wide = {{7{diag_p[23]}}, diag_p} - {delta[29], delta};
+    wire signed [30:0] diag_q_wide = {{7{diag_q[23]}}, diag_q} + {delta[29], delta};
 
     function signed [23:0] saturate24;
         input signed [30:0] value;
@@ -226,8 +253,28 @@ module fbc_jacobi_sweep (
     wire       other_swapped = step_row > other_column;
     wire [2:0] self_pair = self_swapped ? pair_of(self_column, step_row) : pair_of(step_row, self_column);
     wire [2:0] other_pair = other_swapped ? pair_of(other_column, step_row) : pair_of(step_row, other_column);
-    wire [3:0] a_self_index = sequence_side ? (4'd6 + {1'b0, self_pair}) : {1'b0, self_pair};
-    wire [3:0] a_other_index = sequence_side ? (4'd6 + {1'b0, other_pair}) : {1'b0, other_pair};
+
+    // Upper-entry read ports, two per side. The pivot read of a side takes
+    // the first port of that side, since the rotator then fetches the other
+    // side or nothing: a side's A fetches run from 10 to 13 cycles after its
+    // pivot, and the other side's pivot comes 12 cycles after it.
+    wire [2:0]         rx_first_pair = (sequence_valid && !sequence_side) ? self_pair : pivot_index;
+    wire [2:0]         tx_first_pair = (sequence_valid && sequence_side) ? self_pair : pivot_index;
+    wire [143:0]       rx_re = {off_re[5], off_re[4], off_re[3], off_re[2], off_re[1], off_re[0]};
+    wire [143:0]       rx_im = {off_im[5], off_im[4], off_im[3], off_im[2], off_im[1], off_im[0]};
+    wire [143:0]       tx_re = {off_re[11], off_re[10], off_re[9], off_re[8], off_re[7], off_re[6]};
+    wire [143:0]       tx_im = {off_im[11], off_im[10], off_im[9], off_im[8], off_im[7], off_im[6]};
+    wire signed [23:0] rx_first_re = pick_pair(rx_re, rx_first_pair);
+    wire signed [23:0] rx_first_im = pick_pair(rx_im, rx_first_pair);
+    wire signed [23:0] tx_first_re = pick_pair(tx_re, tx_first_pair);
+    wire signed [23:0] tx_first_im = pick_pair(tx_im, tx_first_pair);
+    wire signed [23:0] rx_second_re = pick_pair(rx_re, other_pair);
+    wire signed [23:0] rx_second_im = pick_pair(rx_im, other_pair);
+    wire signed [23:0] tx_second_re = pick_pair(tx_re, other_pair);
+    wire signed [23:0] tx_second_im = pick_pair(tx_im, other_pair);
+
+    assign pivot_b_re = pivot_side ? tx_first_re : rx_first_re;
+    assign pivot_b_im = pivot_side ? tx_first_im : rx_first_im;
 
     function signed [23:0] negate24;
         input signed [23:0] value;
@@ -239,11 +286,11 @@ module fbc_jacobi_sweep (
         end
     endfunction
 
-    wire signed [23:0] a_self_re = off_re[a_self_index];
-    wire signed [23:0] a_self_im_stored = off_im[a_self_index];
+    wire signed [23:0] a_self_re = sequence_side ? tx_first_re : rx_first_re;
+    wire signed [23:0] a_self_im_stored = sequence_side ? tx_first_im : rx_first_im;
     wire signed [23:0] a_self_im = self_swapped ? negate24(a_self_im_stored) : a_self_im_stored;
-    wire signed [23:0] a_other_re = off_re[a_other_index];
-    wire signed [23:0] a_other_im_stored = off_im[a_other_index];
+    wire signed [23:0] a_other_re = sequence_side ? tx_second_re : rx_second_re;
+    wire signed [23:0] a_other_im_stored = sequence_side ? tx_second_im : rx_second_im;
     wire signed [23:0] a_other_im = other_swapped ? negate24(a_other_im_stored) : a_other_im_stored;
 
     wire signed [23:0] self_re = step_is_a ? a_self_re : {{8{v_self_re[15]}}, v_self_re};
@@ -291,67 +338,105 @@ module fbc_jacobi_sweep (
     wire signed [23:0] write_im = write_swapped ? negate24(rotated_im) : rotated_im;
     wire               unused_target = rotated_target[4];
 
-    integer entry;
+    // register files, one gated clock per entry, forced on in test mode
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_diag
+            wire swap_write = swap_valid && (swap_side == entry[2]);
+            wire p_write = delta_valid && (entry[2:0] == delta_p_index);
+            wire q_write = delta_valid && (entry[2:0] == delta_q_index);
+            wire gated_clk;
 
-    // diagonal entries
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 8; entry = entry + 1)
-                diag[entry] <= 24'sd0;
-        end else begin
-            for (entry = 0; entry < 8; entry = entry + 1) begin
-                if (swap_valid && (swap_side == entry[2]))
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (swap_write || p_write || q_write),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n)
+                    diag[entry] <= 24'sd0;
+                else if (swap_write)
                     diag[entry] <= next_diag[24*(entry & 3) +: 24];
-                else if (delta_valid && (entry[2:0] == delta_p_index))
+                else if (p_write)
                     diag[entry] <= diag_p_new;
-                else if (delta_valid && (entry[2:0] == delta_q_index))
+                else
                     diag[entry] <= diag_q_new;
             end
         end
-    end
+    endgenerate
 
-    // upper entries
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 12; entry = entry + 1) begin
-                off_re[entry] <= 24'sd0;
-                off_im[entry] <= 24'sd0;
-            end
-        end else begin
-            for (entry = 0; entry < 12; entry = entry + 1) begin
-                if (swap_valid && (swap_side == (entry >= 6))) begin
-                    off_re[entry] <= next_off[48*(entry % 6) +: 24];
-                    off_im[entry] <= next_off[48*(entry % 6) + 24 +: 24];
-                end else if (delta_valid && (entry[3:0] == delta_off_index)) begin
+    // Upper-entry write data other than a swap: zero when the pivot is
+    // cleared, else the rotated entry. Clears come at tau 8 + 12k and A
+    // writes at 0 to 3 + 12k, so the two never meet.
+    wire [47:0] off_bus = delta_valid ? 48'd0 : {write_im, rotated_re};
+
+    generate
+        for (entry = 0; entry < 12; entry = entry + 1) begin : g_off
+            wire swap_write = swap_valid && (swap_side == (entry >= 6));
+            wire clear_write = delta_valid && (entry[3:0] == delta_off_index);
+            wire rotate_write = rotated_valid && write_is_a && (entry[3:0] == write_off_index);
+            wire gated_clk;
+
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (swap_write || clear_write || rotate_write),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
                     off_re[entry] <= 24'sd0;
                     off_im[entry] <= 24'sd0;
-                end else if (rotated_valid && write_is_a && (entry[3:0] == write_off_index)) begin
-                    off_re[entry] <= rotated_re;
-                    off_im[entry] <= write_im;
+                end else if (swap_write) begin
+                    off_re[entry] <= next_off[48*(entry % 6) +: 24];
+                    off_im[entry] <= next_off[48*(entry % 6) + 24 +: 24];
+                end else begin
+                    off_re[entry] <= off_bus[23:0];
+                    off_im[entry] <= off_bus[47:24];
                 end
             end
         end
-    end
+    endgenerate
 
-    // eigenvector entries
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (entry = 0; entry < 32; entry = entry + 1) begin
-                v_re[entry] <= 16'sd0;
-                v_im[entry] <= 16'sd0;
-            end
-        end else begin
-            for (entry = 0; entry < 32; entry = entry + 1) begin
-                if (v_load_valid && (entry[4:1] == {v_load_side, v_load_word})) begin
-                    v_re[entry] <= v_load_data[32*entry[0] +: 16];
-                    v_im[entry] <= v_load_data[32*entry[0] + 16 +: 16];
-                end else if (rotated_valid && !write_is_a && (entry[4:0] == write_v_index)) begin
-                    v_re[entry] <= rotated_re[15:0];
-                    v_im[entry] <= rotated_im[15:0];
+    // Eigenvector write data, one bus per half of the rows (bus[1]) and
+    // column parity (bus[0]).
+    // A load and a rotator write can land in one cycle, but then the load
+    // writes row r + 2 and the rotator row r, so they never meet in a half.
+    wire [31:0] rotated_entry = {rotated_im[15:0], rotated_re[15:0]};
+    wire [31:0] v_bus [0:3];
+
+    genvar bus;
+    generate
+        for (bus = 0; bus < 4; bus = bus + 1) begin : g_v_bus
+            assign v_bus[bus] = (v_load_valid && (v_load_word[2] == bus[1])) ? v_load_data[32*bus[0] +: 32] : rotated_entry;
+        end
+
+        for (entry = 0; entry < 32; entry = entry + 1) begin : g_v
+            wire load_write = v_load_valid && (entry[4:1] == {v_load_side, v_load_word});
+            wire rotate_write = rotated_valid && !write_is_a && (entry[4:0] == write_v_index);
+            wire gated_clk;
+
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load_write || rotate_write),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    v_re[entry] <= 16'sd0;
+                    v_im[entry] <= 16'sd0;
+                end else begin
+                    v_re[entry] <= v_bus[{entry[3], entry[0]}][15:0];
+                    v_im[entry] <= v_bus[{entry[3], entry[0]}][31:16];
                 end
             end
         end
-    end
+    endgenerate
 
     // outputs
     genvar out_index;
