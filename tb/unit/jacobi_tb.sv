@@ -49,6 +49,7 @@ module jacobi_tb;
     fbc_jacobi dut (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_enable       (1'b0),
         .eig_rx_enable     (eig_rx_enable),
         .eig_rx_write      (eig_rx_write),
         .eig_rx_addr       (eig_rx_addr),
