@@ -97,22 +97,6 @@ foreach inst $memories {
     $inst setPlacementStatus FIRM
 }
 
-# Left free, the placer spread the refresh engine over both channels and its
-# own wiring crowded the corridor. Only registers carry the unit's name, so
-# they hold the region and the gates between them follow by their wires.
-set region [odb::dbRegion_create $block channel_j]
-odb::dbBox_create $region [expr {round($core_left * $dbu)}] \
-    [expr {round(($middle_y + $leak_height + $halo) * $dbu)}] \
-    [expr {round(($tap_west_x - $halo) * $dbu)}] [expr {round($core_top * $dbu)}]
-set members 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [regexp {^\\?u_(jacobi|tracker)\.} [$inst getName]]} {
-        $region addInst $inst
-        incr members
-    }
-}
-puts "macros: $members cells of the refresh engine and tracker held in channel J"
-
 # The corridor beside the middle row carries every wire between channels J
 # and C, so cells may fill only 20% of it there and near its mouths.
 set blockage [odb::dbBlockage_create $block [expr {round(($west_x + $row_width - $spread) * $dbu)}] \
