@@ -62,7 +62,9 @@ Number formats
    * - B = V^H G
      - exact sum, rounded by 14 bits and saturated to 18 bits, then
        block-normalized to 16 bits by the shift that puts the largest part in
-       [2^14, 2^15) (right shift at most 2 with rounding, left shift at most 4)
+       [2^14, 2^15) (right shift at most 2 with rounding, left shift at most 4).
+       Every part lies within the block's mask, so a left shift never
+       overflows, and a rounded right shift that reaches 2^15 gives 2^15 - 1
    * - A = B B^H
      - exact sum, rounded by 10 bits and saturated to 24 bits; the diagonal is
        real
@@ -83,47 +85,64 @@ A' = J^H A J. New entries are computed as u - rnd16(c' u + g w), where
 g = conj(sigma) for column p and -sigma for column q. With c' = 0 and
 sigma = 0 every entry is exactly unchanged. The rotator applies this to the two
 rows of A outside the pivot and to the four rows of V, one complex entry per
-cycle on five real multipliers. Since c' is at most 1 - 1/sqrt(2), below 2^15
-in Q.16, c' u takes two 16 x 24 products. With g = g_r - j g_i, the complex
-product g w is formed exactly from three, (g_r - g_i) w_re, g_r (w_im - w_re)
-and g_i (w_re + w_im). The rotator has two stages. In the fetch cycle the
-operands are read from the register files and the sums of w are formed; the
-products are registered at the end of the next cycle; in the cycle after that
-the new entry u - rnd16(c' u + g w) is formed and written into the register
-file at its end. The rounding and the subtraction are one sum, since for any
-integer P, u - floor((P + 2^15) / 2^16) = floor((2^16 u - P + 2^15 - 1) / 2^16),
-so the rotated entry is bit for bit that of the model. After the rotation a_pq
-is set to zero, and the diagonal moves by t|b|, with a_pp down and a_qq up for
-x = d - a >= 0.
+cycle on five real multipliers. c' is at most 1 - 1/sqrt(2), which is 19,196
+in Q.16, so it enters as 15 bits unsigned and c' u takes two 15 x 24
+products. With g = g_r - j g_i, the complex product g w is formed exactly from
+three, (g_r - g_i) w_re (18 x 24 bits), g_r (w_im - w_re) and
+g_i (w_re + w_im) (17 x 25 bits each). The magnitude of sigma is at most
+about 2^16 / sqrt(2), so these products stay below 2^40 in absolute value and
+are kept in 41 bits. The two columns differ only in the sign of g_r (sigma_re for
+column p, -sigma_re for column q), while g_i is sigma_im for both. The
+rotator forms g_r once in the fetch cycle and uses it for both the common
+coefficient g_r - g_i and the difference product, so each part of the new
+entry is one sum for either column.
+
+The rotator has two stages. In the fetch cycle the operands are read from the
+register files, and g_r, g_r - g_i and the sums of w are formed. The products
+are registered at the end of the next cycle. In the cycle after that the new
+entry u - rnd16(c' u + g w) is formed, saturated to 16 bits for V or 24 bits
+for A, and written into the register file at the end of the cycle. The
+rounding and the subtraction are one sum, since for any integer P,
+u - floor((P + 2^15) / 2^16) = floor((2^16 u - P + 2^15 - 1) / 2^16), so the
+rotated entry is bit for bit that of the model. After the rotation a_pq is
+set to zero, and the diagonal moves by t\|b\|, with a_pp down and a_qq up
+for x = d - a >= 0.
 
 The angle unit (``fbc_jacobi_angle``) takes the pivot in the cycle it is read
 and gives the coefficients 10 cycles later, in a fixed sequence. It holds one
 pivot at a time: pivots come 12 cycles apart. The x square has a multiplier
-of its own, and two multiplier-adders serve every other product, each taking
-its operands from registers loaded in the cycle before. The steps are:
+of its own (15 x 15 bits), and two multiplier-adders serve every other
+product, each taking its operands from registers loaded in the cycle before.
+The first multiplies 18 x 18 bits and the second 17 x 18 bits. The steps are:
 
 #. x = d - a. x and b are normalized by one common shift to 16 bits.
-#. r = sqrt(x^2 + 4|b|^2) comes from a 96-entry table rounded up, and
-   h = 2 / (|x| + r) from a 64-entry table rounded down, so t = |b| h <= 1.
-#. t^2 = |b|^2 h^2 in Q.18, and c = 1 / sqrt(1 + t^2) is interpolated from a
-   65-entry table.
+#. r = sqrt(x^2 + 4\|b\|^2) comes from a 96-entry table rounded up, and
+   h = 2 / (\|x\| + r) from a 64-entry table rounded down, so t = \|b\| h <= 1.
+#. t^2 = \|b\|^2 h^2 in Q.18, and c = 1 / sqrt(1 + t^2) is interpolated from a
+   65-entry table. The table holds each entry less 2^17, in [-38391, 0], so
+   the interpolation gives c - 2^17.
 #. sigma = sign(x) b h c and c' = 1 - c are rounded to Q.16.
 
 The arithmetic is unchanged from the earlier engine, which took 18 cycles;
 the sequence is shorter by the rearrangements listed with the schedule below,
 each of which gives the same bits. Two facts of the formats keep it short.
-u = |x| + r lies in [2^15, 2^17) for every pivot that is not forced to the
-identity, since r >= |x| and r >= 2|b| and the largest root is 98,304, so
+u = \|x\| + r lies in [2^15, 2^17) for every pivot that is not forced to the
+identity, since r >= \|x\| and r >= 2\|b\| and the largest root is 98,304, so
 the exponent e of h is 15 or 16 and the reciprocal index is a two-way choice
 of bits of u. And h takes only the 64 values of its table, so a second table
 of the same index gives the top 17 bits of h^2 exactly.
 
-Because sigma is b h c and c^2 (1 + t^2) = 1 by construction, c^2 + |sigma|^2 = 1
-to the table interpolation (2e-5 at worst) and the final rounding. The table
-error only changes the angle, by up to about 1%. That leaves a residue of the
-pivot, which the next refresh removes, since each refresh continues from the
-stored V. If a_pq == 0 exactly, or b normalizes to zero, the coefficients are
-forced to zero and the diagonal is left unchanged.
+The cosine is carried as c - 2^17, which fits 17 bits signed, while c itself
+reaches 2^17. h c is formed as h (c - 2^17) with h 2^17 added, which is exact
+and keeps the second multiplier-adder at 17 x 18 bits, and c' is
+(1 - (c - 2^17)) / 2 with the low bit dropped.
+
+Because sigma is b h c and c^2 (1 + t^2) = 1 by construction,
+c^2 + \|sigma\|^2 = 1 to the table interpolation (2e-5 at worst) and the final
+rounding. The table error only changes the angle, by up to about 1%. That
+leaves a residue of the pivot, which the next refresh removes, since each
+refresh continues from the stored V. If a_pq == 0 exactly, or b normalizes to
+zero, the coefficients come out zero and the diagonal is left unchanged.
 
 Keeping V orthonormal
 ---------------------
@@ -133,12 +152,23 @@ walk. The engine corrects it with one first-order Bjorck step per pass,
 V <- V (I - E/2) with E = V^H V - I, restricted to one column pair of one side.
 The engine counts its passes modulo 12 from reset, apart from the 16-bit
 ``passes`` counter, and that count selects the side (bit 0) and the pair (the
-rest, in sweep order). The transform keeps columns p and q of that side from the stream,
-computes |v_p|^2, |v_q|^2 and v_p^H v_q (12 products) and corrects the two
-columns in place (16 products). When the sweep loads that eigenbasis in the
-next slot, the corrected columns take the place of the stored ones. The
-covariance is formed from V before the correction. An exact identity gives
-E = 0 and is left as it is.
+rest, in sweep order). The transform keeps columns p and q of that side from
+the stream, computes \|v_p\|^2, \|v_q\|^2 and v_p^H v_q (12 products) and
+corrects the two columns in place (16 products). When the sweep loads that
+eigenbasis in the next slot, the corrected columns take the place of the
+stored ones. The covariance is formed from V before the correction. An exact
+identity gives E = 0 and is left as it is.
+
+Each kept column is a ring of its four rows. The stream pushes the rows in,
+and the rings turn once a cycle for the Gram terms, every other cycle in the
+correction and after each odd word of the sweep's load of that side. The
+operands and the load therefore always read entry 0, and no row needs a read
+multiplexer. In the correction the unchanged entry u of a row stands at
+entry 3, and its corrected entry is written into entry 2 two cycles later.
+Both multiply-accumulators negate their products P and start the sum from
+2^16 u + 2^15 - 1, so by the identity used in the rotator the rounded sum is
+the corrected entry u - rnd16(P) itself, saturated to 16 bits. Every pass
+leaves row 0 at entry 0.
 
 .. list-table:: Model study (8 subbands x 600 refreshes, slowly changing coupling)
    :header-rows: 1
@@ -165,30 +195,30 @@ is captured at the end of cycle t+n and can be read in cycle t+n+1.
      - Work
    * - t
      - Pivot read: a_pp, a_qq and a_pq leave the register file into the angle
-       unit; x = d - a, its sign and the mask of |x|, |b_re| and |b_im| are
-       registered at 0
+       unit; x = d - a, its sign and the mask of \|x\|, \|b_re\| and
+       \|b_im\| are registered at 0
    * - t+1
      - Common shift (leading one of the mask) and normalization of x and b to
        16 bits
    * - t+2
      - The three squares x^2, b_re^2 and b_im^2
    * - t+3
-     - |b|^2 and q = x^2 + 4|b|^2; leading one of q and of |b|^2; root table
-       index and shifts
+     - \|b\|^2 and q = x^2 + 4\|b\|^2; leading one of q and of \|b\|^2;
+       root table index and shifts
    * - t+4
-     - r from the root table, u = |x| + r, and h and the top 17 bits of h^2
+     - r from the root table, u = \|x\| + r, and h and the top 17 bits of h^2
        from their tables, indexed by u
    * - t+5
-     - |b|^2 h^2 and |b|^2 h
+     - \|b\|^2 h^2 and \|b\|^2 h
    * - t+6
      - t^2 shifted and limited to Q.18; cosine table entry, its step and the
-       fraction; the diagonal step |b|^2 h is shifted and signed
+       fraction; the diagonal step \|b\|^2 h is shifted and signed
    * - t+7
-     - Diagonal written (a_pp down, a_qq up, a_pq zero); c = entry + step x
-       fraction / 2^12 (floor), as one product with 2^12 times the entry
-       added
+     - Diagonal written (a_pp down, a_qq up, a_pq zero); c - 2^17 = entry +
+       step x fraction / 2^12 (floor), as one product with 2^12 times the
+       entry added
    * - t+8
-     - h c / 2^12 and c' = 1 - c
+     - h c / 2^12, as h (c - 2^17) with h 2^17 added, and c' from c - 2^17
    * - t+9
      - sigma = round(+-b h c / 2^e) on both multiplier-adders, the rounding
        constant in the sum: for a negative x the product is formed with -b,
@@ -537,6 +567,89 @@ eigenbasis memories (512 cycles, both at once) and then asserts ``init_done``.
 The pair records reset to {0,1}. No refresh starts and no register-port access
 is answered before ``init_done``.
 
+Register files
+--------------
+
+The register files of the engine load through integrated clock gates
+(``fbc_clock_gate``) instead of a hold multiplexer per bit, 78 gates in all.
+Every gate takes the engine's ``test_enable``, which the top ties to
+``test_mode``, and forces its clock on in test mode. Only the pair records
+run on the ungated clock, since their ring turns every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register file
+     - Bits
+     - Clock gates
+     - Written from
+   * - Sweep diagonal, 4 entries per side
+     - 8 x 24
+     - one per entry
+     - the next A, or the diagonal step of p or q
+   * - Sweep upper entries, 6 per side
+     - 12 x 48
+     - one per entry
+     - the next A, or one bus that carries zero when the pivot is cleared and
+       the rotated entry otherwise
+   * - Sweep eigenvectors, 16 per side
+     - 32 x 32
+     - one per entry
+     - four buses, one per half of the rows and column parity, each with the
+       loaded word or the rotated entry
+   * - Transform G
+     - 16 x 32
+     - one per row
+     - the leakage read
+   * - Transform B, a shift register per row
+     - 16 x 36
+     - one per half of the rows
+     - the accumulators, one column at a time, and turning in the A phases
+   * - Transform kept columns p and q, rings of four rows
+     - 8 x 32
+     - two per column, one of them for entry 2
+     - the stream at entry 3, the correction at entry 2
+   * - Transform next A
+     - 384
+     - one per result slot (5)
+     - the accumulators
+   * - Transform block masks of G and B, correction coefficients
+     - 15, 17 and 64
+     - one each (4)
+     - the leakage read, the B results, the Gram terms
+   * - Weight queue
+     - 8 x 64
+     - one
+     - the sweep's row port, and turning on each sent word
+   * - Capture and write-data words of both eigenbasis memories
+     - 4 x 64
+     - one each
+     - the memories, the write-back, the identity, the register port
+   * - ``passes``, ``pass_cycles`` and the correction count
+     - 36
+     - one
+     - the end of a pass
+   * - Old pair record
+     - 6
+     - one
+     - the head of the pair-record ring
+
+The sweep shares its read ports where the schedule keeps their users apart.
+The diagonal has two read ports, addressed by the pivot read and, 7 cycles
+later, by the diagonal step. Pivots come every 12 cycles, so the two never
+meet. The upper entries have two read ports per side, each choosing one of
+six entries, followed by a choice of side. A pivot read takes the first port
+of its side. The rotator fetches a side's A 10 to 13 cycles after that side's
+pivot read and the side's next pivot comes 24 cycles after it, so in a pivot
+cycle the rotator reads only the other side's ports or V.
+
+The write buses are shared in the same way. A pivot is cleared 7 cycles after
+its read and rotated A entries are written 12 to 15 cycles after it, so a
+clear and an A write never fall in one cycle and the upper entries take both
+from one bus. A load of V and a rotator write can land in one cycle, but the
+load then writes row r + 2 while the rotator writes row r, so they never
+meet on the bus of one half of the rows.
+
 Verification and size
 ---------------------
 
@@ -584,48 +697,57 @@ apart or more, with the inputs valid only in the pivot read cycle, and the
 bench checks the diagonal step at t+7, the coefficients at t+10 and that they
 hold until the next ones. The current result is 12,001 checks passed.
 
-The synthesis at the slow corner, on the engine alone with its modules kept,
-counts the cells below, before and after the rework for the 24-cycle
-rotation. The angle unit grew by a third multiplier and two tables. The
-rotator lost two register stages. The rest paid for it: the pair records
-turn in a ring without hold multiplexers, the weight port is the head of the
-weight queue, each side's V has one row port that the rotator and the
-write-back share, and the multiply-accumulators start each sum from its
-rounding constant, which removes four 36-bit adders. In the whole block,
-synthesis counts 89,176 cells, against 90,206 before the rework.
+The engine was reworked for area after release 1.0, with the schedule and
+every result unchanged. The register files load through clock gates, the
+sweep shares its diagonal read ports, splits its upper-entry read ports by
+side and writes its entries from shared buses, the rotator and the angle
+unit take narrower operands, B is normalized without general saturation, the
+kept columns turn in rings, and the correction subtracts inside the
+multiply-accumulators.
 
-.. list-table:: Cells by module (slow corner, each module's own logic)
+The table gives the cells at commit d13cf56, from synthesis of the whole block
+at the slow corner with its modules kept, with each clock gate counted in the
+module that holds it. The release 1.0 column was counted on the engine
+synthesized alone. The same run as the new column counts 58,563 cells for the
+release 1.0 engine, with 8,248 in the angle unit and 11,014 in the rotator, so
+both of these shrank in the rework, although the table shows them larger. Flat,
+synthesis counts 76,884 cells for the whole block at d13cf56, against 89,176 in
+release 1.0, and the estimate meets 8.51 ns with 0.27 ns to spare.
+
+.. list-table:: Cells by module (slow corner, each module's own logic and clock gates)
    :header-rows: 1
 
    * - Module
-     - Before the rework
-     - Now
+     - Release 1.0
+     - d13cf56
    * - Transform, without its multiply-accumulators
-     - 13,108
      - 12,671
+     - 7,659
    * - Two multiply-accumulators
-     - 8,225
      - 8,058
+     - 8,840
    * - Angle unit
-     - 6,697
      - 7,676
+     - 8,144
    * - Rotator
-     - 10,042
      - 10,069
+     - 10,314
    * - Sweep, without angle unit and rotator
-     - 11,912
      - 11,843
+     - 8,296
    * - Control, memory ports and weights
-     - 5,929
      - 4,934
+     - 3,462
    * - Engine
-     - 55,913 (6,882 flip-flops)
      - 55,251 (6,401 flip-flops)
+     - 46,715 (6,393 flip-flops, 78 clock gates)
 
-The synthesis estimate meets 8.51 ns with 0.26 ns to spare in the whole
-block. That is still far above the 25,000 cells the engine may take. Most of
-the rest is in the multipliers (6 of 16 x 17 in the multiply-accumulators, 5
-of up to 17 x 25 in the rotator and three of up to 19 x 18 in the angle unit)
-and in the register files: the working V of both sides (1,024 bits), the
-working A of both sides and the next A (768 and 384 bits), G and B (512 and
-576 bits), the weight queue and the pair records.
+The plan allowed about 13,000 cells for the refresh engine, and the block's
+ceiling is 63,000 ("Size" in the specification), so the block is still 13,884
+cells over it. Most of the engine is in the multipliers and in the register
+files. The multipliers are six of 16 x 17 bits in the multiply-accumulators,
+five in the rotator (two of 15 x 24, one of 18 x 24 and two of 17 x 25) and
+three in the angle unit (15 x 15, 18 x 18 and 17 x 18). The register files hold
+the working V of both sides (1,024 bits), the working A of both sides and the
+next A (768 and 384 bits), G and B (512 and 576 bits), the weight queue and the
+pair records.
