@@ -355,83 +355,97 @@ module fbc_canceller #(
     assign bus_hist = mem_req && (mem_sel == 4'd10) && init_done && bus_hist_go;
     assign bus_path = mem_sel[1:0] - 2'd2;
 
-    // tap memory ports
+    // tap memory ports; memories j and 2+j are read at one address, every
+    // write lands at one address, and each lane's pair shares its write data
     reg        read_enable [0:3];
-    reg [7:0]  read_addr [0:3];
+    reg [7:0]  read_addr [0:1];
     reg        write_enable [0:3];
-    reg [7:0]  write_addr [0:3];
-    reg [31:0] write_data [0:3];
+    reg [7:0]  write_addr;
+    reg [31:0] write_data [0:1];
+    wire       clear_write;
+
+    assign clear_write = clear_pending && clear_go;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (p = 0; p < 4; p = p + 1) begin
                 read_enable[p] <= 1'b0;
-                read_addr[p] <= 8'd0;
                 write_enable[p] <= 1'b0;
-                write_addr[p] <= 8'd0;
-                write_data[p] <= 32'd0;
             end
         end else begin
             for (p = 0; p < 4; p = p + 1) begin
-
-                // port A
-                if (tap_read[p % 2]) begin
-                    read_enable[p] <= 1'b1;
-                    read_addr[p] <= (p % 2 == 1) ? {tap_subband[11:6], tap_d[3:2]} : {tap_subband[5:0], tap_d[1:0]};
-                end else if (bus_tap_read && (bus_path == p[1:0])) begin
-                    read_enable[p] <= 1'b1;
-                    read_addr[p] <= mem_addr[7:0];
-                end else begin
-                    read_enable[p] <= 1'b0;
-                    read_addr[p] <= mem_addr[7:0];
-                end
-
-                // port B
+                read_enable[p] <= tap_read[p % 2] || (bus_tap_read && (bus_path == p[1:0]));
                 if (!init_done) begin
                     write_enable[p] <= !init_count[8];
-                    write_addr[p] <= init_count[7:0];
-                    write_data[p] <= 32'd0;
                 end else if (update_write && (p[0] == u1_j)) begin
                     write_enable[p] <= 1'b1;
-                    write_addr[p] <= {u1_subband, u1_d};
-                    write_data[p] <= (p < 2) ? new0 : new1;
-                end else if (clear_pending && clear_go) begin
+                end else if (clear_write) begin
                     write_enable[p] <= 1'b1;
-                    write_addr[p] <= {clear_target, clear_d};
-                    write_data[p] <= 32'd0;
-                end else if (bus_tap_write && (bus_path == p[1:0])) begin
-                    write_enable[p] <= 1'b1;
-                    write_addr[p] <= mem_addr[7:0];
-                    write_data[p] <= mem_wdata[31:0];
                 end else begin
-                    write_enable[p] <= 1'b0;
-                    write_addr[p] <= mem_addr[7:0];
-                    write_data[p] <= mem_wdata[31:0];
+                    write_enable[p] <= bus_tap_write && (bus_path == p[1:0]);
                 end
             end
+        end
+    end
+
+    // port A
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_addr[0] <= 8'd0;
+            read_addr[1] <= 8'd0;
+        end else begin
+            read_addr[0] <= tap_read[0] ? {tap_subband[5:0], tap_d[1:0]} : mem_addr[7:0];
+            read_addr[1] <= tap_read[1] ? {tap_subband[11:6], tap_d[3:2]} : mem_addr[7:0];
+        end
+    end
+
+    // Port B. The schedule keeps LMS write-backs, tap clearing and register
+    // writes in separate slots, so one address and one word per lane serve all
+    // four memories.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_addr <= 8'd0;
+            write_data[0] <= 32'd0;
+            write_data[1] <= 32'd0;
+        end else if (!init_done) begin
+            write_addr <= init_count[7:0];
+            write_data[0] <= 32'd0;
+            write_data[1] <= 32'd0;
+        end else if (update_write) begin
+            write_addr <= {u1_subband, u1_d};
+            write_data[0] <= new0;
+            write_data[1] <= new1;
+        end else if (clear_write) begin
+            write_addr <= {clear_target, clear_d};
+            write_data[0] <= 32'd0;
+            write_data[1] <= 32'd0;
+        end else begin
+            write_addr <= mem_addr[7:0];
+            write_data[0] <= mem_wdata[31:0];
+            write_data[1] <= mem_wdata[31:0];
         end
     end
 
     assign taps0_read_enable = read_enable[0];
     assign taps0_read_addr = read_addr[0];
     assign taps0_write_enable = write_enable[0];
-    assign taps0_write_addr = write_addr[0];
+    assign taps0_write_addr = write_addr;
     assign taps0_wdata = write_data[0];
     assign taps1_read_enable = read_enable[1];
     assign taps1_read_addr = read_addr[1];
     assign taps1_write_enable = write_enable[1];
-    assign taps1_write_addr = write_addr[1];
-    assign taps1_wdata = write_data[1];
+    assign taps1_write_addr = write_addr;
+    assign taps1_wdata = write_data[0];
     assign taps2_read_enable = read_enable[2];
-    assign taps2_read_addr = read_addr[2];
+    assign taps2_read_addr = read_addr[0];
     assign taps2_write_enable = write_enable[2];
-    assign taps2_write_addr = write_addr[2];
-    assign taps2_wdata = write_data[2];
+    assign taps2_write_addr = write_addr;
+    assign taps2_wdata = write_data[1];
     assign taps3_read_enable = read_enable[3];
-    assign taps3_read_addr = read_addr[3];
+    assign taps3_read_addr = read_addr[1];
     assign taps3_write_enable = write_enable[3];
-    assign taps3_write_addr = write_addr[3];
-    assign taps3_wdata = write_data[3];
+    assign taps3_write_addr = write_addr;
+    assign taps3_wdata = write_data[1];
 
     // history pointers and port
     reg  [1:0] pointer [0:63];
