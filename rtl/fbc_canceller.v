@@ -254,18 +254,17 @@ module fbc_canceller #(
 
     // LMS update: shift, then add to the tap and saturate into the port register.
     // An LMS sum is a single product, below 2^31 in magnitude, so the low 32
-    // bits of the accumulator carry it whole.
-    wire [4:0]  shift;
-    wire [31:0] product0_re;
-    wire [31:0] product0_im;
-    wire [31:0] product1_re;
-    wire [31:0] product1_im;
+    // bits of the accumulator carry it whole. The shift is at least 13, so
+    // only bits 31 to 13 enter a shifter by LMS_SHIFT.
+    wire [18:0] product0_re;
+    wire [18:0] product0_im;
+    wire [18:0] product1_re;
+    wire [18:0] product1_im;
 
-    assign shift = 5'd13 + {1'b0, lms_shift};
-    assign product0_re = acc0_re[31:0];
-    assign product0_im = acc0_im[31:0];
-    assign product1_re = acc0_re[67:36];
-    assign product1_im = acc0_im[67:36];
+    assign product0_re = acc0_re[31:13];
+    assign product0_im = acc0_im[31:13];
+    assign product1_re = acc0_re[67:49];
+    assign product1_im = acc0_im[67:49];
 
     reg        u1_valid;
     reg        u1_write;
@@ -274,18 +273,15 @@ module fbc_canceller #(
     reg [5:0]  u1_subband;
     reg [19:0] u1_step [0:3];
 
-    // the shifted products fit 20 bits for every LMS_SHIFT
-    // verilator lint_off UNUSEDSIGNAL
-    wire [31:0] shifted0_re;
-    wire [31:0] shifted0_im;
-    wire [31:0] shifted1_re;
-    wire [31:0] shifted1_im;
-    // verilator lint_on UNUSEDSIGNAL
+    wire [19:0] shifted0_re;
+    wire [19:0] shifted0_im;
+    wire [19:0] shifted1_re;
+    wire [19:0] shifted1_im;
 
-    assign shifted0_re = $signed(product0_re) >>> shift;
-    assign shifted0_im = $signed(product0_im) >>> shift;
-    assign shifted1_re = $signed(product1_re) >>> shift;
-    assign shifted1_im = $signed(product1_im) >>> shift;
+    assign shifted0_re = $signed({product0_re[18], product0_re}) >>> lms_shift;
+    assign shifted0_im = $signed({product0_im[18], product0_im}) >>> lms_shift;
+    assign shifted1_re = $signed({product1_re[18], product1_re}) >>> lms_shift;
+    assign shifted1_im = $signed({product1_im[18], product1_im}) >>> lms_shift;
 
     // taps of the pair being updated: lane 0 writes tap j, lane 1 tap 2 + j
     wire [31:0] old0;
@@ -316,10 +312,10 @@ module fbc_canceller #(
             u1_j <= lms_j;
             u1_d <= lms_d;
             u1_subband <= lms_subband;
-            u1_step[0] <= shifted0_re[19:0];
-            u1_step[1] <= shifted0_im[19:0];
-            u1_step[2] <= shifted1_re[19:0];
-            u1_step[3] <= shifted1_im[19:0];
+            u1_step[0] <= shifted0_re;
+            u1_step[1] <= shifted0_im;
+            u1_step[2] <= shifted1_re;
+            u1_step[3] <= shifted1_im;
         end
     end
 
