@@ -10,6 +10,7 @@ module fbc_spatial #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 test_enable,
     output reg                  init_done,
 
     // weight memory
@@ -36,11 +37,11 @@ module fbc_spatial #(
     input  wire                 sp_op_delay,
     // verilator lint_on UNUSEDSIGNAL
     input  wire                 y_capture,
-    // at two lanes the spread outputs shift in every cycle
-    // verilator lint_off UNUSEDSIGNAL
     input  wire                 t_sum,
-    // verilator lint_on UNUSEDSIGNAL
+    // at two lanes the spread outputs arrive in antenna order
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [1:0]           t_antenna,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire [7:0]           t_probe,
     input  wire                 copy,
     input  wire                 wt_go,
@@ -129,12 +130,20 @@ module fbc_spatial #(
     end
 
     // received vector
-    reg [111:0] x_reg;
+    reg  [111:0] x_reg;
+    wire         x_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    fbc_clock_gate u_x_gate (
+        .clk         (clk),
+        .enable      (pop),
+        .test_enable (test_enable),
+        .gated_clk   (x_clk)
+    );
+
+    always @(posedge x_clk or negedge rst_n) begin
         if (!rst_n) begin
             x_reg <= 112'd0;
-        end else if (pop) begin
+        end else begin
             x_reg <= rxf_data;
         end
     end
@@ -196,10 +205,19 @@ module fbc_spatial #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    wire y_clk;
+
+    fbc_clock_gate u_y_gate (
+        .clk         (clk),
+        .enable      (y_capture),
+        .test_enable (test_enable),
+        .gated_clk   (y_clk)
+    );
+
+    always @(posedge y_clk or negedge rst_n) begin
         if (!rst_n) begin
             y <= 64'd0;
-        end else if (y_capture) begin
+        end else begin
             y[15:0] <= round_sat14(y0_re);
             y[31:16] <= round_sat14(y0_im);
             y[47:32] <= round_sat14(y1_re);
@@ -208,10 +226,19 @@ module fbc_spatial #(
     end
 
     // relayed streams for the spread and the history
-    always @(posedge clk or negedge rst_n) begin
+    wire z_clk;
+
+    fbc_clock_gate u_z_gate (
+        .clk         (clk),
+        .enable      (copy),
+        .test_enable (test_enable),
+        .gated_clk   (z_clk)
+    );
+
+    always @(posedge z_clk or negedge rst_n) begin
         if (!rst_n) begin
             z_tx <= 64'd0;
-        end else if (copy) begin
+        end else begin
             z_tx <= z;
         end
     end
@@ -246,47 +273,58 @@ module fbc_spatial #(
     assign t_next = {sat_shift14(sum_im), sat_shift14(sum_re)};
 
     integer a;
+    genvar  b;
 
     generate
         if (LANES == 2) begin : g_out_shift
-            reg [31:0] t_out [0:4];
+            reg  [31:0] t_out [0:3];
+            wire        t_clk;
 
-            // The four antennas come on consecutive cycles and are read only in
-            // the tx push cycle two cycles after the last, so a free-running
-            // shift register of five lines them up in its lower four places.
-            always @(posedge clk or negedge rst_n) begin
+            // The four antennas come on consecutive cycles, so they shift in
+            // and stand in antenna order until the next vector's first.
+            fbc_clock_gate u_t_gate (
+                .clk         (clk),
+                .enable      (t_sum),
+                .test_enable (test_enable),
+                .gated_clk   (t_clk)
+            );
+
+            always @(posedge t_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    for (a = 0; a < 5; a = a + 1) begin
+                    for (a = 0; a < 4; a = a + 1) begin
                         t_out[a] <= 32'd0;
                     end
                 end else begin
-                    for (a = 0; a < 4; a = a + 1) begin
+                    for (a = 0; a < 3; a = a + 1) begin
                         t_out[a] <= t_out[a+1];
                     end
-                    t_out[4] <= t_next;
+                    t_out[3] <= t_next;
                 end
             end
 
             assign txf_data = {t_out[3], t_out[2], t_out[1], t_out[0]};
         end else begin : g_out_select
-            reg [31:0] t_out [0:3];
+            for (b = 0; b < 4; b = b + 1) begin : g_antenna
+                reg  [31:0] t_out;
+                wire        t_clk;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    for (a = 0; a < 4; a = a + 1) begin
-                        t_out[a] <= 32'd0;
+                fbc_clock_gate u_t_gate (
+                    .clk         (clk),
+                    .enable      (t_sum && (t_antenna == b)),
+                    .test_enable (test_enable),
+                    .gated_clk   (t_clk)
+                );
+
+                always @(posedge t_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        t_out <= 32'd0;
+                    end else begin
+                        t_out <= t_next;
                     end
-                end else if (t_sum) begin
-                    case (t_antenna)
-                        2'd0: t_out[0] <= t_next;
-                        2'd1: t_out[1] <= t_next;
-                        2'd2: t_out[2] <= t_next;
-                        default: t_out[3] <= t_next;
-                    endcase
                 end
-            end
 
-            assign txf_data = {t_out[3], t_out[2], t_out[1], t_out[0]};
+                assign txf_data[32*b +: 32] = t_out;
+            end
         end
     endgenerate
 

@@ -653,6 +653,7 @@ module jijiga_fbc #(
     ) u_spatial (
         .clk               (core_clk_g),
         .rst_n             (core_rst_region_n[0]),
+        .test_enable       (test_mode),
         .init_done         (spatial_init_done),
         .weights_enable    (weights_enable),
         .weights_write     (weights_write),

@@ -20,6 +20,7 @@ list=$out/datapath.f
     echo rtl/fbc_sram_1p_256x64.v
     echo rtl/fbc_sram_1p_512x64.v
     echo rtl/fbc_sram_2p_256x32.v
+    echo rtl/fbc_clock_gate.v
     echo rtl/fbc_sched.v
     echo rtl/fbc_lanes.v
     echo rtl/fbc_spatial.v

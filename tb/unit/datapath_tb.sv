@@ -303,6 +303,7 @@ module datapath_tb;
     ) u_spatial (
         .clk               (core_clk_g),
         .rst_n             (core_rst_region_n[0]),
+        .test_enable       (1'b0),
         .init_done         (spatial_init_done),
         .weights_enable    (weights_enable),
         .weights_write     (weights_write),
