@@ -11,6 +11,7 @@ module fbc_canceller #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 test_enable,
     output reg                  init_done,
 
     // tap memories
@@ -212,18 +213,30 @@ module fbc_canceller #(
 
     generate
         if (LANES == 3) begin : g_r_held
-            reg [63:0] r_held;
-            reg        e_pending;
+            reg  [63:0] r_held;
+            reg         e_pending;
+            wire        r_clk;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    r_held <= 64'd0;
                     e_pending <= 1'b0;
                 end else begin
                     e_pending <= f_capture;
-                    if (f_capture) begin
-                        r_held <= r;
-                    end
+                end
+            end
+
+            fbc_clock_gate u_r_gate (
+                .clk         (clk),
+                .enable      (f_capture),
+                .test_enable (test_enable),
+                .gated_clk   (r_clk)
+            );
+
+            always @(posedge r_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    r_held <= 64'd0;
+                end else begin
+                    r_held <= r;
                 end
             end
 
@@ -235,20 +248,39 @@ module fbc_canceller #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    wire e_clk;
+    wire e_lms_clk;
+
+    fbc_clock_gate u_e_gate (
+        .clk         (clk),
+        .enable      (e_load),
+        .test_enable (test_enable),
+        .gated_clk   (e_clk)
+    );
+
+    always @(posedge e_clk or negedge rst_n) begin
         if (!rst_n) begin
             e <= 64'd0;
+        end else begin
+            e[15:0] <= sat_difference(y[15:0], residual[15:0]);
+            e[31:16] <= sat_difference(y[31:16], residual[31:16]);
+            e[47:32] <= sat_difference(y[47:32], residual[47:32]);
+            e[63:48] <= sat_difference(y[63:48], residual[63:48]);
+        end
+    end
+
+    fbc_clock_gate u_e_lms_gate (
+        .clk         (clk),
+        .enable      (copy),
+        .test_enable (test_enable),
+        .gated_clk   (e_lms_clk)
+    );
+
+    always @(posedge e_lms_clk or negedge rst_n) begin
+        if (!rst_n) begin
             e_lms <= 64'd0;
         end else begin
-            if (e_load) begin
-                e[15:0] <= sat_difference(y[15:0], residual[15:0]);
-                e[31:16] <= sat_difference(y[31:16], residual[31:16]);
-                e[47:32] <= sat_difference(y[47:32], residual[47:32]);
-                e[63:48] <= sat_difference(y[63:48], residual[63:48]);
-            end
-            if (copy) begin
-                e_lms <= e;
-            end
+            e_lms <= e;
         end
     end
 

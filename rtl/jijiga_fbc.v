@@ -710,6 +710,7 @@ module jijiga_fbc #(
     ) u_canceller (
         .clk                (core_clk_g),
         .rst_n              (core_rst_region_n[1]),
+        .test_enable        (test_mode),
         .init_done          (canceller_init_done),
         .taps0_read_enable  (taps0_read_enable),
         .taps0_read_addr    (taps0_read_addr),

@@ -360,6 +360,7 @@ module datapath_tb;
     ) u_canceller (
         .clk                (core_clk_g),
         .rst_n              (core_rst_region_n[1]),
+        .test_enable        (1'b0),
         .init_done          (canceller_init_done),
         .taps0_read_enable  (taps0_read_enable),
         .taps0_read_addr    (taps0_read_addr),
