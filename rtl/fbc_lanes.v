@@ -10,6 +10,7 @@ module fbc_lanes #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire                  test_enable,
 
     input  wire [LANES-1:0]      op_load,
     input  wire [LANES-1:0]      op_source,
@@ -172,23 +173,43 @@ module fbc_lanes #(
                     end
                 end
 
+                wire        sum0_clk;
+                wire        sum1_clk;
+
                 assign base_re = s2_clear ? 35'd0 : (s2_acc ? sum1_re : sum0_re);
                 assign base_im = s2_clear ? 35'd0 : (s2_acc ? sum1_im : sum0_im);
 
-                always @(posedge clk or negedge rst_n) begin
+                fbc_clock_gate u_sum0_gate (
+                    .clk         (clk),
+                    .enable      (s2_valid && !s2_acc),
+                    .test_enable (test_enable),
+                    .gated_clk   (sum0_clk)
+                );
+
+                fbc_clock_gate u_sum1_gate (
+                    .clk         (clk),
+                    .enable      (s2_valid && s2_acc),
+                    .test_enable (test_enable),
+                    .gated_clk   (sum1_clk)
+                );
+
+                always @(posedge sum0_clk or negedge rst_n) begin
                     if (!rst_n) begin
                         sum0_re <= 35'd0;
                         sum0_im <= 35'd0;
+                    end else begin
+                        sum0_re <= base_re + term_re;
+                        sum0_im <= base_im + term_im;
+                    end
+                end
+
+                always @(posedge sum1_clk or negedge rst_n) begin
+                    if (!rst_n) begin
                         sum1_re <= 35'd0;
                         sum1_im <= 35'd0;
-                    end else if (s2_valid) begin
-                        if (s2_acc) begin
-                            sum1_re <= base_re + term_re;
-                            sum1_im <= base_im + term_im;
-                        end else begin
-                            sum0_re <= base_re + term_re;
-                            sum0_im <= base_im + term_im;
-                        end
+                    end else begin
+                        sum1_re <= base_re + term_re;
+                        sum1_im <= base_im + term_im;
                     end
                 end
 
@@ -197,15 +218,23 @@ module fbc_lanes #(
             end else begin : g_one_sum
                 wire [34:0] base_re;
                 wire [34:0] base_im;
+                wire        sum0_clk;
 
                 assign base_re = s2_clear ? 35'd0 : sum0_re;
                 assign base_im = s2_clear ? 35'd0 : sum0_im;
 
-                always @(posedge clk or negedge rst_n) begin
+                fbc_clock_gate u_sum0_gate (
+                    .clk         (clk),
+                    .enable      (s2_valid),
+                    .test_enable (test_enable),
+                    .gated_clk   (sum0_clk)
+                );
+
+                always @(posedge sum0_clk or negedge rst_n) begin
                     if (!rst_n) begin
                         sum0_re <= 35'd0;
                         sum0_im <= 35'd0;
-                    end else if (s2_valid) begin
+                    end else begin
                         sum0_re <= base_re + term_re;
                         sum0_im <= base_im + term_im;
                     end

@@ -633,6 +633,7 @@ module jijiga_fbc #(
     ) u_lanes (
         .clk           (core_clk_g),
         .rst_n         (core_rst_region_n[1]),
+        .test_enable   (test_mode),
         .op_load       (lane_load),
         .op_source     (lane_source),
         .op_conj       (lane_conj),

@@ -283,6 +283,7 @@ module datapath_tb;
     ) u_lanes (
         .clk           (core_clk_g),
         .rst_n         (core_rst_region_n[1]),
+        .test_enable   (1'b0),
         .op_load       (lane_load),
         .op_source     (lane_source),
         .op_conj       (lane_conj),
