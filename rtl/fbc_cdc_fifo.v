@@ -49,6 +49,7 @@ module fbc_cdc_fifo #(
     ) u_read (
         .clk           (rd_clk),
         .rst_n         (rd_rst_n),
+        .test_enable   (test_enable),
         .valid         (rd_valid),
         .ready         (rd_ready),
         .data          (rd_data),

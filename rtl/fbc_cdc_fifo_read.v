@@ -8,6 +8,7 @@ module fbc_cdc_fifo_read #(
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_enable,
     output wire               valid,
     input  wire               ready,
     output reg  [WIDTH-1:0]   data,
@@ -97,10 +98,19 @@ module fbc_cdc_fifo_read #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire data_clk;
+
+    fbc_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             data <= {WIDTH{1'b0}};
-        end else if (load) begin
+        end else begin
             data <= entries[ptr[2:0]*WIDTH +: WIDTH];
         end
     end
