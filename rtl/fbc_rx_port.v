@@ -6,6 +6,7 @@
 module fbc_rx_port (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
     input  wire         rxs_valid,
     output reg          rxs_ready,
     input  wire         rxs_sof,
@@ -49,14 +50,23 @@ module fbc_rx_port (
     );
 
     // pin register
+    wire held_clk;
+
     assign take = rxs_valid & rxs_ready;
 
-    always @(posedge clk or negedge rst_n) begin
+    fbc_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (rxs_ready),
+        .test_enable (test_enable),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk or negedge rst_n) begin
         if (!rst_n) begin
             held_sof <= 1'b0;
             held_subband <= 6'd0;
             held_data <= 112'd0;
-        end else if (rxs_ready) begin
+        end else begin
             held_sof <= rxs_sof;
             held_subband <= rxs_subband;
             held_data <= rxs_data;

@@ -2,6 +2,7 @@
 module fbc_tx_port (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
     input  wire         fifo_valid,
     output wire         fifo_ready,
     input  wire         fifo_sof,
@@ -51,12 +52,21 @@ module fbc_tx_port (
     end
 
     // pin registers
-    always @(posedge clk or negedge rst_n) begin
+    wire pin_clk;
+
+    fbc_clock_gate u_pin_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clk   (pin_clk)
+    );
+
+    always @(posedge pin_clk or negedge rst_n) begin
         if (!rst_n) begin
             txs_sof <= 1'b0;
             txs_subband <= 6'd0;
             txs_data <= 128'd0;
-        end else if (load) begin
+        end else begin
             txs_sof <= fifo_sof;
             txs_subband <= fifo_subband;
             txs_data <= fifo_data;

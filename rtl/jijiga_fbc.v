@@ -209,6 +209,7 @@ module jijiga_fbc #(
     fbc_rx_port u_rx_port (
         .clk          (rx_clk_m),
         .rst_n        (rx_rst_sync_n),
+        .test_enable  (test_mode),
         .rxs_valid    (rxs_valid),
         .rxs_ready    (rxs_ready),
         .rxs_sof      (rxs_sof),
@@ -263,6 +264,7 @@ module jijiga_fbc #(
     fbc_tx_port u_tx_port (
         .clk          (tx_clk_m),
         .rst_n        (tx_rst_sync_n),
+        .test_enable  (test_mode),
         .fifo_valid   (txp_valid),
         .fifo_ready   (txp_ready),
         .fifo_sof     (txp_sof),

@@ -21,7 +21,7 @@ module ports_tb;
     wire          parked;
 
     fbc_rx_port u_rx (
-        .clk (clk), .rst_n (rst_n),
+        .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
         .rxs_valid (rxs_valid), .rxs_ready (rxs_ready), .rxs_sof (rxs_sof),
         .rxs_subband (rxs_subband), .rxs_data (rxs_data),
         .fifo_valid (fifo_valid), .fifo_ready (fifo_ready), .fifo_sof (fifo_sof),
@@ -43,7 +43,7 @@ module ports_tb;
     wire          idle;
 
     fbc_tx_port u_tx (
-        .clk (clk), .rst_n (rst_n),
+        .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
         .fifo_valid (tx_fifo_valid), .fifo_ready (tx_fifo_ready), .fifo_sof (tx_fifo_sof),
         .fifo_subband (tx_fifo_subband), .fifo_data (tx_fifo_data),
         .txs_valid (txs_valid), .txs_ready (txs_ready), .txs_sof (txs_sof),
