@@ -4,6 +4,7 @@
 // has an up flag as in the stream crossings. The cfg half answers "core
 // unavailable" itself when the core half stays down, is not ready or goes down.
 module fbc_cfg_cdc (
+    input  wire        test_enable,
     input  wire        cfg_clk,
     input  wire        cfg_rst_n,
     input  wire        req_valid,
@@ -102,14 +103,7 @@ module fbc_cfg_cdc (
             cfg_age <= 2'b00;
             cfg_wait <= 5'd0;
             request <= 1'b0;
-            held_write <= 1'b0;
-            held_addr <= 16'd0;
-            held_wdata <= 32'd0;
-            taken_status <= 8'd0;
-            taken_rdata <= 32'd0;
             resp_valid <= 1'b0;
-            resp_status <= 8'd0;
-            resp_rdata <= 32'd0;
         end else begin
             resp_valid <= 1'b0;
             if (cfg_flush) begin
@@ -119,16 +113,11 @@ module fbc_cfg_cdc (
                 IDLE: begin
                     if (req_valid && req_ready) begin
                         cfg_wait <= 5'd0;
-                        held_write <= req_write;
-                        held_addr <= req_addr;
-                        held_wdata <= req_wdata;
                         if (cfg_open) begin
                             request <= ~request;
                             cfg_state <= WAIT;
                         end else begin
                             resp_valid <= 1'b1;
-                            resp_status <= UNAVAILABLE;
-                            resp_rdata <= 32'd0;
                         end
                     end else if (req_valid && cfg_up) begin
                         cfg_wait <= cfg_wait + 5'd1;
@@ -140,12 +129,8 @@ module fbc_cfg_cdc (
                     cfg_age <= 2'b00;
                     if (!cfg_open) begin
                         resp_valid <= 1'b1;
-                        resp_status <= UNAVAILABLE;
-                        resp_rdata <= 32'd0;
                         cfg_state <= IDLE;
                     end else if (answer_sync == request) begin
-                        taken_status <= answer_status;
-                        taken_rdata <= answer_rdata;
                         cfg_state <= CHECK;
                     end
                 end
@@ -153,17 +138,83 @@ module fbc_cfg_cdc (
                     cfg_age <= {cfg_age[0], 1'b1};
                     if (!cfg_open) begin
                         resp_valid <= 1'b1;
-                        resp_status <= UNAVAILABLE;
-                        resp_rdata <= 32'd0;
                         cfg_state <= IDLE;
                     end else if (cfg_age[1]) begin
                         resp_valid <= 1'b1;
-                        resp_status <= taken_status;
-                        resp_rdata <= taken_rdata;
                         cfg_state <= IDLE;
                     end
                 end
             endcase
+        end
+    end
+
+    // cfg half: held request, taken answer and response, each on its own gated clock
+    wire held_load;
+    wire taken_load;
+    wire resp_unavailable;
+    wire resp_taken;
+    wire held_clk;
+    wire taken_clk;
+    wire resp_clk;
+
+    assign held_load = (cfg_state == IDLE) & req_valid & req_ready;
+    assign taken_load = (cfg_state == WAIT) & cfg_open & (answer_sync == request);
+    assign resp_unavailable = ((cfg_state == IDLE) & req_valid & req_ready | (cfg_state != IDLE)) & ~cfg_open;
+    assign resp_taken = (cfg_state != IDLE) & (cfg_state != WAIT) & cfg_open & cfg_age[1];
+
+    fbc_clock_gate u_held_gate (
+        .clk         (cfg_clk),
+        .enable      (held_load),
+        .test_enable (test_enable),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            held_write <= 1'b0;
+            held_addr <= 16'd0;
+            held_wdata <= 32'd0;
+        end else begin
+            held_write <= req_write;
+            held_addr <= req_addr;
+            held_wdata <= req_wdata;
+        end
+    end
+
+    fbc_clock_gate u_taken_gate (
+        .clk         (cfg_clk),
+        .enable      (taken_load),
+        .test_enable (test_enable),
+        .gated_clk   (taken_clk)
+    );
+
+    always @(posedge taken_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            taken_status <= 8'd0;
+            taken_rdata <= 32'd0;
+        end else begin
+            taken_status <= answer_status;
+            taken_rdata <= answer_rdata;
+        end
+    end
+
+    fbc_clock_gate u_resp_gate (
+        .clk         (cfg_clk),
+        .enable      (resp_unavailable | resp_taken),
+        .test_enable (test_enable),
+        .gated_clk   (resp_clk)
+    );
+
+    always @(posedge resp_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            resp_status <= 8'd0;
+            resp_rdata <= 32'd0;
+        end else if (resp_taken) begin
+            resp_status <= taken_status;
+            resp_rdata <= taken_rdata;
+        end else begin
+            resp_status <= UNAVAILABLE;
+            resp_rdata <= 32'd0;
         end
     end
 
@@ -200,11 +251,6 @@ module fbc_cfg_cdc (
             answer <= 1'b0;
             live <= 1'b0;
             reg_req <= 1'b0;
-            reg_write <= 1'b0;
-            reg_addr <= 16'd0;
-            reg_wdata <= 32'd0;
-            answer_status <= 8'd0;
-            answer_rdata <= 32'd0;
         end else begin
             if (core_flush) begin
                 answer <= 1'b0;
@@ -214,9 +260,6 @@ module fbc_cfg_cdc (
                 IDLE: begin
                     core_age <= 2'b00;
                     if (core_open && request_sync != answer) begin
-                        reg_write <= held_write;
-                        reg_addr <= held_addr;
-                        reg_wdata <= held_wdata;
                         core_state <= CHECK;
                     end
                 end
@@ -233,8 +276,6 @@ module fbc_cfg_cdc (
                 default: begin
                     if (reg_ack) begin
                         reg_req <= 1'b0;
-                        answer_status <= reg_status;
-                        answer_rdata <= reg_rdata;
                         if (live && !core_flush) begin
                             answer <= ~answer;
                         end
@@ -242,6 +283,51 @@ module fbc_cfg_cdc (
                     end
                 end
             endcase
+        end
+    end
+
+    // core half: request copy and answer, each on its own gated clock
+    wire request_load;
+    wire answer_load;
+    wire request_clk;
+    wire answer_clk;
+
+    assign request_load = (core_state == IDLE) & core_open & (request_sync != answer);
+    assign answer_load = (core_state != IDLE) & (core_state != CHECK) & reg_ack;
+
+    fbc_clock_gate u_request_gate (
+        .clk         (core_clk),
+        .enable      (request_load),
+        .test_enable (test_enable),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            reg_write <= 1'b0;
+            reg_addr <= 16'd0;
+            reg_wdata <= 32'd0;
+        end else begin
+            reg_write <= held_write;
+            reg_addr <= held_addr;
+            reg_wdata <= held_wdata;
+        end
+    end
+
+    fbc_clock_gate u_answer_gate (
+        .clk         (core_clk),
+        .enable      (answer_load),
+        .test_enable (test_enable),
+        .gated_clk   (answer_clk)
+    );
+
+    always @(posedge answer_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            answer_status <= 8'd0;
+            answer_rdata <= 32'd0;
+        end else begin
+            answer_status <= reg_status;
+            answer_rdata <= reg_rdata;
         end
     end
 

@@ -301,6 +301,7 @@ module jijiga_fbc #(
     fbc_cfg_cdc u_cfg_cdc (
         .cfg_clk     (cfg_clk_m),
         .cfg_rst_n   (cfg_rst_sync_n),
+        .test_enable (test_mode),
         .req_valid   (pkt_req_valid),
         .req_ready   (pkt_req_ready),
         .req_write   (pkt_req_write),

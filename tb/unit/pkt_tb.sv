@@ -65,7 +65,7 @@ module pkt_tb;
     );
 
     fbc_cfg_cdc u_cdc (
-        .cfg_clk (cfg_clk), .cfg_rst_n (cfg_rst_n),
+        .test_enable (1'b0), .cfg_clk (cfg_clk), .cfg_rst_n (cfg_rst_n),
         .req_valid (req_valid), .req_ready (req_ready), .req_write (req_write), .req_addr (req_addr),
         .req_wdata (req_wdata), .resp_valid (resp_valid), .resp_status (resp_status), .resp_rdata (resp_rdata),
         .core_clk (core_clk), .core_rst_n (core_rst_n), .core_ready (core_ready),
