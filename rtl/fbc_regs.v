@@ -6,6 +6,7 @@
 module fbc_regs (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
     input  wire        reg_req,
     input  wire        reg_write,
     input  wire [15:0] reg_addr,
@@ -105,80 +106,47 @@ module fbc_regs (
         endcase
     end
 
+    // request decode
+    wire idle_request;
+    wire register_hit;
+    wire config_write;
+    wire half_load;
+    wire half_skip;
+    wire memory_start;
+    wire memory_done;
+
+    assign idle_request = (state == IDLE) & reg_req;
+    assign register_hit = is_register & register_mapped;
+    assign config_write = idle_request & register_hit & reg_write;
+    assign half_load = idle_request & ~register_hit & window_mapped & reg_write & ~half & ~is_taps;
+    assign half_skip = reg_write & half & is_taps;
+    assign memory_start = idle_request & ~register_hit & window_mapped & ~half_load & ~half_skip;
+    assign memory_done = (state == MEMORY) & mem_ack;
+
     // request handling
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             reg_ack <= 1'b0;
-            reg_status <= DONE;
-            reg_rdata <= 32'd0;
             mem_req <= 1'b0;
             mem_write <= 1'b0;
-            mem_sel <= 4'd0;
-            mem_addr <= 11'd0;
-            mem_wdata <= 64'd0;
-            mem_half <= 1'b0;
-            held_half <= 32'd0;
-            refresh_enable <= 1'b1;
             refresh_once <= 1'b0;
-            lms_enable <= 1'b1;
-            tracker_enable <= 1'b1;
-            probe_level <= 8'd8;
-            probe_delay <= 4'd2;
-            track_shift <= 4'd6;
-            lms_shift <= 4'd8;
-            relay_gain <= 8'd64;
-            gain_limit <= 8'd200;
         end else begin
             reg_ack <= 1'b0;
             refresh_once <= 1'b0;
             case (state)
                 IDLE: begin
                     if (reg_req) begin
-                        reg_rdata <= 32'd0;
-                        reg_status <= DONE;
-                        if (is_register && register_mapped) begin
-                            reg_ack <= 1'b1;
-                            state <= ACKED;
-                            if (reg_write) begin
-                                case (reg_addr[11:0])
-                                    12'h001: begin
-                                        refresh_enable <= reg_wdata[0];
-                                        refresh_once <= reg_wdata[1];
-                                        lms_enable <= reg_wdata[2];
-                                        tracker_enable <= reg_wdata[3];
-                                    end
-                                    12'h003: probe_level <= reg_wdata[7:0];
-                                    12'h004: probe_delay <= reg_wdata[3:0];
-                                    12'h005: track_shift <= reg_wdata[3:0];
-                                    12'h006: lms_shift <= reg_wdata[3:0];
-                                    12'h007: relay_gain <= reg_wdata[7:0];
-                                    12'h00B: gain_limit <= reg_wdata[7:0];
-                                    default: begin
-                                    end
-                                endcase
-                            end else begin
-                                reg_rdata <= register_value;
-                            end
-                        end else if (!window_mapped) begin
-                            reg_status <= UNMAPPED;
-                            reg_ack <= 1'b1;
-                            state <= ACKED;
-                        end else if (reg_write && !half && !is_taps) begin
-                            held_half <= reg_wdata;
-                            reg_ack <= 1'b1;
-                            state <= ACKED;
-                        end else if (reg_write && half && is_taps) begin
-                            reg_ack <= 1'b1;
-                            state <= ACKED;
-                        end else begin
+                        if (memory_start) begin
                             mem_req <= 1'b1;
                             mem_write <= reg_write;
-                            mem_sel <= sel;
-                            mem_addr <= word;
-                            mem_wdata <= half ? {reg_wdata, held_half} : {32'd0, reg_wdata};
-                            mem_half <= half;
                             state <= MEMORY;
+                        end else begin
+                            reg_ack <= 1'b1;
+                            state <= ACKED;
+                        end
+                        if (config_write && (reg_addr[11:0] == 12'h001)) begin
+                            refresh_once <= reg_wdata[1];
                         end
                     end
                 end
@@ -186,7 +154,6 @@ module fbc_regs (
                     if (mem_ack) begin
                         mem_req <= 1'b0;
                         mem_write <= 1'b0;
-                        reg_rdata <= mem_half ? mem_rdata[63:32] : mem_rdata[31:0];
                         reg_ack <= 1'b1;
                         state <= ACKED;
                     end
@@ -197,6 +164,186 @@ module fbc_regs (
                     end
                 end
             endcase
+        end
+    end
+
+    // answer
+    wire answer_clk;
+
+    fbc_clock_gate u_answer_gate (
+        .clk         (clk),
+        .enable      (idle_request | memory_done),
+        .test_enable (test_enable),
+        .gated_clk   (answer_clk)
+    );
+
+    always @(posedge answer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reg_status <= DONE;
+            reg_rdata <= 32'd0;
+        end else if (state == MEMORY) begin
+            reg_rdata <= mem_half ? mem_rdata[63:32] : mem_rdata[31:0];
+        end else begin
+            reg_status <= (register_hit || window_mapped) ? DONE : UNMAPPED;
+            reg_rdata <= (register_hit && !reg_write) ? register_value : 32'd0;
+        end
+    end
+
+    // memory request fields and the held low half of a write
+    wire memory_clk;
+    wire half_clk;
+
+    fbc_clock_gate u_memory_gate (
+        .clk         (clk),
+        .enable      (memory_start),
+        .test_enable (test_enable),
+        .gated_clk   (memory_clk)
+    );
+
+    always @(posedge memory_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mem_sel <= 4'd0;
+            mem_addr <= 11'd0;
+            mem_wdata <= 64'd0;
+            mem_half <= 1'b0;
+        end else begin
+            mem_sel <= sel;
+            mem_addr <= word;
+            mem_wdata <= half ? {reg_wdata, held_half} : {32'd0, reg_wdata};
+            mem_half <= half;
+        end
+    end
+
+    fbc_clock_gate u_half_gate (
+        .clk         (clk),
+        .enable      (half_load),
+        .test_enable (test_enable),
+        .gated_clk   (half_clk)
+    );
+
+    always @(posedge half_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_half <= 32'd0;
+        end else begin
+            held_half <= reg_wdata;
+        end
+    end
+
+    // settings, each word on its own gated clock
+    wire enables_clk;
+    wire probe_level_clk;
+    wire probe_delay_clk;
+    wire track_shift_clk;
+    wire lms_shift_clk;
+    wire relay_gain_clk;
+    wire gain_limit_clk;
+
+    fbc_clock_gate u_enables_gate (
+        .clk         (clk),
+        .enable      (config_write && (reg_addr[11:0] == 12'h001)),
+        .test_enable (test_enable),
+        .gated_clk   (enables_clk)
+    );
+
+    always @(posedge enables_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refresh_enable <= 1'b1;
+            lms_enable <= 1'b1;
+            tracker_enable <= 1'b1;
+        end else begin
+            refresh_enable <= reg_wdata[0];
+            lms_enable <= reg_wdata[2];
+            tracker_enable <= reg_wdata[3];
+        end
+    end
+
+    fbc_clock_gate u_probe_level_gate (
+        .clk         (clk),
+        .enable      (config_write && (reg_addr[11:0] == 12'h003)),
+        .test_enable (test_enable),
+        .gated_clk   (probe_level_clk)
+    );
+
+    always @(posedge probe_level_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            probe_level <= 8'd8;
+        end else begin
+            probe_level <= reg_wdata[7:0];
+        end
+    end
+
+    fbc_clock_gate u_probe_delay_gate (
+        .clk         (clk),
+        .enable      (config_write && (reg_addr[11:0] == 12'h004)),
+        .test_enable (test_enable),
+        .gated_clk   (probe_delay_clk)
+    );
+
+    always @(posedge probe_delay_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            probe_delay <= 4'd2;
+        end else begin
+            probe_delay <= reg_wdata[3:0];
+        end
+    end
+
+    fbc_clock_gate u_track_shift_gate (
+        .clk         (clk),
+        .enable      (config_write && (reg_addr[11:0] == 12'h005)),
+        .test_enable (test_enable),
+        .gated_clk   (track_shift_clk)
+    );
+
+    always @(posedge track_shift_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            track_shift <= 4'd6;
+        end else begin
+            track_shift <= reg_wdata[3:0];
+        end
+    end
+
+    fbc_clock_gate u_lms_shift_gate (
+        .clk         (clk),
+        .enable      (config_write && (reg_addr[11:0] == 12'h006)),
+        .test_enable (test_enable),
+        .gated_clk   (lms_shift_clk)
+    );
+
+    always @(posedge lms_shift_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lms_shift <= 4'd8;
+        end else begin
+            lms_shift <= reg_wdata[3:0];
+        end
+    end
+
+    fbc_clock_gate u_relay_gain_gate (
+        .clk         (clk),
+        .enable      (config_write && (reg_addr[11:0] == 12'h007)),
+        .test_enable (test_enable),
+        .gated_clk   (relay_gain_clk)
+    );
+
+    always @(posedge relay_gain_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            relay_gain <= 8'd64;
+        end else begin
+            relay_gain <= reg_wdata[7:0];
+        end
+    end
+
+    fbc_clock_gate u_gain_limit_gate (
+        .clk         (clk),
+        .enable      (config_write && (reg_addr[11:0] == 12'h00B)),
+        .test_enable (test_enable),
+        .gated_clk   (gain_limit_clk)
+    );
+
+    always @(posedge gain_limit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_limit <= 8'd200;
+        end else begin
+            gain_limit <= reg_wdata[7:0];
         end
     end
 

@@ -325,6 +325,7 @@ module jijiga_fbc #(
     fbc_regs u_regs (
         .clk            (core_clk_g),
         .rst_n          (core_rst_region_n[0]),
+        .test_enable    (test_mode),
         .reg_req        (reg_req),
         .reg_write      (reg_write),
         .reg_addr       (reg_addr),

@@ -74,7 +74,7 @@ module pkt_tb;
     );
 
     fbc_regs u_regs (
-        .clk (core_clk), .rst_n (core_rst_n),
+        .clk (core_clk), .rst_n (core_rst_n), .test_enable (1'b0),
         .reg_req (reg_req), .reg_write (reg_write), .reg_addr (reg_addr), .reg_wdata (reg_wdata),
         .reg_ack (reg_ack), .reg_status (reg_status), .reg_rdata (reg_rdata),
         .refresh_enable (refresh_enable), .refresh_once (refresh_once), .lms_enable (lms_enable),
