@@ -5,6 +5,7 @@
 module fbc_pkt_port (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
     input  wire        pkt_in_valid,
     output reg         pkt_in_ready,
     input  wire [7:0]  pkt_in_data,
@@ -73,12 +74,7 @@ module fbc_pkt_port (
             req_valid <= 1'b0;
             is_write <= 1'b0;
             remaining <= 3'd0;
-            argument <= 48'd0;
-            code <= 8'd0;
-            status <= 8'd0;
-            rdata <= 32'd0;
             index <= 3'd0;
-            length <= 3'd0;
         end else begin
             case (state)
                 COMMAND: begin
@@ -95,16 +91,12 @@ module fbc_pkt_port (
                             state <= ARGUMENT;
                         end else begin
                             pkt_in_ready <= 1'b0;
-                            code <= BAD_CODE;
-                            status <= 8'h01;
-                            length <= 3'd2;
                             state <= RESPONSE;
                         end
                     end
                 end
                 ARGUMENT: begin
                     if (take) begin
-                        argument <= {argument[39:0], pkt_in_data};
                         remaining <= remaining - 3'd1;
                         if (remaining == 3'd1) begin
                             pkt_in_ready <= 1'b0;
@@ -121,10 +113,6 @@ module fbc_pkt_port (
                 end
                 ANSWER: begin
                     if (resp_valid) begin
-                        code <= is_write ? 8'h77 : 8'h72;
-                        status <= resp_status;
-                        rdata <= resp_rdata;
-                        length <= is_write ? 3'd2 : 3'd6;
                         state <= RESPONSE;
                     end
                 end
@@ -142,6 +130,60 @@ module fbc_pkt_port (
                     end
                 end
             endcase
+        end
+    end
+
+    // argument bytes
+    wire argument_clk;
+
+    fbc_clock_gate u_argument_gate (
+        .clk         (clk),
+        .enable      ((state == ARGUMENT) & take),
+        .test_enable (test_enable),
+        .gated_clk   (argument_clk)
+    );
+
+    always @(posedge argument_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            argument <= 48'd0;
+        end else begin
+            argument <= {argument[39:0], pkt_in_data};
+        end
+    end
+
+    // Response fields, taken for a bad code or an answer. A bad code sends
+    // two bytes only, so the read data may take the bus's value then.
+    wire bad_code;
+    wire answer;
+    wire response_clk;
+
+    assign bad_code = (state == COMMAND) & take & (pkt_in_data != WRITE_CODE) & (pkt_in_data != READ_CODE);
+    assign answer = (state == ANSWER) & resp_valid;
+
+    fbc_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (bad_code | answer),
+        .test_enable (test_enable),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code <= 8'd0;
+            status <= 8'd0;
+            rdata <= 32'd0;
+            length <= 3'd0;
+        end else begin
+            rdata <= resp_rdata;
+            if (answer) begin
+                code <= is_write ? 8'h77 : 8'h72;
+                status <= resp_status;
+                length <= is_write ? 3'd2 : 3'd6;
+            end else begin
+                code <= BAD_CODE;
+                status <= 8'h01;
+                length <= 3'd2;
+            end
         end
     end
 

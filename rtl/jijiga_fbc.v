@@ -282,6 +282,7 @@ module jijiga_fbc #(
     fbc_pkt_port u_pkt_port (
         .clk           (cfg_clk_m),
         .rst_n         (cfg_rst_sync_n),
+        .test_enable   (test_mode),
         .pkt_in_valid  (pkt_in_valid),
         .pkt_in_ready  (pkt_in_ready),
         .pkt_in_data   (pkt_in_data),

@@ -57,7 +57,7 @@ module pkt_tb;
     logic [63:0] mem_rdata = 64'd0;
 
     fbc_pkt_port u_pkt (
-        .clk (cfg_clk), .rst_n (cfg_rst_n),
+        .clk (cfg_clk), .rst_n (cfg_rst_n), .test_enable (1'b0),
         .pkt_in_valid (pkt_in_valid), .pkt_in_ready (pkt_in_ready), .pkt_in_data (pkt_in_data),
         .pkt_out_valid (pkt_out_valid), .pkt_out_ready (pkt_out_ready), .pkt_out_data (pkt_out_data),
         .req_valid (req_valid), .req_ready (req_ready), .req_write (req_write), .req_addr (req_addr),
