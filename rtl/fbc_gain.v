@@ -8,6 +8,7 @@
 module fbc_gain (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     input  wire         gain_event,
     input  wire         gain_vector,
@@ -19,7 +20,7 @@ module fbc_gain (
     input  wire [7:0]   relay_gain,
     input  wire [7:0]   gain_limit,
 
-    output reg  [63:0]  z,
+    output wire [63:0]  z,
     output reg  [7:0]   rf_gain,
     output reg          rf_gain_valid
 );
@@ -87,7 +88,6 @@ module fbc_gain (
             m2_valid <= 1'b0;
             m2_part <= 2'd0;
             m2_z <= 16'd0;
-            z <= 64'd0;
         end else begin
             m1_valid <= multiply;
             m1_part <= current_part;
@@ -101,16 +101,35 @@ module fbc_gain (
             end else begin
                 m2_z <= m1_product[21:6];
             end
-            if (m2_valid) begin
-                case (m2_part)
-                    2'd0: z[15:0] <= m2_z;
-                    2'd1: z[31:16] <= m2_z;
-                    2'd2: z[47:32] <= m2_z;
-                    default: z[63:48] <= m2_z;
-                endcase
-            end
         end
     end
+
+    // z parts, each on its own gated clock
+    genvar n;
+
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : g_part
+            reg  [15:0] z_part;
+            wire        part_clk;
+
+            fbc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (m2_valid && (m2_part == n)),
+                .test_enable (test_enable),
+                .gated_clk   (part_clk)
+            );
+
+            always @(posedge part_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    z_part <= 16'd0;
+                end else begin
+                    z_part <= m2_z;
+                end
+            end
+
+            assign z[16*n +: 16] = z_part;
+        end
+    endgenerate
 
     // frame sums; a frame ends after subband 63, at the next frame start or at a close-out
     reg  [25:0] residual_sum;

@@ -828,6 +828,7 @@ module jijiga_fbc #(
     fbc_gain u_gain (
         .clk           (core_clk_g),
         .rst_n         (core_rst_region_n[3]),
+        .test_enable   (test_mode),
         .gain_event    (gain_event),
         .gain_vector   (gain_vector),
         .gain_sof      (gain_sof),

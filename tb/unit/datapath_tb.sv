@@ -473,6 +473,7 @@ module datapath_tb;
     fbc_gain u_gain (
         .clk           (core_clk_g),
         .rst_n         (core_rst_region_n[3]),
+        .test_enable   (1'b0),
         .gain_event    (gain_event),
         .gain_vector   (gain_vector),
         .gain_sof      (gain_sof),
