@@ -145,24 +145,22 @@ module fbc_gain (
     assign residual_base = early_emit ? 26'd0 : residual_sum;
     assign leak_base = early_emit ? 26'd0 : leak_sum;
 
-    // bit lengths of the frame's sums, taken as the frame ends
+    // Bit lengths of the frame's sums, taken as the frame ends. The residual
+    // sum takes one adder for every part, because its base is the old sum
+    // whenever no early end clears it.
     wire        last_emit;
-    wire [25:0] residual_last;
-    wire [5:0]  early_bits;
-    wire [5:0]  last_bits;
+    wire [25:0] residual_next;
+    wire [25:0] residual_frame;
 
     assign last_emit = !(gain_event && (gain_vector || early_emit)) && active && (part == 2'd3) && last_pending;
-    assign residual_last = residual_sum + {10'd0, magnitude};
-    assign early_bits = {1'b0, bit_length(leak_sum)} + {1'b0, bit_length(residual_sum)};
-    assign last_bits = {1'b0, bit_length(leak_sum)} + {1'b0, bit_length(residual_last)};
+    assign residual_next = residual_base + {10'd0, magnitude};
+    assign residual_frame = last_emit ? residual_next : residual_sum;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_bits <= 6'd0;
-        end else if (last_emit) begin
-            frame_bits <= last_bits;
-        end else if (early_emit) begin
-            frame_bits <= early_bits;
+        end else if (last_emit || early_emit) begin
+            frame_bits <= {1'b0, bit_length(leak_sum)} + {1'b0, bit_length(residual_frame)};
         end
     end
 
@@ -179,7 +177,7 @@ module fbc_gain (
                 emit <= 1'b1;
             end
             if (gain_event && gain_vector) begin
-                residual_sum <= residual_base + {10'd0, magnitude};
+                residual_sum <= residual_next;
                 leak_sum <= leak_base + {7'd0, leak_level};
                 count <= (early_emit ? 7'd0 : count) + 7'd1;
                 last_pending <= gain_last;
@@ -195,7 +193,7 @@ module fbc_gain (
                     count <= 7'd0;
                     last_pending <= 1'b0;
                 end else begin
-                    residual_sum <= residual_last;
+                    residual_sum <= residual_next;
                 end
             end
         end
