@@ -45,11 +45,11 @@ module fbc_gain (
 
     wire [1:0]  current_part;
     wire [15:0] value;
-    wire [15:0] magnitude;
+    wire [15:0] folded;
 
     assign current_part = gain_event ? 2'd0 : part;
     assign value = e[16*current_part +: 16];
-    assign magnitude = value[15] ? -value : value;
+    assign folded = value ^ {16{value[15]}};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -147,13 +147,14 @@ module fbc_gain (
 
     // Bit lengths of the frame's sums, taken as the frame ends. The residual
     // sum takes one adder for every part, because its base is the old sum
-    // whenever no early end clears it.
+    // whenever no early end clears it, and |v| enters it as the inverted
+    // bits of a negative v with a carry in.
     wire        last_emit;
     wire [25:0] residual_next;
     wire [25:0] residual_frame;
 
     assign last_emit = !(gain_event && (gain_vector || early_emit)) && active && (part == 2'd3) && last_pending;
-    assign residual_next = residual_base + {10'd0, magnitude};
+    assign residual_next = residual_base + {10'd0, folded} + {25'd0, value[15]};
     assign residual_frame = last_emit ? residual_next : residual_sum;
 
     always @(posedge clk or negedge rst_n) begin
