@@ -10,6 +10,7 @@
 module fbc_tracker (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
     output reg          init_done,
 
     // leakage memories
@@ -258,15 +259,36 @@ module fbc_tracker (
     assign magnitude_im = diagonal_im[15] ? -diagonal_im : diagonal_im;
     assign level_next = ((q5_antenna == 2'd0) ? 19'd0 : level_sum) + {3'd0, magnitude_re} + {3'd0, magnitude_im};
 
-    always @(posedge clk or negedge rst_n) begin
+    wire level_clk;
+    wire leak_level_clk;
+
+    fbc_clock_gate u_level_gate (
+        .clk         (clk),
+        .enable      (diagonal),
+        .test_enable (test_enable),
+        .gated_clk   (level_clk)
+    );
+
+    always @(posedge level_clk or negedge rst_n) begin
         if (!rst_n) begin
             level_sum <= 19'd0;
-            leak_level <= 19'd0;
-        end else if (diagonal) begin
+        end else begin
             level_sum <= level_next;
-            if (q5_antenna == 2'd3) begin
-                leak_level <= level_next;
-            end
+        end
+    end
+
+    fbc_clock_gate u_leak_level_gate (
+        .clk         (clk),
+        .enable      (diagonal && (q5_antenna == 2'd3)),
+        .test_enable (test_enable),
+        .gated_clk   (leak_level_clk)
+    );
+
+    always @(posedge leak_level_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            leak_level <= 19'd0;
+        end else begin
+            leak_level <= level_next;
         end
     end
 

@@ -791,6 +791,7 @@ module jijiga_fbc #(
     fbc_tracker u_tracker (
         .clk              (core_clk_g),
         .rst_n            (core_rst_region_n[2]),
+        .test_enable      (test_mode),
         .init_done        (tracker_init_done),
         .leak0_enable     (leak0_enable),
         .leak0_write      (leak0_write),

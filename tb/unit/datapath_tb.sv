@@ -436,6 +436,7 @@ module datapath_tb;
     fbc_tracker u_tracker (
         .clk              (core_clk_g),
         .rst_n            (core_rst_region_n[2]),
+        .test_enable      (1'b0),
         .init_done        (tracker_init_done),
         .leak0_enable     (leak0_enable),
         .leak0_write      (leak0_write),
