@@ -242,22 +242,23 @@ module fbc_tracker (
     endgenerate
 
     // diagonal magnitude |re G'[a][a]| + |im G'[a][a]| summed over the four rows;
-    // rows 0 and 1 find it in leak0, rows 2 and 3 in leak1
+    // rows 0 and 1 find it in leak0, rows 2 and 3 in leak1. A negative part
+    // enters the sum as its inverted bits and a carry.
     reg  [63:0] write_data;
     reg  [18:0] level_sum;
     wire [15:0] diagonal_re;
     wire [15:0] diagonal_im;
-    wire [15:0] magnitude_re;
-    wire [15:0] magnitude_im;
+    wire [15:0] folded_re;
+    wire [15:0] folded_im;
     wire [18:0] level_next;
     wire        diagonal;
 
     assign diagonal = q5_valid && (q5_second == q5_antenna[1]);
     assign diagonal_re = q5_antenna[0] ? write_data[47:32] : write_data[15:0];
     assign diagonal_im = q5_antenna[0] ? write_data[63:48] : write_data[31:16];
-    assign magnitude_re = diagonal_re[15] ? -diagonal_re : diagonal_re;
-    assign magnitude_im = diagonal_im[15] ? -diagonal_im : diagonal_im;
-    assign level_next = ((q5_antenna == 2'd0) ? 19'd0 : level_sum) + {3'd0, magnitude_re} + {3'd0, magnitude_im};
+    assign folded_re = diagonal_re ^ {16{diagonal_re[15]}};
+    assign folded_im = diagonal_im ^ {16{diagonal_im[15]}};
+    assign level_next = ((q5_antenna == 2'd0) ? 19'd0 : level_sum) + {3'd0, folded_re} + {3'd0, folded_im} + {18'd0, diagonal_re[15]} + {18'd0, diagonal_im[15]};
 
     wire level_clk;
     wire leak_level_clk;
