@@ -37,14 +37,17 @@ module fbc_lanes #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
 
             // operand registers, with the factor sums of the three-product form
-            // a*b:       re = br (ar + ai) - ai (br + bi), im = br (ar + ai) + ar (bi - br)
+            // a*b:       re = br (ar + ai) - ai (br + bi), im = br (ar + ai) - ar (br - bi)
             // a*conj(b): re = br (ar + ai) - ai (br - bi), im = br (ar + ai) - ar (br + bi)
+            // so conjugation only swaps the two sums of b
             wire [31:0] next_a;
             wire [31:0] next_b;
             wire [16:0] wide_ar;
             wire [16:0] wide_ai;
             wire [16:0] wide_br;
             wire [16:0] wide_bi;
+            wire [16:0] b_plus;
+            wire [16:0] b_minus;
 
             assign next_a = op_source[lane] ? canceller_a[32*lane +: 32] : spatial_a[32*lane +: 32];
             assign next_b = op_source[lane] ? canceller_b[32*lane +: 32] : spatial_b[32*lane +: 32];
@@ -52,9 +55,10 @@ module fbc_lanes #(
             assign wide_ai = {next_a[31], next_a[31:16]};
             assign wide_br = {next_b[15], next_b[15:0]};
             assign wide_bi = {next_b[31], next_b[31:16]};
+            assign b_plus = wide_br + wide_bi;
+            assign b_minus = wide_br - wide_bi;
 
             reg               op_valid;
-            reg               op_conj_q;
             reg               op_clear_q;
             reg signed [15:0] a_re;
             reg signed [15:0] a_im;
@@ -66,7 +70,6 @@ module fbc_lanes #(
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     op_valid <= 1'b0;
-                    op_conj_q <= 1'b0;
                     op_clear_q <= 1'b0;
                     a_re <= 16'sd0;
                     a_im <= 16'sd0;
@@ -76,25 +79,23 @@ module fbc_lanes #(
                     b_third <= 17'sd0;
                 end else begin
                     op_valid <= op_load[lane];
-                    op_conj_q <= op_conj[lane];
                     op_clear_q <= op_clear[lane];
                     a_re <= next_a[15:0];
                     a_im <= next_a[31:16];
                     b_re <= next_b[15:0];
                     a_sum <= wide_ar + wide_ai;
                     if (op_conj[lane]) begin
-                        b_second <= wide_br - wide_bi;
-                        b_third <= wide_br + wide_bi;
+                        b_second <= b_minus;
+                        b_third <= b_plus;
                     end else begin
-                        b_second <= wide_br + wide_bi;
-                        b_third <= wide_bi - wide_br;
+                        b_second <= b_plus;
+                        b_third <= b_minus;
                     end
                 end
             end
 
             // stage 1: the three real products
             reg               s1_valid;
-            reg               s1_conj;
             reg               s1_clear;
             reg signed [32:0] product_first;
             reg signed [32:0] product_second;
@@ -103,14 +104,12 @@ module fbc_lanes #(
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     s1_valid <= 1'b0;
-                    s1_conj <= 1'b0;
                     s1_clear <= 1'b0;
                     product_first <= 33'sd0;
                     product_second <= 33'sd0;
                     product_third <= 33'sd0;
                 end else begin
                     s1_valid <= op_valid;
-                    s1_conj <= op_conj_q;
                     s1_clear <= op_clear_q;
                     product_first <= a_sum * b_re;
                     product_second <= b_second * a_im;
@@ -134,11 +133,7 @@ module fbc_lanes #(
                     s2_valid <= s1_valid;
                     s2_clear <= s1_clear;
                     s2_re <= product_first - product_second;
-                    if (s1_conj) begin
-                        s2_im <= product_first - product_third;
-                    end else begin
-                        s2_im <= product_first + product_third;
-                    end
+                    s2_im <= product_first - product_third;
                 end
             end
 
