@@ -10,6 +10,7 @@ module fbc_sched #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             test_enable,
     input  wire             init_all_done,
 
     // rx crossing
@@ -172,7 +173,8 @@ module fbc_sched #(
     reg       st_lms    [0:2];
     reg       st_trk    [0:2];
     reg       st_txdown [0:2];
-    reg [7:0] st_probe  [0:2];
+    reg [7:0] st0_probe;
+    reg [7:0] st_probe  [1:2];
     reg [6:0] offset    [0:2];
 
     always @(*) begin
@@ -278,8 +280,17 @@ module fbc_sched #(
         end
     end
 
-    // stage shift
-    always @(posedge clk or negedge rst_n) begin
+    // stage shift, on a clock gated to the interval boundary
+    wire stage_clk;
+
+    fbc_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (boundary),
+        .test_enable (test_enable),
+        .gated_clk   (stage_clk)
+    );
+
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (k = 0; k < 3; k = k + 1) begin
                 st_valid[k] <= 1'b0;
@@ -289,8 +300,36 @@ module fbc_sched #(
                 st_lms[k] <= 1'b0;
                 st_trk[k] <= 1'b0;
                 st_txdown[k] <= 1'b0;
+            end
+            for (k = 1; k < 3; k = k + 1) begin
                 st_probe[k] <= 8'd0;
             end
+        end else begin
+            for (k = 1; k < 3; k = k + 1) begin
+                st_valid[k] <= st_valid[k-1];
+                st_close[k] <= st_close[k-1];
+                st_sof[k] <= st_sof[k-1];
+                st_sub[k] <= st_sub[k-1];
+                st_lms[k] <= st_lms[k-1];
+                st_trk[k] <= st_trk[k-1];
+                st_txdown[k] <= st_txdown[k-1];
+            end
+            st_probe[1] <= st0_probe;
+            st_probe[2] <= st_probe[1];
+            st_valid[0] <= pop;
+            st_close[0] <= close_pending;
+            st_sof[0] <= rxf_sof;
+            st_sub[0] <= rxf_subband;
+            st_lms[0] <= lms_enable && !txf_peer_down;
+            st_trk[0] <= tracker_enable && !txf_peer_down;
+            st_txdown[0] <= txf_peer_down;
+        end
+    end
+
+    // frame counter and probe bits: own frame at offset 0, delayed frame at offset 1
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            st0_probe <= 8'd0;
             frame <= 10'd0;
             st0_frame <= 10'd0;
             st0_frame_delayed <= 10'd0;
@@ -298,23 +337,6 @@ module fbc_sched #(
             frame_open <= 1'b0;
         end else begin
             if (boundary) begin
-                for (k = 1; k < 3; k = k + 1) begin
-                    st_valid[k] <= st_valid[k-1];
-                    st_close[k] <= st_close[k-1];
-                    st_sof[k] <= st_sof[k-1];
-                    st_sub[k] <= st_sub[k-1];
-                    st_lms[k] <= st_lms[k-1];
-                    st_trk[k] <= st_trk[k-1];
-                    st_txdown[k] <= st_txdown[k-1];
-                    st_probe[k] <= st_probe[k-1];
-                end
-                st_valid[0] <= pop;
-                st_close[0] <= close_pending;
-                st_sof[0] <= rxf_sof;
-                st_sub[0] <= rxf_subband;
-                st_lms[0] <= lms_enable && !txf_peer_down;
-                st_trk[0] <= tracker_enable && !txf_peer_down;
-                st_txdown[0] <= txf_peer_down;
                 if (pop) begin
                     if (rxf_sof) begin
                         frame <= frame + 10'd1;
@@ -327,10 +349,8 @@ module fbc_sched #(
                     frame_open <= 1'b0;
                 end
             end
-
-            // probe bits: own frame at offset 0, delayed frame at offset 1
             if (running && (slot == 5'd0)) begin
-                st_probe[0] <= probe(st0_frame, st_sub[0]);
+                st0_probe <= probe(st0_frame, st_sub[0]);
                 st0_frame_delayed <= st0_frame - {6'd0, probe_delay};
             end
             if (running && (slot == 5'd1)) begin
@@ -340,6 +360,12 @@ module fbc_sched #(
     end
 
     assign trk_probe = st0_probe_delayed;
+
+    wire [7:0] stage_probe [0:2];
+
+    assign stage_probe[0] = st0_probe;
+    assign stage_probe[1] = st_probe[1];
+    assign stage_probe[2] = st_probe[2];
 
     // strobes, decoded from each stage's offset one cycle ahead
     reg [6:0] at;
@@ -602,7 +628,7 @@ module fbc_sched #(
                     t_sum_next = 1'b1;
                     i = index(at[3:0], TSUM_AT[3:0], !L2);
                     t_antenna_next = i[1:0];
-                    t_probe_next = st_probe[k];
+                    t_probe_next = stage_probe[k];
                 end
 
                 // tx crossing

@@ -559,6 +559,7 @@ module jijiga_fbc #(
     ) u_sched (
         .clk             (core_clk_g),
         .rst_n           (core_rst_region_n[0]),
+        .test_enable     (test_mode),
         .init_all_done   (init_all_done),
         .rxf_valid       (rxf_valid),
         .rxf_ready       (rxf_ready),

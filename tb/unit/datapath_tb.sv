@@ -204,6 +204,7 @@ module datapath_tb;
     ) u_sched (
         .clk             (core_clk_g),
         .rst_n           (core_rst_region_n[0]),
+        .test_enable     (1'b0),
         .init_all_done   (init_all_done),
         .rxf_valid       (rxf_valid),
         .rxf_ready       (rxf_ready),
