@@ -182,16 +182,18 @@ module fbc_canceller #(
         end
     end
 
-    // lane operands: FIR a = zh_j, b = h[k][j]; LMS a = e_k, b = zh_j (conjugated in the lane)
+    // Lane operands: FIR a = h[k][j], b = zh_j; LMS a = e_k, b = zh_j
+    // (conjugated in the lane). The lanes' products are exact, so the FIR
+    // takes the tap as a and the history always enters as b.
     reg  [63:0] e_lms;
     wire [31:0] history_operand;
 
     assign history_operand = cn_op_j ? hist_delay : hist_capture[31:0];
 
-    assign canceller_a[31:0] = cn_op_lms ? e_lms[31:0] : history_operand;
-    assign canceller_a[63:32] = cn_op_lms ? e_lms[63:32] : history_operand;
-    assign canceller_b[31:0] = cn_op_lms ? history_operand : tap_capture[{1'b0, cn_op_j}];
-    assign canceller_b[63:32] = cn_op_lms ? history_operand : tap_capture[{1'b1, cn_op_j}];
+    assign canceller_a[31:0] = cn_op_lms ? e_lms[31:0] : tap_capture[{1'b0, cn_op_j}];
+    assign canceller_a[63:32] = cn_op_lms ? e_lms[63:32] : tap_capture[{1'b1, cn_op_j}];
+    assign canceller_b[31:0] = history_operand;
+    assign canceller_b[63:32] = history_operand;
 
     generate
         if (LANES == 3) begin : g_third
