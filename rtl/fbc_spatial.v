@@ -38,10 +38,7 @@ module fbc_spatial #(
     // verilator lint_on UNUSEDSIGNAL
     input  wire                 y_capture,
     input  wire                 t_sum,
-    // at two lanes the spread outputs arrive in antenna order
-    // verilator lint_off UNUSEDSIGNAL
     input  wire [1:0]           t_antenna,
-    // verilator lint_on UNUSEDSIGNAL
     input  wire [7:0]           t_probe,
     input  wire                 copy,
     input  wire                 wt_go,
@@ -272,13 +269,13 @@ module fbc_spatial #(
     assign sum_im = {spread_im[32], spread_im} + {{11{probe_im[22]}}, probe_im} + 34'd8192;
     assign t_next = {sat_shift14(sum_im), sat_shift14(sum_re)};
 
-    integer a;
-    genvar  b;
+    genvar b;
 
     generate
         if (LANES == 2) begin : g_out_shift
             reg  [31:0] t_out [0:3];
             wire        t_clk;
+            integer     a;
 
             // The four antennas come on consecutive cycles, so they shift in
             // and stand in antenna order until the next vector's first.
