@@ -216,7 +216,7 @@ module fbc_regs (
 
     fbc_clock_gate u_half_gate (
         .clk         (clk),
-        .enable      (half_load),
+        .enable      (half_load || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (half_clk)
     );
@@ -229,7 +229,9 @@ module fbc_regs (
         end
     end
 
-    // settings, each word on its own gated clock
+    // Settings, each word on its own gated clock. These gates and the one of
+    // the held half also open during reset, so that the registers clear like
+    // ungated ones when reset is low from power-up and has no falling edge.
     wire enables_clk;
     wire probe_level_clk;
     wire probe_delay_clk;
@@ -240,7 +242,7 @@ module fbc_regs (
 
     fbc_clock_gate u_enables_gate (
         .clk         (clk),
-        .enable      (config_write && (reg_addr[11:0] == 12'h001)),
+        .enable      ((config_write && (reg_addr[11:0] == 12'h001)) || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (enables_clk)
     );
@@ -259,7 +261,7 @@ module fbc_regs (
 
     fbc_clock_gate u_probe_level_gate (
         .clk         (clk),
-        .enable      (config_write && (reg_addr[11:0] == 12'h003)),
+        .enable      ((config_write && (reg_addr[11:0] == 12'h003)) || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (probe_level_clk)
     );
@@ -274,7 +276,7 @@ module fbc_regs (
 
     fbc_clock_gate u_probe_delay_gate (
         .clk         (clk),
-        .enable      (config_write && (reg_addr[11:0] == 12'h004)),
+        .enable      ((config_write && (reg_addr[11:0] == 12'h004)) || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (probe_delay_clk)
     );
@@ -289,7 +291,7 @@ module fbc_regs (
 
     fbc_clock_gate u_track_shift_gate (
         .clk         (clk),
-        .enable      (config_write && (reg_addr[11:0] == 12'h005)),
+        .enable      ((config_write && (reg_addr[11:0] == 12'h005)) || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (track_shift_clk)
     );
@@ -304,7 +306,7 @@ module fbc_regs (
 
     fbc_clock_gate u_lms_shift_gate (
         .clk         (clk),
-        .enable      (config_write && (reg_addr[11:0] == 12'h006)),
+        .enable      ((config_write && (reg_addr[11:0] == 12'h006)) || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (lms_shift_clk)
     );
@@ -319,7 +321,7 @@ module fbc_regs (
 
     fbc_clock_gate u_relay_gain_gate (
         .clk         (clk),
-        .enable      (config_write && (reg_addr[11:0] == 12'h007)),
+        .enable      ((config_write && (reg_addr[11:0] == 12'h007)) || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (relay_gain_clk)
     );
@@ -334,7 +336,7 @@ module fbc_regs (
 
     fbc_clock_gate u_gain_limit_gate (
         .clk         (clk),
-        .enable      (config_write && (reg_addr[11:0] == 12'h00B)),
+        .enable      ((config_write && (reg_addr[11:0] == 12'h00B)) || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (gain_limit_clk)
     );

@@ -280,12 +280,14 @@ module fbc_sched #(
         end
     end
 
-    // stage shift, on a clock gated to the interval boundary
+    // Stage shift, on a clock gated to the interval boundary. The gate also
+    // opens during reset, so that the records clear like ungated registers
+    // when reset is low from power-up and has no falling edge.
     wire stage_clk;
 
     fbc_clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (boundary),
+        .enable      (boundary || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (stage_clk)
     );

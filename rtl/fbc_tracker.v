@@ -260,6 +260,9 @@ module fbc_tracker (
     assign folded_im = diagonal_im ^ {16{diagonal_im[15]}};
     assign level_next = ((q5_antenna == 2'd0) ? 19'd0 : level_sum) + {3'd0, folded_re} + {3'd0, folded_im} + {18'd0, diagonal_re[15]} + {18'd0, diagonal_im[15]};
 
+    // The gain unit reads leak_level before the first update, so its gate
+    // also opens during reset, which clears it like an ungated register
+    // when reset is low from power-up and has no falling edge.
     wire level_clk;
     wire leak_level_clk;
 
@@ -280,7 +283,7 @@ module fbc_tracker (
 
     fbc_clock_gate u_leak_level_gate (
         .clk         (clk),
-        .enable      (diagonal && (q5_antenna == 2'd3)),
+        .enable      ((diagonal && (q5_antenna == 2'd3)) || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (leak_level_clk)
     );

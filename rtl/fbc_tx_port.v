@@ -51,12 +51,14 @@ module fbc_tx_port (
         end
     end
 
-    // pin registers
+    // Pin registers. Their gate also opens during reset, so that the pins
+    // clear like ungated registers when reset is low from power-up and has
+    // no falling edge.
     wire pin_clk;
 
     fbc_clock_gate u_pin_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (load || !rst_n),
         .test_enable (test_enable),
         .gated_clk   (pin_clk)
     );
