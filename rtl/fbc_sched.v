@@ -328,36 +328,86 @@ module fbc_sched #(
         end
     end
 
-    // frame counter and probe bits: own frame at offset 0, delayed frame at offset 1
+    // frame counter and frame number of stage 0, taken at a pop; the counter's
+    // gate opens during reset for the same reason as the stage records'
+    wire frame_clk;
+    wire st0_frame_clk;
+
+    fbc_clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      ((boundary && pop && rxf_sof) || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (frame_clk)
+    );
+
+    always @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame <= 10'd0;
+        end else begin
+            frame <= frame + 10'd1;
+        end
+    end
+
+    fbc_clock_gate u_st0_frame_gate (
+        .clk         (clk),
+        .enable      (boundary && pop),
+        .test_enable (test_enable),
+        .gated_clk   (st0_frame_clk)
+    );
+
+    always @(posedge st0_frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            st0_frame <= 10'd0;
+        end else begin
+            st0_frame <= rxf_sof ? frame + 10'd1 : frame;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            st0_probe <= 8'd0;
-            frame <= 10'd0;
-            st0_frame <= 10'd0;
-            st0_frame_delayed <= 10'd0;
-            st0_probe_delayed <= 8'd0;
             frame_open <= 1'b0;
+        end else if (boundary) begin
+            if (pop) begin
+                frame_open <= (rxf_subband != 6'd63);
+            end else if (close_pending) begin
+                frame_open <= 1'b0;
+            end
+        end
+    end
+
+    // probe bits: own frame at offset 0, delayed frame at offset 1
+    wire own_probe_clk;
+    wire delayed_probe_clk;
+
+    fbc_clock_gate u_own_probe_gate (
+        .clk         (clk),
+        .enable      (running && (slot == 5'd0)),
+        .test_enable (test_enable),
+        .gated_clk   (own_probe_clk)
+    );
+
+    always @(posedge own_probe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            st0_probe <= 8'd0;
+            st0_frame_delayed <= 10'd0;
         end else begin
-            if (boundary) begin
-                if (pop) begin
-                    if (rxf_sof) begin
-                        frame <= frame + 10'd1;
-                        st0_frame <= frame + 10'd1;
-                    end else begin
-                        st0_frame <= frame;
-                    end
-                    frame_open <= (rxf_subband != 6'd63);
-                end else if (close_pending) begin
-                    frame_open <= 1'b0;
-                end
-            end
-            if (running && (slot == 5'd0)) begin
-                st0_probe <= probe(st0_frame, st_sub[0]);
-                st0_frame_delayed <= st0_frame - {6'd0, probe_delay};
-            end
-            if (running && (slot == 5'd1)) begin
-                st0_probe_delayed <= probe(st0_frame_delayed, st_sub[0]);
-            end
+            st0_probe <= probe(st0_frame, st_sub[0]);
+            st0_frame_delayed <= st0_frame - {6'd0, probe_delay};
+        end
+    end
+
+    fbc_clock_gate u_delayed_probe_gate (
+        .clk         (clk),
+        .enable      (running && (slot == 5'd1)),
+        .test_enable (test_enable),
+        .gated_clk   (delayed_probe_clk)
+    );
+
+    always @(posedge delayed_probe_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            st0_probe_delayed <= 8'd0;
+        end else begin
+            st0_probe_delayed <= probe(st0_frame_delayed, st_sub[0]);
         end
     end
 
@@ -762,11 +812,20 @@ module fbc_sched #(
         end
     end
 
-    // dropped vectors at a full tx crossing
-    always @(posedge clk or negedge rst_n) begin
+    // dropped vectors at a full tx crossing, gate open during reset as above
+    wire drops_clk;
+
+    fbc_clock_gate u_drops_gate (
+        .clk         (clk),
+        .enable      ((txf_valid && !txf_ready && (tx_drops != 16'hFFFF)) || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (drops_clk)
+    );
+
+    always @(posedge drops_clk or negedge rst_n) begin
         if (!rst_n) begin
             tx_drops <= 16'd0;
-        end else if (txf_valid && !txf_ready && (tx_drops != 16'hFFFF)) begin
+        end else begin
             tx_drops <= tx_drops + 16'd1;
         end
     end
