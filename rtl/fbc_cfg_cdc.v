@@ -13,7 +13,7 @@ module fbc_cfg_cdc (
     input  wire [15:0] req_addr,
     input  wire [31:0] req_wdata,
     output reg         resp_valid,
-    output reg  [7:0]  resp_status,
+    output wire [7:0]  resp_status,
     output reg  [31:0] resp_rdata,
     input  wire        core_clk,
     input  wire        core_rst_n,
@@ -23,11 +23,14 @@ module fbc_cfg_cdc (
     output reg  [15:0] reg_addr,
     output reg  [31:0] reg_wdata,
     input  wire        reg_ack,
+    // status codes are 0 to 3
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [7:0]  reg_status,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire [31:0] reg_rdata
 );
 
-    localparam [7:0] UNAVAILABLE = 8'h02;
+    localparam [1:0] UNAVAILABLE = 2'h2;
 
     localparam [1:0] IDLE  = 2'd0;
     localparam [1:0] WAIT  = 2'd1;
@@ -52,7 +55,7 @@ module fbc_cfg_cdc (
     reg         held_write;
     reg  [15:0] held_addr;
     reg  [31:0] held_wdata;
-    reg  [7:0]  taken_status;
+    reg  [1:0]  taken_status;
     reg  [31:0] taken_rdata;
 
     // core half
@@ -66,7 +69,7 @@ module fbc_cfg_cdc (
     reg  [1:0]  core_age;
     reg         answer;
     reg         live;
-    reg  [7:0]  answer_status;
+    reg  [1:0]  answer_status;
     reg  [31:0] answer_rdata;
 
     // cfg half: up flag
@@ -190,13 +193,17 @@ module fbc_cfg_cdc (
 
     always @(posedge taken_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
-            taken_status <= 8'd0;
+            taken_status <= 2'd0;
             taken_rdata <= 32'd0;
         end else begin
             taken_status <= answer_status;
             taken_rdata <= answer_rdata;
         end
     end
+
+    reg [1:0] resp_code;
+
+    assign resp_status = {6'd0, resp_code};
 
     fbc_clock_gate u_resp_gate (
         .clk         (cfg_clk),
@@ -207,13 +214,13 @@ module fbc_cfg_cdc (
 
     always @(posedge resp_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
-            resp_status <= 8'd0;
+            resp_code <= 2'd0;
             resp_rdata <= 32'd0;
         end else if (resp_taken) begin
-            resp_status <= taken_status;
+            resp_code <= taken_status;
             resp_rdata <= taken_rdata;
         end else begin
-            resp_status <= UNAVAILABLE;
+            resp_code <= UNAVAILABLE;
             resp_rdata <= 32'd0;
         end
     end
@@ -323,10 +330,10 @@ module fbc_cfg_cdc (
 
     always @(posedge answer_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            answer_status <= 8'd0;
+            answer_status <= 2'd0;
             answer_rdata <= 32'd0;
         end else begin
-            answer_status <= reg_status;
+            answer_status <= reg_status[1:0];
             answer_rdata <= reg_rdata;
         end
     end

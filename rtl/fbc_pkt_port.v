@@ -18,7 +18,10 @@ module fbc_pkt_port (
     output wire [15:0] req_addr,
     output wire [31:0] req_wdata,
     input  wire        resp_valid,
+    // status codes are 0 to 3
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [7:0]  resp_status,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire [31:0] resp_rdata
 );
 
@@ -37,7 +40,7 @@ module fbc_pkt_port (
     reg  [2:0]  remaining;
     reg  [47:0] argument;
     reg  [7:0]  code;
-    reg  [7:0]  status;
+    reg  [1:0]  status;
     reg  [31:0] rdata;
     reg  [2:0]  index;
     reg  [2:0]  length;
@@ -57,7 +60,7 @@ module fbc_pkt_port (
     always @(*) begin
         case (index)
             3'd0: next_byte = code;
-            3'd1: next_byte = status;
+            3'd1: next_byte = {6'd0, status};
             3'd2: next_byte = rdata[31:24];
             3'd3: next_byte = rdata[23:16];
             3'd4: next_byte = rdata[15:8];
@@ -170,18 +173,18 @@ module fbc_pkt_port (
     always @(posedge response_clk or negedge rst_n) begin
         if (!rst_n) begin
             code <= 8'd0;
-            status <= 8'd0;
+            status <= 2'd0;
             rdata <= 32'd0;
             length <= 3'd0;
         end else begin
             rdata <= resp_rdata;
             if (answer) begin
                 code <= is_write ? 8'h77 : 8'h72;
-                status <= resp_status;
+                status <= resp_status[1:0];
                 length <= is_write ? 3'd2 : 3'd6;
             end else begin
                 code <= BAD_CODE;
-                status <= 8'h01;
+                status <= 2'h1;
                 length <= 3'd2;
             end
         end

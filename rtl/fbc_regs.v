@@ -12,7 +12,7 @@ module fbc_regs (
     input  wire [15:0] reg_addr,
     input  wire [31:0] reg_wdata,
     output reg         reg_ack,
-    output reg  [7:0]  reg_status,
+    output wire [7:0]  reg_status,
     output reg  [31:0] reg_rdata,
     output reg         refresh_enable,
     output reg         refresh_once,
@@ -45,8 +45,6 @@ module fbc_regs (
 
     localparam [31:0] ID_VALUE = 32'h4642_4331;
 
-    localparam [7:0] DONE     = 8'h00;
-    localparam [7:0] UNMAPPED = 8'h03;
 
     localparam [1:0] IDLE   = 2'd0;
     localparam [1:0] MEMORY = 2'd1;
@@ -167,8 +165,11 @@ module fbc_regs (
         end
     end
 
-    // answer
+    // answer; the status is done (0x00) or unmapped (0x03)
+    reg  unmapped;
     wire answer_clk;
+
+    assign reg_status = {6'd0, unmapped, unmapped};
 
     fbc_clock_gate u_answer_gate (
         .clk         (clk),
@@ -179,12 +180,12 @@ module fbc_regs (
 
     always @(posedge answer_clk or negedge rst_n) begin
         if (!rst_n) begin
-            reg_status <= DONE;
+            unmapped <= 1'b0;
             reg_rdata <= 32'd0;
         end else if (state == MEMORY) begin
             reg_rdata <= mem_half ? mem_rdata[63:32] : mem_rdata[31:0];
         end else begin
-            reg_status <= (register_hit || window_mapped) ? DONE : UNMAPPED;
+            unmapped <= !register_hit && !window_mapped;
             reg_rdata <= (register_hit && !reg_write) ? register_value : 32'd0;
         end
     end
