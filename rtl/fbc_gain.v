@@ -200,34 +200,57 @@ module fbc_gain (
         end
     end
 
-    // gain word
+    // gain word; rf_gain is a pin, so its gate also opens during reset, which
+    // clears it like an ungated register when reset is low from power-up
     reg        g1_valid;
     reg  [5:0] bits;
     wire [8:0] raw;
+    wire       bits_clk;
+    wire       rf_gain_clk;
 
     assign raw = 9'd255 - {1'b0, bits, 2'd0};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             g1_valid <= 1'b0;
-            bits <= 6'd0;
-            rf_gain <= 8'd0;
             rf_gain_valid <= 1'b0;
         end else begin
             g1_valid <= emit;
-            if (emit) begin
-                bits <= frame_bits;
-            end
             rf_gain_valid <= g1_valid;
-            if (g1_valid) begin
-                if (raw[8]) begin
-                    rf_gain <= 8'd0;
-                end else if (raw[7:0] > gain_limit) begin
-                    rf_gain <= gain_limit;
-                end else begin
-                    rf_gain <= raw[7:0];
-                end
-            end
+        end
+    end
+
+    fbc_clock_gate u_bits_gate (
+        .clk         (clk),
+        .enable      (emit),
+        .test_enable (test_enable),
+        .gated_clk   (bits_clk)
+    );
+
+    always @(posedge bits_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bits <= 6'd0;
+        end else begin
+            bits <= frame_bits;
+        end
+    end
+
+    fbc_clock_gate u_rf_gain_gate (
+        .clk         (clk),
+        .enable      (g1_valid || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (rf_gain_clk)
+    );
+
+    always @(posedge rf_gain_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rf_gain <= 8'd0;
+        end else if (raw[8]) begin
+            rf_gain <= 8'd0;
+        end else if (raw[7:0] > gain_limit) begin
+            rf_gain <= gain_limit;
+        end else begin
+            rf_gain <= raw[7:0];
         end
     end
 
