@@ -69,7 +69,7 @@ module fbc_spatial #(
     input  wire                 jac_wt_valid,
     input  wire [63:0]          jac_wt_data,
     output reg                  clear_request,
-    output reg  [5:0]           clear_subband,
+    output wire [5:0]           clear_subband,
 
     // register-port memory access
     input  wire                 mem_req,
@@ -337,23 +337,38 @@ module fbc_spatial #(
     reg [2:0] write_word;
     reg [5:0] write_subband;
 
+    wire subband_clk;
+
+    fbc_clock_gate u_subband_gate (
+        .clk         (clk),
+        .enable      (wt_jac_grant),
+        .test_enable (test_enable),
+        .gated_clk   (subband_clk)
+    );
+
+    always @(posedge subband_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_subband <= 6'd0;
+        end else begin
+            write_subband <= jac_wt_subband;
+        end
+    end
+
+    assign clear_subband = write_subband;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wt_jac_grant <= 1'b0;
             write_active <= 1'b0;
             write_word <= 3'd0;
-            write_subband <= 6'd0;
             clear_request <= 1'b0;
-            clear_subband <= 6'd0;
         end else begin
             wt_jac_grant <= wt_go && jac_wt_req && init_done && !write_active && !wt_jac_grant;
             clear_request <= 1'b0;
             if (wt_jac_grant) begin
                 write_active <= 1'b1;
                 write_word <= 3'd0;
-                write_subband <= jac_wt_subband;
                 clear_request <= jac_wt_clear_taps;
-                clear_subband <= jac_wt_subband;
             end else if (write_active && jac_wt_valid) begin
                 write_word <= write_word + 3'd1;
                 if (write_word == 3'd7) begin
