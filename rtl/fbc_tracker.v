@@ -72,23 +72,31 @@ module fbc_tracker (
         end
     end
 
-    // word pipeline: issue, wait, correlate, update, write; second marks leak1
+    // Word pipeline: issue, wait, correlate, update, write; second marks leak1.
+    // The eight words of a vector are done within 12 cycles of its first
+    // read, well inside an interval, so one register holds their subband.
+    reg [5:0] update_subband;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_subband <= 6'd0;
+        end else if (trk_read) begin
+            update_subband <= trk_subband;
+        end
+    end
+
     reg       q1_valid;
     reg       q1_second;
     reg [1:0] q1_antenna;
-    reg [5:0] q1_subband;
     reg       q2_valid;
     reg       q2_second;
     reg [1:0] q2_antenna;
-    reg [5:0] q2_subband;
     reg       q3_valid;
     reg       q3_second;
     reg [1:0] q3_antenna;
-    reg [5:0] q3_subband;
     reg       q4_valid;
     reg       q4_second;
     reg [1:0] q4_antenna;
-    reg [5:0] q4_subband;
     reg       q5_valid;
     reg       q5_second;
     reg [1:0] q5_antenna;
@@ -101,19 +109,15 @@ module fbc_tracker (
             q1_valid <= 1'b0;
             q1_second <= 1'b0;
             q1_antenna <= 2'd0;
-            q1_subband <= 6'd0;
             q2_valid <= 1'b0;
             q2_second <= 1'b0;
             q2_antenna <= 2'd0;
-            q2_subband <= 6'd0;
             q3_valid <= 1'b0;
             q3_second <= 1'b0;
             q3_antenna <= 2'd0;
-            q3_subband <= 6'd0;
             q4_valid <= 1'b0;
             q4_second <= 1'b0;
             q4_antenna <= 2'd0;
-            q4_subband <= 6'd0;
             q5_valid <= 1'b0;
             q5_second <= 1'b0;
             q5_antenna <= 2'd0;
@@ -122,23 +126,18 @@ module fbc_tracker (
             q1_second <= !trk_read;
             if (trk_read) begin
                 q1_antenna <= trk_antenna;
-                q1_subband <= trk_subband;
             end else begin
                 q1_antenna <= q4_antenna;
-                q1_subband <= q4_subband;
             end
             q2_valid <= q1_valid;
             q2_second <= q1_second;
             q2_antenna <= q1_antenna;
-            q2_subband <= q1_subband;
             q3_valid <= q2_valid;
             q3_second <= q2_second;
             q3_antenna <= q2_antenna;
-            q3_subband <= q2_subband;
             q4_valid <= q3_valid;
             q4_second <= q3_second;
             q4_antenna <= q3_antenna;
-            q4_subband <= q3_subband;
             q5_valid <= q4_valid;
             q5_second <= q4_second;
             q5_antenna <= q4_antenna;
@@ -372,10 +371,10 @@ module fbc_tracker (
         end else if (q4_valid) begin
             leak0_enable <= !q4_second;
             leak0_write <= 1'b1;
-            leak0_addr <= {q4_subband, q4_antenna};
+            leak0_addr <= {update_subband, q4_antenna};
             leak1_enable <= 1'b1;
             leak1_write <= q4_second;
-            leak1_addr <= {q4_subband, q4_antenna};
+            leak1_addr <= {update_subband, q4_antenna};
         end else if (jac_active) begin
             leak0_enable <= 1'b1;
             leak0_write <= 1'b0;
