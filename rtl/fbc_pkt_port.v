@@ -73,7 +73,6 @@ module fbc_pkt_port (
             state <= COMMAND;
             pkt_in_ready <= 1'b0;
             pkt_out_valid <= 1'b0;
-            pkt_out_data <= 8'd0;
             req_valid <= 1'b0;
             is_write <= 1'b0;
             remaining <= 3'd0;
@@ -123,7 +122,6 @@ module fbc_pkt_port (
                     if (out_free) begin
                         if (index != length) begin
                             pkt_out_valid <= 1'b1;
-                            pkt_out_data <= next_byte;
                             index <= index + 3'd1;
                         end else begin
                             pkt_out_valid <= 1'b0;
@@ -187,6 +185,25 @@ module fbc_pkt_port (
                 status <= 2'h1;
                 length <= 3'd2;
             end
+        end
+    end
+
+    // Output byte. It is a pin, so its gate also opens during reset, which
+    // clears it like an ungated register when reset is low from power-up.
+    wire out_clk;
+
+    fbc_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (((state == RESPONSE) & out_free & (index != length)) | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (out_clk)
+    );
+
+    always @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pkt_out_data <= 8'd0;
+        end else begin
+            pkt_out_data <= next_byte;
         end
     end
 
