@@ -165,37 +165,66 @@ module fbc_gain (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // frame sums, each on a gated clock
+    wire vector_start;
+    wire early_clear;
+    wire residual_load;
+    wire frame_load;
+    wire residual_clk;
+    wire frame_clk;
+
+    assign vector_start = gain_event && gain_vector;
+    assign early_clear = gain_event && early_emit && !gain_vector;
+    assign residual_load = vector_start || early_clear || (active && !(gain_event && early_emit));
+    assign frame_load = vector_start || early_clear || last_emit;
+
+    fbc_clock_gate u_residual_gate (
+        .clk         (clk),
+        .enable      (residual_load),
+        .test_enable (test_enable),
+        .gated_clk   (residual_clk)
+    );
+
+    always @(posedge residual_clk or negedge rst_n) begin
         if (!rst_n) begin
             residual_sum <= 26'd0;
+        end else if (early_clear || last_emit) begin
+            residual_sum <= 26'd0;
+        end else begin
+            residual_sum <= residual_next;
+        end
+    end
+
+    fbc_clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (frame_load),
+        .test_enable (test_enable),
+        .gated_clk   (frame_clk)
+    );
+
+    always @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
             leak_sum <= 26'd0;
             count <= 7'd0;
+        end else if (vector_start) begin
+            leak_sum <= leak_base + {7'd0, leak_level};
+            count <= (early_emit ? 7'd0 : count) + 7'd1;
+        end else begin
+            leak_sum <= 26'd0;
+            count <= 7'd0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             emit <= 1'b0;
             last_pending <= 1'b0;
         end else begin
-            emit <= 1'b0;
-            if (early_emit) begin
-                emit <= 1'b1;
-            end
-            if (gain_event && gain_vector) begin
-                residual_sum <= residual_next;
-                leak_sum <= leak_base + {7'd0, leak_level};
-                count <= (early_emit ? 7'd0 : count) + 7'd1;
+            emit <= early_emit || last_emit;
+            if (vector_start) begin
                 last_pending <= gain_last;
-            end else if (gain_event && early_emit) begin
-                residual_sum <= 26'd0;
-                leak_sum <= 26'd0;
-                count <= 7'd0;
-            end else if (active) begin
-                if (part == 2'd3 && last_pending) begin
-                    emit <= 1'b1;
-                    residual_sum <= 26'd0;
-                    leak_sum <= 26'd0;
-                    count <= 7'd0;
-                    last_pending <= 1'b0;
-                end else begin
-                    residual_sum <= residual_next;
-                end
+            end else if (last_emit) begin
+                last_pending <= 1'b0;
             end
         end
     end
