@@ -16,12 +16,12 @@ module fbc_tracker (
     // leakage memories
     output reg          leak0_enable,
     output reg          leak0_write,
-    output reg  [7:0]   leak0_addr,
+    output wire [7:0]   leak0_addr,
     output wire [63:0]  leak0_wdata,
     input  wire [63:0]  leak0_rdata,
     output reg          leak1_enable,
     output reg          leak1_write,
-    output reg  [7:0]   leak1_addr,
+    output wire [7:0]   leak1_addr,
     output wire [63:0]  leak1_wdata,
     input  wire [63:0]  leak1_rdata,
 
@@ -334,8 +334,10 @@ module fbc_tracker (
 
     assign leak_jac_data = {capture1, capture0};
 
-    // memory ports; at three lanes a refresh read may take the register-port
-    // slot, and the access then waits for the next interval
+    // Memory ports; at three lanes a refresh read may take the register-port
+    // slot, and the access then waits for the next interval. Both memories
+    // take one address, because whenever both are enabled they share it.
+    reg  [7:0] leak_addr;
     reg  [8:0] init_count;
     wire       bus_start;
     wire       bus_second;
@@ -349,53 +351,52 @@ module fbc_tracker (
             init_done <= 1'b0;
             leak0_enable <= 1'b0;
             leak0_write <= 1'b0;
-            leak0_addr <= 8'd0;
+            leak_addr <= 8'd0;
             leak1_enable <= 1'b0;
             leak1_write <= 1'b0;
-            leak1_addr <= 8'd0;
         end else if (!init_done) begin
             leak0_enable <= !init_count[8];
             leak0_write <= 1'b1;
-            leak0_addr <= init_count[7:0];
+            leak_addr <= init_count[7:0];
             leak1_enable <= !init_count[8];
             leak1_write <= 1'b1;
-            leak1_addr <= init_count[7:0];
             init_count <= init_count + 9'd1;
             init_done <= init_count[8];
         end else if (trk_read) begin
             leak0_enable <= 1'b1;
             leak0_write <= 1'b0;
-            leak0_addr <= {trk_subband, trk_antenna};
+            leak_addr <= {trk_subband, trk_antenna};
             leak1_enable <= 1'b0;
             leak1_write <= 1'b0;
         end else if (q4_valid) begin
             leak0_enable <= !q4_second;
             leak0_write <= 1'b1;
-            leak0_addr <= {update_subband, q4_antenna};
+            leak_addr <= {update_subband, q4_antenna};
             leak1_enable <= 1'b1;
             leak1_write <= q4_second;
-            leak1_addr <= {update_subband, q4_antenna};
         end else if (jac_active) begin
             leak0_enable <= 1'b1;
             leak0_write <= 1'b0;
-            leak0_addr <= {jac_subband, jac_row};
+            leak_addr <= {jac_subband, jac_row};
             leak1_enable <= 1'b1;
             leak1_write <= 1'b0;
-            leak1_addr <= {jac_subband, jac_row};
         end else if (bus_start) begin
             leak0_enable <= !bus_second;
             leak0_write <= mem_write;
-            leak0_addr <= mem_addr[7:0];
+            leak_addr <= mem_addr[7:0];
             leak1_enable <= bus_second;
             leak1_write <= mem_write;
-            leak1_addr <= mem_addr[7:0];
         end else begin
             leak0_enable <= 1'b0;
             leak0_write <= 1'b0;
+            leak_addr <= mem_addr[7:0];
             leak1_enable <= 1'b0;
             leak1_write <= 1'b0;
         end
     end
+
+    assign leak0_addr = leak_addr;
+    assign leak1_addr = leak_addr;
 
     // write data, one register for both memories, taken only in a write cycle
     always @(posedge clk or negedge rst_n) begin
