@@ -11,6 +11,7 @@ module fbc_canceller #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 test_enable,
     output reg                  init_done,
 
     // tap memories
@@ -181,16 +182,18 @@ module fbc_canceller #(
         end
     end
 
-    // lane operands: FIR a = zh_j, b = h[k][j]; LMS a = e_k, b = zh_j (conjugated in the lane)
+    // Lane operands: FIR a = h[k][j], b = zh_j; LMS a = e_k, b = zh_j
+    // (conjugated in the lane). The lanes' products are exact, so the FIR
+    // takes the tap as a and the history always enters as b.
     reg  [63:0] e_lms;
     wire [31:0] history_operand;
 
     assign history_operand = cn_op_j ? hist_delay : hist_capture[31:0];
 
-    assign canceller_a[31:0] = cn_op_lms ? e_lms[31:0] : history_operand;
-    assign canceller_a[63:32] = cn_op_lms ? e_lms[63:32] : history_operand;
-    assign canceller_b[31:0] = cn_op_lms ? history_operand : tap_capture[{1'b0, cn_op_j}];
-    assign canceller_b[63:32] = cn_op_lms ? history_operand : tap_capture[{1'b1, cn_op_j}];
+    assign canceller_a[31:0] = cn_op_lms ? e_lms[31:0] : tap_capture[{1'b0, cn_op_j}];
+    assign canceller_a[63:32] = cn_op_lms ? e_lms[63:32] : tap_capture[{1'b1, cn_op_j}];
+    assign canceller_b[31:0] = history_operand;
+    assign canceller_b[63:32] = history_operand;
 
     generate
         if (LANES == 3) begin : g_third
@@ -212,18 +215,30 @@ module fbc_canceller #(
 
     generate
         if (LANES == 3) begin : g_r_held
-            reg [63:0] r_held;
-            reg        e_pending;
+            reg  [63:0] r_held;
+            reg         e_pending;
+            wire        r_clk;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    r_held <= 64'd0;
                     e_pending <= 1'b0;
                 end else begin
                     e_pending <= f_capture;
-                    if (f_capture) begin
-                        r_held <= r;
-                    end
+                end
+            end
+
+            fbc_clock_gate u_r_gate (
+                .clk         (clk),
+                .enable      (f_capture),
+                .test_enable (test_enable),
+                .gated_clk   (r_clk)
+            );
+
+            always @(posedge r_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    r_held <= 64'd0;
+                end else begin
+                    r_held <= r;
                 end
             end
 
@@ -235,37 +250,55 @@ module fbc_canceller #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    wire e_clk;
+    wire e_lms_clk;
+
+    fbc_clock_gate u_e_gate (
+        .clk         (clk),
+        .enable      (e_load),
+        .test_enable (test_enable),
+        .gated_clk   (e_clk)
+    );
+
+    always @(posedge e_clk or negedge rst_n) begin
         if (!rst_n) begin
             e <= 64'd0;
+        end else begin
+            e[15:0] <= sat_difference(y[15:0], residual[15:0]);
+            e[31:16] <= sat_difference(y[31:16], residual[31:16]);
+            e[47:32] <= sat_difference(y[47:32], residual[47:32]);
+            e[63:48] <= sat_difference(y[63:48], residual[63:48]);
+        end
+    end
+
+    fbc_clock_gate u_e_lms_gate (
+        .clk         (clk),
+        .enable      (copy),
+        .test_enable (test_enable),
+        .gated_clk   (e_lms_clk)
+    );
+
+    always @(posedge e_lms_clk or negedge rst_n) begin
+        if (!rst_n) begin
             e_lms <= 64'd0;
         end else begin
-            if (e_load) begin
-                e[15:0] <= sat_difference(y[15:0], residual[15:0]);
-                e[31:16] <= sat_difference(y[31:16], residual[31:16]);
-                e[47:32] <= sat_difference(y[47:32], residual[47:32]);
-                e[63:48] <= sat_difference(y[63:48], residual[63:48]);
-            end
-            if (copy) begin
-                e_lms <= e;
-            end
+            e_lms <= e;
         end
     end
 
     // LMS update: shift, then add to the tap and saturate into the port register.
     // An LMS sum is a single product, below 2^31 in magnitude, so the low 32
-    // bits of the accumulator carry it whole.
-    wire [4:0]  shift;
-    wire [31:0] product0_re;
-    wire [31:0] product0_im;
-    wire [31:0] product1_re;
-    wire [31:0] product1_im;
+    // bits of the accumulator carry it whole. The shift is at least 13, so
+    // only bits 31 to 13 enter a shifter by LMS_SHIFT.
+    wire [18:0] product0_re;
+    wire [18:0] product0_im;
+    wire [18:0] product1_re;
+    wire [18:0] product1_im;
 
-    assign shift = 5'd13 + {1'b0, lms_shift};
-    assign product0_re = acc0_re[31:0];
-    assign product0_im = acc0_im[31:0];
-    assign product1_re = acc0_re[67:36];
-    assign product1_im = acc0_im[67:36];
+    assign product0_re = acc0_re[31:13];
+    assign product0_im = acc0_im[31:13];
+    assign product1_re = acc0_re[67:49];
+    assign product1_im = acc0_im[67:49];
 
     reg        u1_valid;
     reg        u1_write;
@@ -274,18 +307,15 @@ module fbc_canceller #(
     reg [5:0]  u1_subband;
     reg [19:0] u1_step [0:3];
 
-    // the shifted products fit 20 bits for every LMS_SHIFT
-    // verilator lint_off UNUSEDSIGNAL
-    wire [31:0] shifted0_re;
-    wire [31:0] shifted0_im;
-    wire [31:0] shifted1_re;
-    wire [31:0] shifted1_im;
-    // verilator lint_on UNUSEDSIGNAL
+    wire [19:0] shifted0_re;
+    wire [19:0] shifted0_im;
+    wire [19:0] shifted1_re;
+    wire [19:0] shifted1_im;
 
-    assign shifted0_re = $signed(product0_re) >>> shift;
-    assign shifted0_im = $signed(product0_im) >>> shift;
-    assign shifted1_re = $signed(product1_re) >>> shift;
-    assign shifted1_im = $signed(product1_im) >>> shift;
+    assign shifted0_re = $signed({product0_re[18], product0_re}) >>> lms_shift;
+    assign shifted0_im = $signed({product0_im[18], product0_im}) >>> lms_shift;
+    assign shifted1_re = $signed({product1_re[18], product1_re}) >>> lms_shift;
+    assign shifted1_im = $signed({product1_im[18], product1_im}) >>> lms_shift;
 
     // taps of the pair being updated: lane 0 writes tap j, lane 1 tap 2 + j
     wire [31:0] old0;
@@ -316,10 +346,10 @@ module fbc_canceller #(
             u1_j <= lms_j;
             u1_d <= lms_d;
             u1_subband <= lms_subband;
-            u1_step[0] <= shifted0_re[19:0];
-            u1_step[1] <= shifted0_im[19:0];
-            u1_step[2] <= shifted1_re[19:0];
-            u1_step[3] <= shifted1_im[19:0];
+            u1_step[0] <= shifted0_re;
+            u1_step[1] <= shifted0_im;
+            u1_step[2] <= shifted1_re;
+            u1_step[3] <= shifted1_im;
         end
     end
 
@@ -355,83 +385,97 @@ module fbc_canceller #(
     assign bus_hist = mem_req && (mem_sel == 4'd10) && init_done && bus_hist_go;
     assign bus_path = mem_sel[1:0] - 2'd2;
 
-    // tap memory ports
+    // tap memory ports; memories j and 2+j are read at one address, every
+    // write lands at one address, and each lane's pair shares its write data
     reg        read_enable [0:3];
-    reg [7:0]  read_addr [0:3];
+    reg [7:0]  read_addr [0:1];
     reg        write_enable [0:3];
-    reg [7:0]  write_addr [0:3];
-    reg [31:0] write_data [0:3];
+    reg [7:0]  write_addr;
+    reg [31:0] write_data [0:1];
+    wire       clear_write;
+
+    assign clear_write = clear_pending && clear_go;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (p = 0; p < 4; p = p + 1) begin
                 read_enable[p] <= 1'b0;
-                read_addr[p] <= 8'd0;
                 write_enable[p] <= 1'b0;
-                write_addr[p] <= 8'd0;
-                write_data[p] <= 32'd0;
             end
         end else begin
             for (p = 0; p < 4; p = p + 1) begin
-
-                // port A
-                if (tap_read[p % 2]) begin
-                    read_enable[p] <= 1'b1;
-                    read_addr[p] <= (p % 2 == 1) ? {tap_subband[11:6], tap_d[3:2]} : {tap_subband[5:0], tap_d[1:0]};
-                end else if (bus_tap_read && (bus_path == p[1:0])) begin
-                    read_enable[p] <= 1'b1;
-                    read_addr[p] <= mem_addr[7:0];
-                end else begin
-                    read_enable[p] <= 1'b0;
-                    read_addr[p] <= mem_addr[7:0];
-                end
-
-                // port B
+                read_enable[p] <= tap_read[p % 2] || (bus_tap_read && (bus_path == p[1:0]));
                 if (!init_done) begin
                     write_enable[p] <= !init_count[8];
-                    write_addr[p] <= init_count[7:0];
-                    write_data[p] <= 32'd0;
                 end else if (update_write && (p[0] == u1_j)) begin
                     write_enable[p] <= 1'b1;
-                    write_addr[p] <= {u1_subband, u1_d};
-                    write_data[p] <= (p < 2) ? new0 : new1;
-                end else if (clear_pending && clear_go) begin
+                end else if (clear_write) begin
                     write_enable[p] <= 1'b1;
-                    write_addr[p] <= {clear_target, clear_d};
-                    write_data[p] <= 32'd0;
-                end else if (bus_tap_write && (bus_path == p[1:0])) begin
-                    write_enable[p] <= 1'b1;
-                    write_addr[p] <= mem_addr[7:0];
-                    write_data[p] <= mem_wdata[31:0];
                 end else begin
-                    write_enable[p] <= 1'b0;
-                    write_addr[p] <= mem_addr[7:0];
-                    write_data[p] <= mem_wdata[31:0];
+                    write_enable[p] <= bus_tap_write && (bus_path == p[1:0]);
                 end
             end
+        end
+    end
+
+    // port A
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_addr[0] <= 8'd0;
+            read_addr[1] <= 8'd0;
+        end else begin
+            read_addr[0] <= tap_read[0] ? {tap_subband[5:0], tap_d[1:0]} : mem_addr[7:0];
+            read_addr[1] <= tap_read[1] ? {tap_subband[11:6], tap_d[3:2]} : mem_addr[7:0];
+        end
+    end
+
+    // Port B. The schedule keeps LMS write-backs, tap clearing and register
+    // writes in separate slots, so one address and one word per lane serve all
+    // four memories.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_addr <= 8'd0;
+            write_data[0] <= 32'd0;
+            write_data[1] <= 32'd0;
+        end else if (!init_done) begin
+            write_addr <= init_count[7:0];
+            write_data[0] <= 32'd0;
+            write_data[1] <= 32'd0;
+        end else if (update_write) begin
+            write_addr <= {u1_subband, u1_d};
+            write_data[0] <= new0;
+            write_data[1] <= new1;
+        end else if (clear_write) begin
+            write_addr <= {clear_target, clear_d};
+            write_data[0] <= 32'd0;
+            write_data[1] <= 32'd0;
+        end else begin
+            write_addr <= mem_addr[7:0];
+            write_data[0] <= mem_wdata[31:0];
+            write_data[1] <= mem_wdata[31:0];
         end
     end
 
     assign taps0_read_enable = read_enable[0];
     assign taps0_read_addr = read_addr[0];
     assign taps0_write_enable = write_enable[0];
-    assign taps0_write_addr = write_addr[0];
+    assign taps0_write_addr = write_addr;
     assign taps0_wdata = write_data[0];
     assign taps1_read_enable = read_enable[1];
     assign taps1_read_addr = read_addr[1];
     assign taps1_write_enable = write_enable[1];
-    assign taps1_write_addr = write_addr[1];
-    assign taps1_wdata = write_data[1];
+    assign taps1_write_addr = write_addr;
+    assign taps1_wdata = write_data[0];
     assign taps2_read_enable = read_enable[2];
-    assign taps2_read_addr = read_addr[2];
+    assign taps2_read_addr = read_addr[0];
     assign taps2_write_enable = write_enable[2];
-    assign taps2_write_addr = write_addr[2];
-    assign taps2_wdata = write_data[2];
+    assign taps2_write_addr = write_addr;
+    assign taps2_wdata = write_data[1];
     assign taps3_read_enable = read_enable[3];
-    assign taps3_read_addr = read_addr[3];
+    assign taps3_read_addr = read_addr[1];
     assign taps3_write_enable = write_enable[3];
-    assign taps3_write_addr = write_addr[3];
-    assign taps3_wdata = write_data[3];
+    assign taps3_write_addr = write_addr;
+    assign taps3_wdata = write_data[1];
 
     // history pointers and port
     reg  [1:0] pointer [0:63];

@@ -10,17 +10,18 @@
 module fbc_tracker (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
     output reg          init_done,
 
     // leakage memories
     output reg          leak0_enable,
     output reg          leak0_write,
-    output reg  [7:0]   leak0_addr,
+    output wire [7:0]   leak0_addr,
     output wire [63:0]  leak0_wdata,
     input  wire [63:0]  leak0_rdata,
     output reg          leak1_enable,
     output reg          leak1_write,
-    output reg  [7:0]   leak1_addr,
+    output wire [7:0]   leak1_addr,
     output wire [63:0]  leak1_wdata,
     input  wire [63:0]  leak1_rdata,
 
@@ -71,23 +72,31 @@ module fbc_tracker (
         end
     end
 
-    // word pipeline: issue, wait, correlate, update, write; second marks leak1
+    // Word pipeline: issue, wait, correlate, update, write; second marks leak1.
+    // The eight words of a vector are done within 12 cycles of its first
+    // read, well inside an interval, so one register holds their subband.
+    reg [5:0] update_subband;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_subband <= 6'd0;
+        end else if (trk_read) begin
+            update_subband <= trk_subband;
+        end
+    end
+
     reg       q1_valid;
     reg       q1_second;
     reg [1:0] q1_antenna;
-    reg [5:0] q1_subband;
     reg       q2_valid;
     reg       q2_second;
     reg [1:0] q2_antenna;
-    reg [5:0] q2_subband;
     reg       q3_valid;
     reg       q3_second;
     reg [1:0] q3_antenna;
-    reg [5:0] q3_subband;
     reg       q4_valid;
     reg       q4_second;
     reg [1:0] q4_antenna;
-    reg [5:0] q4_subband;
     reg       q5_valid;
     reg       q5_second;
     reg [1:0] q5_antenna;
@@ -100,19 +109,15 @@ module fbc_tracker (
             q1_valid <= 1'b0;
             q1_second <= 1'b0;
             q1_antenna <= 2'd0;
-            q1_subband <= 6'd0;
             q2_valid <= 1'b0;
             q2_second <= 1'b0;
             q2_antenna <= 2'd0;
-            q2_subband <= 6'd0;
             q3_valid <= 1'b0;
             q3_second <= 1'b0;
             q3_antenna <= 2'd0;
-            q3_subband <= 6'd0;
             q4_valid <= 1'b0;
             q4_second <= 1'b0;
             q4_antenna <= 2'd0;
-            q4_subband <= 6'd0;
             q5_valid <= 1'b0;
             q5_second <= 1'b0;
             q5_antenna <= 2'd0;
@@ -121,23 +126,18 @@ module fbc_tracker (
             q1_second <= !trk_read;
             if (trk_read) begin
                 q1_antenna <= trk_antenna;
-                q1_subband <= trk_subband;
             end else begin
                 q1_antenna <= q4_antenna;
-                q1_subband <= q4_subband;
             end
             q2_valid <= q1_valid;
             q2_second <= q1_second;
             q2_antenna <= q1_antenna;
-            q2_subband <= q1_subband;
             q3_valid <= q2_valid;
             q3_second <= q2_second;
             q3_antenna <= q2_antenna;
-            q3_subband <= q2_subband;
             q4_valid <= q3_valid;
             q4_second <= q3_second;
             q4_antenna <= q3_antenna;
-            q4_subband <= q3_subband;
             q5_valid <= q4_valid;
             q5_second <= q4_second;
             q5_antenna <= q4_antenna;
@@ -241,32 +241,57 @@ module fbc_tracker (
     endgenerate
 
     // diagonal magnitude |re G'[a][a]| + |im G'[a][a]| summed over the four rows;
-    // rows 0 and 1 find it in leak0, rows 2 and 3 in leak1
+    // rows 0 and 1 find it in leak0, rows 2 and 3 in leak1. A negative part
+    // enters the sum as its inverted bits and a carry.
     reg  [63:0] write_data;
     reg  [18:0] level_sum;
     wire [15:0] diagonal_re;
     wire [15:0] diagonal_im;
-    wire [15:0] magnitude_re;
-    wire [15:0] magnitude_im;
+    wire [15:0] folded_re;
+    wire [15:0] folded_im;
     wire [18:0] level_next;
     wire        diagonal;
 
     assign diagonal = q5_valid && (q5_second == q5_antenna[1]);
     assign diagonal_re = q5_antenna[0] ? write_data[47:32] : write_data[15:0];
     assign diagonal_im = q5_antenna[0] ? write_data[63:48] : write_data[31:16];
-    assign magnitude_re = diagonal_re[15] ? -diagonal_re : diagonal_re;
-    assign magnitude_im = diagonal_im[15] ? -diagonal_im : diagonal_im;
-    assign level_next = ((q5_antenna == 2'd0) ? 19'd0 : level_sum) + {3'd0, magnitude_re} + {3'd0, magnitude_im};
+    assign folded_re = diagonal_re ^ {16{diagonal_re[15]}};
+    assign folded_im = diagonal_im ^ {16{diagonal_im[15]}};
+    assign level_next = ((q5_antenna == 2'd0) ? 19'd0 : level_sum) + {3'd0, folded_re} + {3'd0, folded_im} + {18'd0, diagonal_re[15]} + {18'd0, diagonal_im[15]};
 
-    always @(posedge clk or negedge rst_n) begin
+    // The gain unit reads leak_level before the first update, so its gate
+    // also opens during reset, which clears it like an ungated register
+    // when reset is low from power-up and has no falling edge.
+    wire level_clk;
+    wire leak_level_clk;
+
+    fbc_clock_gate u_level_gate (
+        .clk         (clk),
+        .enable      (diagonal),
+        .test_enable (test_enable),
+        .gated_clk   (level_clk)
+    );
+
+    always @(posedge level_clk or negedge rst_n) begin
         if (!rst_n) begin
             level_sum <= 19'd0;
-            leak_level <= 19'd0;
-        end else if (diagonal) begin
+        end else begin
             level_sum <= level_next;
-            if (q5_antenna == 2'd3) begin
-                leak_level <= level_next;
-            end
+        end
+    end
+
+    fbc_clock_gate u_leak_level_gate (
+        .clk         (clk),
+        .enable      ((diagonal && (q5_antenna == 2'd3)) || !rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (leak_level_clk)
+    );
+
+    always @(posedge leak_level_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            leak_level <= 19'd0;
+        end else begin
+            leak_level <= level_next;
         end
     end
 
@@ -309,8 +334,10 @@ module fbc_tracker (
 
     assign leak_jac_data = {capture1, capture0};
 
-    // memory ports; at three lanes a refresh read may take the register-port
-    // slot, and the access then waits for the next interval
+    // Memory ports; at three lanes a refresh read may take the register-port
+    // slot, and the access then waits for the next interval. Both memories
+    // take one address, because whenever both are enabled they share it.
+    reg  [7:0] leak_addr;
     reg  [8:0] init_count;
     wire       bus_start;
     wire       bus_second;
@@ -324,53 +351,52 @@ module fbc_tracker (
             init_done <= 1'b0;
             leak0_enable <= 1'b0;
             leak0_write <= 1'b0;
-            leak0_addr <= 8'd0;
+            leak_addr <= 8'd0;
             leak1_enable <= 1'b0;
             leak1_write <= 1'b0;
-            leak1_addr <= 8'd0;
         end else if (!init_done) begin
             leak0_enable <= !init_count[8];
             leak0_write <= 1'b1;
-            leak0_addr <= init_count[7:0];
+            leak_addr <= init_count[7:0];
             leak1_enable <= !init_count[8];
             leak1_write <= 1'b1;
-            leak1_addr <= init_count[7:0];
             init_count <= init_count + 9'd1;
             init_done <= init_count[8];
         end else if (trk_read) begin
             leak0_enable <= 1'b1;
             leak0_write <= 1'b0;
-            leak0_addr <= {trk_subband, trk_antenna};
+            leak_addr <= {trk_subband, trk_antenna};
             leak1_enable <= 1'b0;
             leak1_write <= 1'b0;
         end else if (q4_valid) begin
             leak0_enable <= !q4_second;
             leak0_write <= 1'b1;
-            leak0_addr <= {q4_subband, q4_antenna};
+            leak_addr <= {update_subband, q4_antenna};
             leak1_enable <= 1'b1;
             leak1_write <= q4_second;
-            leak1_addr <= {q4_subband, q4_antenna};
         end else if (jac_active) begin
             leak0_enable <= 1'b1;
             leak0_write <= 1'b0;
-            leak0_addr <= {jac_subband, jac_row};
+            leak_addr <= {jac_subband, jac_row};
             leak1_enable <= 1'b1;
             leak1_write <= 1'b0;
-            leak1_addr <= {jac_subband, jac_row};
         end else if (bus_start) begin
             leak0_enable <= !bus_second;
             leak0_write <= mem_write;
-            leak0_addr <= mem_addr[7:0];
+            leak_addr <= mem_addr[7:0];
             leak1_enable <= bus_second;
             leak1_write <= mem_write;
-            leak1_addr <= mem_addr[7:0];
         end else begin
             leak0_enable <= 1'b0;
             leak0_write <= 1'b0;
+            leak_addr <= mem_addr[7:0];
             leak1_enable <= 1'b0;
             leak1_write <= 1'b0;
         end
     end
+
+    assign leak0_addr = leak_addr;
+    assign leak1_addr = leak_addr;
 
     // write data, one register for both memories, taken only in a write cycle
     always @(posedge clk or negedge rst_n) begin

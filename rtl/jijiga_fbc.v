@@ -209,6 +209,7 @@ module jijiga_fbc #(
     fbc_rx_port u_rx_port (
         .clk          (rx_clk_m),
         .rst_n        (rx_rst_sync_n),
+        .test_enable  (test_mode),
         .rxs_valid    (rxs_valid),
         .rxs_ready    (rxs_ready),
         .rxs_sof      (rxs_sof),
@@ -263,6 +264,7 @@ module jijiga_fbc #(
     fbc_tx_port u_tx_port (
         .clk          (tx_clk_m),
         .rst_n        (tx_rst_sync_n),
+        .test_enable  (test_mode),
         .fifo_valid   (txp_valid),
         .fifo_ready   (txp_ready),
         .fifo_sof     (txp_sof),
@@ -280,6 +282,7 @@ module jijiga_fbc #(
     fbc_pkt_port u_pkt_port (
         .clk           (cfg_clk_m),
         .rst_n         (cfg_rst_sync_n),
+        .test_enable   (test_mode),
         .pkt_in_valid  (pkt_in_valid),
         .pkt_in_ready  (pkt_in_ready),
         .pkt_in_data   (pkt_in_data),
@@ -299,6 +302,7 @@ module jijiga_fbc #(
     fbc_cfg_cdc u_cfg_cdc (
         .cfg_clk     (cfg_clk_m),
         .cfg_rst_n   (cfg_rst_sync_n),
+        .test_enable (test_mode),
         .req_valid   (pkt_req_valid),
         .req_ready   (pkt_req_ready),
         .req_write   (pkt_req_write),
@@ -322,6 +326,7 @@ module jijiga_fbc #(
     fbc_regs u_regs (
         .clk            (core_clk_g),
         .rst_n          (core_rst_region_n[0]),
+        .test_enable    (test_mode),
         .reg_req        (reg_req),
         .reg_write      (reg_write),
         .reg_addr       (reg_addr),
@@ -555,6 +560,7 @@ module jijiga_fbc #(
     ) u_sched (
         .clk             (core_clk_g),
         .rst_n           (core_rst_region_n[0]),
+        .test_enable     (test_mode),
         .init_all_done   (init_all_done),
         .rxf_valid       (rxf_valid),
         .rxf_ready       (rxf_ready),
@@ -634,6 +640,7 @@ module jijiga_fbc #(
     ) u_lanes (
         .clk           (core_clk_g),
         .rst_n         (core_rst_region_n[1]),
+        .test_enable   (test_mode),
         .op_load       (lane_load),
         .op_source     (lane_source),
         .op_conj       (lane_conj),
@@ -654,6 +661,7 @@ module jijiga_fbc #(
     ) u_spatial (
         .clk               (core_clk_g),
         .rst_n             (core_rst_region_n[0]),
+        .test_enable       (test_mode),
         .init_done         (spatial_init_done),
         .weights_enable    (weights_enable),
         .weights_write     (weights_write),
@@ -710,6 +718,7 @@ module jijiga_fbc #(
     ) u_canceller (
         .clk                (core_clk_g),
         .rst_n              (core_rst_region_n[1]),
+        .test_enable        (test_mode),
         .init_done          (canceller_init_done),
         .taps0_read_enable  (taps0_read_enable),
         .taps0_read_addr    (taps0_read_addr),
@@ -784,6 +793,7 @@ module jijiga_fbc #(
     fbc_tracker u_tracker (
         .clk              (core_clk_g),
         .rst_n            (core_rst_region_n[2]),
+        .test_enable      (test_mode),
         .init_done        (tracker_init_done),
         .leak0_enable     (leak0_enable),
         .leak0_write      (leak0_write),
@@ -821,6 +831,7 @@ module jijiga_fbc #(
     fbc_gain u_gain (
         .clk           (core_clk_g),
         .rst_n         (core_rst_region_n[3]),
+        .test_enable   (test_mode),
         .gain_event    (gain_event),
         .gain_vector   (gain_vector),
         .gain_sof      (gain_sof),

@@ -204,6 +204,7 @@ module datapath_tb;
     ) u_sched (
         .clk             (core_clk_g),
         .rst_n           (core_rst_region_n[0]),
+        .test_enable     (1'b0),
         .init_all_done   (init_all_done),
         .rxf_valid       (rxf_valid),
         .rxf_ready       (rxf_ready),
@@ -283,6 +284,7 @@ module datapath_tb;
     ) u_lanes (
         .clk           (core_clk_g),
         .rst_n         (core_rst_region_n[1]),
+        .test_enable   (1'b0),
         .op_load       (lane_load),
         .op_source     (lane_source),
         .op_conj       (lane_conj),
@@ -303,6 +305,7 @@ module datapath_tb;
     ) u_spatial (
         .clk               (core_clk_g),
         .rst_n             (core_rst_region_n[0]),
+        .test_enable       (1'b0),
         .init_done         (spatial_init_done),
         .weights_enable    (weights_enable),
         .weights_write     (weights_write),
@@ -359,6 +362,7 @@ module datapath_tb;
     ) u_canceller (
         .clk                (core_clk_g),
         .rst_n              (core_rst_region_n[1]),
+        .test_enable        (1'b0),
         .init_done          (canceller_init_done),
         .taps0_read_enable  (taps0_read_enable),
         .taps0_read_addr    (taps0_read_addr),
@@ -433,6 +437,7 @@ module datapath_tb;
     fbc_tracker u_tracker (
         .clk              (core_clk_g),
         .rst_n            (core_rst_region_n[2]),
+        .test_enable      (1'b0),
         .init_done        (tracker_init_done),
         .leak0_enable     (leak0_enable),
         .leak0_write      (leak0_write),
@@ -470,6 +475,7 @@ module datapath_tb;
     fbc_gain u_gain (
         .clk           (core_clk_g),
         .rst_n         (core_rst_region_n[3]),
+        .test_enable   (1'b0),
         .gain_event    (gain_event),
         .gain_vector   (gain_vector),
         .gain_sof      (gain_sof),

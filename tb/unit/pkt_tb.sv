@@ -57,7 +57,7 @@ module pkt_tb;
     logic [63:0] mem_rdata = 64'd0;
 
     fbc_pkt_port u_pkt (
-        .clk (cfg_clk), .rst_n (cfg_rst_n),
+        .clk (cfg_clk), .rst_n (cfg_rst_n), .test_enable (1'b0),
         .pkt_in_valid (pkt_in_valid), .pkt_in_ready (pkt_in_ready), .pkt_in_data (pkt_in_data),
         .pkt_out_valid (pkt_out_valid), .pkt_out_ready (pkt_out_ready), .pkt_out_data (pkt_out_data),
         .req_valid (req_valid), .req_ready (req_ready), .req_write (req_write), .req_addr (req_addr),
@@ -65,7 +65,7 @@ module pkt_tb;
     );
 
     fbc_cfg_cdc u_cdc (
-        .cfg_clk (cfg_clk), .cfg_rst_n (cfg_rst_n),
+        .test_enable (1'b0), .cfg_clk (cfg_clk), .cfg_rst_n (cfg_rst_n),
         .req_valid (req_valid), .req_ready (req_ready), .req_write (req_write), .req_addr (req_addr),
         .req_wdata (req_wdata), .resp_valid (resp_valid), .resp_status (resp_status), .resp_rdata (resp_rdata),
         .core_clk (core_clk), .core_rst_n (core_rst_n), .core_ready (core_ready),
@@ -74,7 +74,7 @@ module pkt_tb;
     );
 
     fbc_regs u_regs (
-        .clk (core_clk), .rst_n (core_rst_n),
+        .clk (core_clk), .rst_n (core_rst_n), .test_enable (1'b0),
         .reg_req (reg_req), .reg_write (reg_write), .reg_addr (reg_addr), .reg_wdata (reg_wdata),
         .reg_ack (reg_ack), .reg_status (reg_status), .reg_rdata (reg_rdata),
         .refresh_enable (refresh_enable), .refresh_once (refresh_once), .lms_enable (lms_enable),
