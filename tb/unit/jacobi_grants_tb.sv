@@ -100,6 +100,7 @@ module jacobi_grants_tb;
     ) u_sched (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_enable     (1'b0),
         .init_all_done   (init_all_done),
         .rxf_valid       (rxf_valid),
         .rxf_ready       (rxf_ready),
@@ -187,6 +188,7 @@ module jacobi_grants_tb;
     ) u_spatial (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_enable       (1'b0),
         .init_done         (spatial_init_done),
         .weights_enable    (weights_enable),
         .weights_write     (weights_write),
@@ -246,6 +248,7 @@ module jacobi_grants_tb;
     fbc_tracker u_tracker (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_enable      (1'b0),
         .init_done        (tracker_init_done),
         .leak0_enable     (leak0_enable),
         .leak0_write      (leak0_write),
