@@ -28,7 +28,7 @@ set_keep_registers
 read_rtl -top $::env(TOP) -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize -stages $::env(STAGES_DIR)
+synthesize -effort high -stages $::env(STAGES_DIR)
 
 write_netlist $::env(NETLIST)
 report_cell_usage > $::env(STAT)
