@@ -26,9 +26,9 @@ export SETRC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 10
-# The outline of the RTL freeze (a limit since), which the netlist of then
-# filled to 53%.
-export DIE_OUTLINE = 2773.92 1859.76
+# The outline of release 1.1, sized from its netlist at 53% with the long
+# side south (a limit for the top since). Empty sizes the core anew.
+export DIE_OUTLINE = 2666.88 1787.94
 export PLACE_SITE = CoreSite
 
 # macros
