@@ -139,6 +139,7 @@ unit:
 	sh tests/unit_datapath.sh
 	sh tests/unit_angle.sh
 	sh tests/unit_jacobi.sh
+	sh tests/unit_normalize.sh
 
 reset-x:
 	NETLIST=$(if $(wildcard $(NETLIST)),$(NETLIST)) sh tests/reset_x.sh
