@@ -16,10 +16,10 @@ since no logic crosses a module border) counts by unit:
 Unit                       cells    registers  plan (estimate)
 =========================  =======  =========  ===============
 refresh engine (all)       58,563   6,401      13,000
-- sweep (own)              12,145   1,798
+- sweep (own)              12,145   1,801
 - angle unit               8,248    385
 - rotator                  11,014   464
-- transform (own)          13,368   2,047
+- transform (own)          13,368   2,058
 - two multiply-accum.      8,803    344
 - engine top (own)         4,985    1,349
 lanes (two)                10,164   684        6,400
@@ -115,3 +115,116 @@ register files that hold both sides' working state. By the same estimate,
 reaching the ceiling takes a schedule that shares multipliers or keeps the
 eigenbases in memory, which changes the engine's plan. The attempts below
 keep the schedule.
+
+Attempts
+--------
+
+Each attempt keeps the engine's schedule of the plan and everything that the
+ports show: the locked bench passes all 12 runs at two and three lanes, the
+engine's unit bench matches the model word for word, and the figures below
+come from those benches. The cells are those of the flat synthesis at the
+slow corner, the slack its estimate; the placed slack is the worst setup
+slack at the slow corner after placement. The compare points are those that
+the sign-off's ``rtl`` check (run alone, on the placed netlist) leaves to its
+random runs.
+
+Attempt 1, synthesis at high effort on the RTL of release 1.0 (run in the
+frozen outline at four layout threads).
+
+Attempt 2, clock gates in the RTL: one gate per register-file entry of the
+sweep (52), per row, half, slot or word of the transform's files (19), for
+the engine top's weight queue, memory words and pass counts (7), and for the
+words of the other units that load on an enable (48 at two lanes), each with
+the test enable tied to ``test_mode``. Gates that precede a register read
+before its first load also open while the reset is low, since a reset that
+is already low at power-up gives the register no clock edge and the
+two-state bench found settings that never cleared. Attempt 1's synthesis
+setting stands. It was built from those commits alone on the RTL of release
+1.0 and placed in its own outline at 53% (four layout threads).
+
+Attempt 3, structure on top of the gates: the pivot read and the diagonal
+step share the diagonal read ports; the upper entries are read by side
+(two 6-to-1 ports a side for three 12-to-1); the eigenvector entries load
+from four shared buses and the upper entries take clears and rotated
+entries from one bus; the rotator keeps c' in 15 bits and its products in 41
+and forms one sum for the imaginary part of both columns; the angle unit
+takes the cosine as c - 2^17 on a 17 x 18 multiplier-adder; the transform
+normalizes B by shifted bits without a general saturation, keeps its columns
+in rings with the row in use at a fixed entry and subtracts the correction
+inside the accumulators; the canceller shares its tap addresses and write
+words per lane; the lanes conjugate by swapping two factor sums; the gain
+and tracker take magnitudes as inverted bits and carries; and a few
+pipelines hold one record where they held several. This is the design of
+release 1.1.
+
+===========  ======  =========  ==========  ==========  ========  =======  ============  ===========
+Attempt      cells   registers  synthesis   placed      rotation  refresh  pass cycles   compare
+                                slack (ns)  WNS (ns)    (cycles)  (bench)  (unit bench)  points left
+===========  ======  =========  ==========  ==========  ========  =======  ============  ===========
+release 1.0  89,176  12,757     +0.26       +0.281      23        10,518   10,545        1,616
+1            87,791  12,757     +0.01       +0.284      23        10,518   10,545        1,591
+2            77,740  12,757     +0.04       +0.524      23        10,518   10,545        1,581
+3            70,880  12,547     +0.02       +0.822      23        10,518   10,545        2,298
+===========  ======  =========  ==========  ==========  ========  =======  ============  ===========
+
+The compare points of release 1.0 are those of its whole sign-off on the
+routed netlist, out of 41,353; attempt 3 has 40,723 points in all, since
+its registers are fewer. Its points left to the random runs grew by 682:
+the sweep's imaginary parts now rest on the random runs in every bit
+(``v_im`` 512 bits and ``off_im`` 288, against 15 and 27 in attempts 1 and
+2), with the real parts as before (``v_re`` 512, ``off_re`` 288). Attempt 3
+is the one that forms the imaginary part of both rotated columns in one sum
+of the rotator's products, which the proof does not decide. The groups at
+release 1.0 are in ``doc/verification.rst`` (equivalence with the RTL).
+Every attempt passed the check, with no difference
+in its random runs. The unit bench's second pass took 11,060 cycles in every
+attempt, and 10,729 in attempt 3's pass at the derived worst grant waits.
+
+Cells by unit (synthesis at high effort with the modules kept; cells and
+registers):
+
+======================  ================  ================  ================  ================
+Unit                    release 1.0       attempt 1         attempt 2         attempt 3
+======================  ================  ================  ================  ================
+engine                  58,563 / 6,401    57,605 / 6,401    51,122 / 6,401    46,269 / 6,393
+sweep (own)             12,145 / 1,801    11,973 / 1,801    11,019 / 1,801    8,204 / 1,801
+angle unit              8,248 / 385       7,974 / 385       7,949 / 385       8,002 / 382
+rotator                 11,014 / 464      10,885 / 464      10,855 / 464      10,125 / 456
+transform (own)         13,368 / 2,058    13,082 / 2,058    9,135 / 2,058     7,536 / 2,059
+multiply-acc. (two)     8,803 / 344       8,757 / 344       8,709 / 344       8,916 / 346
+engine top (own)        4,985 / 1,349     4,934 / 1,349     3,455 / 1,349     3,486 / 1,349
+lanes                   10,164 / 684      10,042 / 684      9,706 / 684       9,678 / 680
+canceller               4,718 / 869       4,460 / 869       4,144 / 869       3,843 / 765
+tracker                 3,103 / 482       3,044 / 482       2,939 / 482       2,902 / 456
+spatial                 2,456 / 572       2,347 / 572       2,410 / 572       1,879 / 534
+gain                    1,841 / 191       1,768 / 191       1,615 / 191       1,425 / 191
+FIFOs (both)            4,631 / 2,408     4,596 / 2,408     4,278 / 2,408     4,274 / 2,408
+scheduler               880 / 225         865 / 225         675 / 225         682 / 226
+register file           928 / 205         942 / 205         649 / 205         620 / 198
+register crossing       875 / 260         873 / 260         419 / 260         397 / 242
+packet port             516 / 120         497 / 120         289 / 120         269 / 114
+rx and tx ports         800 / 274         792 / 274         344 / 274         347 / 274
+======================  ================  ================  ================  ================
+
+The release 1.0 column is the medium-effort synthesis with the modules kept
+(91,244 cells); the others are at high effort (89,602, 80,242 and 74,258).
+With the modules kept, no logic crosses a border, so these totals lie 2 to
+5% above the flat counts.
+
+Result
+------
+
+The best attempt, attempt 3, synthesizes to 70,880 cells, 18,296 (20.5%)
+fewer than release 1.0, with 210 fewer flip-flops; the engine went from
+58,563 to 46,269 cells with the modules kept. The ceiling of 63,000 is still
+missed by 7,880 cells, so the ``size_ceiling`` row stays open. What limits
+it: the 12,547 flip-flops alone are 12,547 cells, and the 21 multipliers,
+whose operand widths the model does not let shrink further, are about 1,000
+cells each in this kit, which has no full-adder cell. Every lane and every
+multiplier of the engine is busy in each cycle of the present schedule (24
+cycles a vector at two lanes, 12 rotator fetches per rotation and side), and
+the register files hold both sides' working state. A smaller block needs a
+schedule with fewer multipliers (for example four lane multipliers at 36
+cycles a vector, which changes what the ports show, or a transform that
+borrows the rotator) or the eigenbases kept in memory, each a change of the
+engine's plan that is not made here.

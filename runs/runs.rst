@@ -60,7 +60,17 @@ rotation-loop 3 s0.3   89176   routed       +0.354    0         +0.087      0   
 rotation-loop 3 s0.25  89176   routed       +0.102    0         +0.096      0         0    n/a
 rotation-loop 3 s0.2   89176   routed       +0.150    0         +0.087      0         0    2,782,109
 rotation-loop 3 frozen 89176   routed       +0.141    0         +0.099      0         0    n/a
+area-recovery 1        87791   placement    +0.284    0         -0.609      n/a       n/a  2,719,514
+area-recovery 2        77740   placement    +0.524    0         -0.616      n/a       n/a  2,628,145
+area-recovery 3        70880   global rt.   +0.924    0         -0.628      0         n/a  2,558,818
+release 1.1            70880   routed       +0.799    0         +0.086      0         0    2,629,872
 =====================  ======  ===========  ========  ========  ==========  ========  ===  =============
+
+The area-recovery rows are the attempts of ``runs/area-recovery.rst``:
+attempt 1 in the outline of release 1.0, attempts 2 and 3 in outlines sized
+from their netlists at 53%, attempts 1 and 2 at four layout threads. The
+release 1.1 row is the routed layout of attempt 3 in its frozen outline,
+with the router's figures on the sign-off's corner parasitics.
 
 The rotation-loop rows are the layouts of the reworked refresh engine (see
 ``runs/rotation-loop.rst``). Run 2 went through the flow as signed off, with
