@@ -195,6 +195,15 @@ SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
 ``fbc_clock_gate``, ``fbc_clock_mux``, ``fbc_sync`` and ``fbc_reset_sync``.
 The SRAM wrappers tie the BIST inputs off and ``A_DLY`` to 1.
 
+The kit's flip-flop has no enable pin, so a register-file entry or a word
+that loads on an enable is clocked through a clock gate of its own instead
+of holding its value through a multiplexer (125 such gates at two lanes,
+beside the 16 of the FIFO entries and the core root gate).
+``test_mode`` forces every such gate open. A gate in front of a register
+that is read before its first load also opens while its domain's reset is
+low, so that the reset clears the register even where the reset is low
+from power-up.
+
 Memories
 --------
 
@@ -285,9 +294,10 @@ The plan estimated about 31,500 cells, with 3,200 for a multiplier lane and
 13,000 for the refresh engine. The kit has no full-adder cell, so a 16x16
 multiplier costs about 1,700 cells here, and the first synthesis counted
 122,690 cells at two lanes (128,856 at three). Two lanes is kept. After the
-refresh engine, the datapath and the stream crossings were made smaller
-without changing their arithmetic, synthesis counts the following (each unit
-alone, slow corner).
+arithmetic was made smaller, the register files and enabled words were put
+behind clock gates, and read ports, write buses and widths were shared or
+narrowed (the record *Area recovery* in ``runs/``), synthesis at high effort
+counts the following (modules kept, slow corner).
 
 .. list-table::
    :header-rows: 1
@@ -295,30 +305,30 @@ alone, slow corner).
    * - Unit
      - Cells
    * - ``fbc_jacobi``
-     - 55,390
+     - 46,269
    * - ``fbc_lanes`` (two lanes)
-     - 9,200
+     - 9,678
    * - ``fbc_canceller``
-     - 4,192
+     - 3,843
    * - ``fbc_tracker``
-     - 2,884
+     - 2,902
    * - ``fbc_spatial``
-     - 2,325
+     - 1,879
    * - ``fbc_gain``
-     - 1,583
+     - 1,425
    * - ``fbc_sched``
-     - 795
+     - 682
    * - ``fbc_cdc_fifo``, rx and tx
-     - 2,268 and 2,563
+     - 4,274 together
    * - ports, packet port, request crossing, registers, clocks and resets
-     - about 3,300
-   * - Whole block, flat, with buffers
-     - 89,822
+     - about 1,850
+   * - Whole block, flat
+     - 70,880
 
-The planned size is therefore about 90,000 cells. That is over the
+The planned size is therefore about 71,000 cells. That is over the
 specification's ceiling of 63,000, which stays an open item. Most of the
-refresh engine is its multipliers (about 16,000 cells) and the working
-covariances and eigenbases of both sides in registers.
+refresh engine is its fourteen multipliers (about 14,000 cells) and the
+working covariances and eigenbases of both sides in registers.
 
 Test
 ----
