@@ -116,6 +116,7 @@ module jacobi_tb;
     logic [0:0]  clear_second [0:63];
     logic [63:0] expect_second_all [0:18431];
     logic [0:0]  clear_second_all [0:767];
+    logic [63:0] correction_cases [0:4223];
     logic        use_second = 1'b0;
 
     // pass 2 is the second pass since reset, so its correction slot is 1
@@ -126,6 +127,7 @@ module jacobi_tb;
         $readmemh("tests/cases/jacobi_pass2.hex", expect_second_all);
         $readmemh("tests/cases/jacobi_clear1.hex", clear_first);
         $readmemh("tests/cases/jacobi_clear2.hex", clear_second_all);
+        $readmemh("tests/cases/correction_rounding.hex", correction_cases);
         for (int i = 0; i < 1536; i++) expect_second[i] = expect_second_all[1536 + i];
         for (int i = 0; i < 64; i++) clear_second[i] = clear_second_all[64 + i];
     end
@@ -475,6 +477,41 @@ module jacobi_tb;
         $display("worst-wait pass: leakage grants wait %0d cycles, weight grants %0d (subbands 0 to 2: %0d), pass %0d cycles",
                  leak_wait, weight_wait, weight_wait_cut, pass_cycles);
         $display("FIGURE pass_cycles_worst_wait %0d", pass_cycles);
+
+        // Passes 1 and 2 after a third reset with the leakage of the
+        // correction cases. In four subbands pass 2 corrects transmit entries
+        // that lie within one product's lowest bit of a rounding step.
+        for (int i = 0; i < 512; i++) begin
+            leak_first[i] = correction_cases[i];
+            leak_second[i] = correction_cases[512 + i];
+        end
+        for (int i = 0; i < 1536; i++) begin
+            expect_first[i] = correction_cases[1024 + i];
+            expect_second[i] = correction_cases[2560 + i];
+        end
+        for (int i = 0; i < 64; i++) begin
+            clear_first[i] = correction_cases[4096 + i][0];
+            clear_second[i] = correction_cases[4160 + i][0];
+        end
+        leak_wait = -1;
+        weight_wait = -1;
+        weight_wait_cut = -1;
+        use_second = 1'b0;
+        @(negedge clk);
+        rst_n <= 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n <= 1'b1;
+        waited = 0;
+        while (!init_done && waited < 1000) begin
+            @(negedge clk);
+            waited++;
+        end
+        check(init_done, "initialisation ends after the third reset");
+        run_pass(1);
+        compare_pass(1);
+        use_second = 1'b1;
+        run_pass(2);
+        compare_pass(2);
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
