@@ -285,6 +285,11 @@ directed cases that the bench cannot arrange at the ports, such as:
   11,750 cycles. With a bound one cycle lower the grant testbench fails on
   the first grant that reaches it, and the pass fails with every leakage
   grant at 78 cycles or every weight grant at 144.
+* The orthonormality correction at its rounding steps. After a third reset
+  the Jacobi unit testbench runs passes 1 and 2 on leakage in which four
+  subbands put a corrected transmit entry within one product's lowest bit of
+  a rounding step of the first MAC's real sums, so an error of one in any of
+  those products changes an eigenbasis word.
 * The angle unit alone, on 4,000 pivots through the model's ``angle()``, with
   the exact cycles of its diagonal step and coefficients (see
   :doc:`spec/jacobi`, section Verification and size). It failed with the
@@ -457,19 +462,24 @@ What is not checked
   enough that no vector is dropped, and the runs that allow no loss check
   that ``TX_DROPS`` stays zero.
 
-Four mutants of the sign-off's mutant check survive the bench, because none
-of them changes a port in the configuration the bench runs. Each was applied
-by hand to a copy of the RTL, and all twelve runs passed.
+The sign-off's mutant check at commit ``a9952a7`` drew 50 mutants. The bench
+caught 26 of the 30 in the draw of all mutants and 18 of the 20 in the draw of
+control logic, both above their bars. Six survive the bench. Five of them
+change no port in the configuration the bench runs, and one changes the
+refresh engine in cases that only the engine's unit testbench reaches. All
+but the test-mode bypass were applied by hand to a copy of the RTL, and the
+twelve runs at two lanes passed with each of them.
 
-* ``rtl/fbc_regs.v:186``, bit 1 of the register file's next state inverted
+* ``rtl/fbc_regs.v:152``, bit 1 of the register file's next state inverted
   in the acknowledged state, so that it goes idle while ``reg_req`` is high
   and stays while it is low. The request crossing lowers ``reg_req`` in the
-  cycle after it sees ``reg_ack`` and keeps it low for at least four cycles,
-  and both sit in the same reset region. The register file therefore always
-  spends its first acknowledged cycle with the request high, where the
-  mutant returns to idle one cycle early with nothing pending. It never sees
-  the request low while acknowledged, which is where the mutant would hang.
-* ``rtl/fbc_canceller.v:442``, the output of bit 0 of subband 10's history
+  cycle after it sees ``reg_ack`` and keeps it low for at least four cycles.
+  The two sit in reset regions 0 and 3, which one register releases at the
+  same edge. The register file therefore always spends its first
+  acknowledged cycle with the request high, where the mutant returns to idle
+  one cycle early with nothing pending. It never sees the request low while
+  acknowledged, which is where the mutant would hang.
+* ``rtl/fbc_canceller.v:486``, the output of bit 0 of subband 10's history
   pointer inverted. The inverted bit also feeds the pointer's hold path, so
   the stored bit flips in every cycle without a push. At two lanes every
   history read and push is presented an odd number of cycles after the
@@ -478,10 +488,10 @@ by hand to a copy of the RTL, and all twelve runs passed.
   pointer of the unmutated design, and the history slots, their contents
   and the outputs are all unchanged, whichever pointer convention is taken.
   Stops do not change this, because the gate stops the scheduler and the
-  canceller together. At three lanes the push falls on the other parity: a
-  three-lane run with the mutant, made before the scheduler fix, showed a
-  wrong vector of subband 10. The sign-off's mutant runs use the default of
-  two lanes.
+  canceller together. At three lanes the push falls on the other parity,
+  and six of the twelve three-lane runs with the mutant fail, each on a
+  wrong vector of subband 10. The sign-off's mutant runs use the default
+  of two lanes.
 * ``rtl/fbc_clock_monitor.v:50``, a clock monitor's edge flop
   (``toggle_last``) never reset. The core reset synchronizer keeps the
   monitor in reset over at least one ``core_clk`` edge, at which the flop
@@ -492,6 +502,33 @@ by hand to a copy of the RTL, and all twelve runs passed.
   resets take their pins and ignore the monitors, so the toggle held in
   reset reaches no port. Only a change of ``test_mode`` in operation could
   show it, and ``test_mode`` is a static pin.
+* ``rtl/fbc_jacobi.v:733``, the engine's eigenbasis load strobe
+  (``v_load_valid``) never reset. It differs from the design only until the
+  engine's first clock edge in or after a reset, which can come late when a
+  core reset falls into a stop with the root gate closed. At that edge the
+  strobe can only write the load word of the reset state (receive side,
+  word 0) into entries 0 and 1 of the receive eigenbasis, with the capture
+  registers and kept columns at their reset value of zero, so those entries
+  keep the zero they already hold. The transform's column rings turn on a
+  load only for an odd word, so they stay too. The sweep loads those
+  entries from the memories before it uses them in any case. The Jacobi
+  unit testbench, with its three resets, passes with the mutant.
+* ``rtl/fbc_jacobi_cmac.v:62``, bit 0 of the common product inverted on the
+  real side of the transform's first MAC (``u_mac0``). Every product summed
+  into that MAC's real part moves by one, up or down with the product's
+  lowest bit, so a sum of four products is off by at most 4. The results
+  drop at least 10 bits in their rounding, so a result changes only when its
+  sum lies that close to a rounding step, and one changed bit of B, A or the
+  Gram terms seldom moves a 16-bit eigenvector entry after the sweep. The
+  corrected entries of the orthonormality correction reach the eigenbasis
+  directly, and there the mutant shows. The Jacobi unit testbench caught it
+  in subband 41 of pass 2 by chance. Its third pair of passes now runs the
+  cases of ``correction_rounding.hex``, where the transmit correction of
+  pass 2 has an entry next to a rounding step in subbands 2, 18, 34 and 50,
+  and fails the mutant in all four. The bench's refresh run misses it
+  because its pass 2 starts at whatever pass count it finds, so the
+  correction there works on other columns, and none of their entries lies
+  that close to a step.
 
 Failing runs that point at the design are listed in ``tb/pending``, which is
 empty at present. The stop with three vectors stalled in ``sup_stop`` once
