@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``jijiga_fbc`` is handed to the chip top as a hard block of 2,773.92 by
-1,859.76 um. ``make handoff`` writes its views from the routed layout into
+``jijiga_fbc`` is handed to the chip top as a hard block of 2,666.88 by
+1,787.94 um. ``make handoff`` writes its views from the routed layout into
 ``handoff/`` of the build folder, and then reads them back as the top would
 (``make handoff-check`` repeats only that part):
 
@@ -28,7 +28,7 @@ Integration notes
    * - SDC
      - one a mode, generated from the block's constraints, standing alone
 
-All figures on this page come from the routed layout of commit ``9d63aaf``,
+All figures on this page come from the routed layout of commit ``a9952a7`` (release 1.1),
 which the whole sign-off passed, unless a row names another source. The tables
 marked *generated* are the ones that ``make handoff`` prints at its end, and
 are replaced whole when the layout changes.
@@ -98,52 +98,52 @@ with the sign-off's extraction and 5% derate.
      - Most
    * - ``core_clk``
      - slow
-     - 11066
-     - 1.890
-     - 2.063
-     - 2.205
+     - 10874
+     - 1.936
+     - 2.171
+     - 2.379
    * - ``rx_clk``
      - slow
      - 1121
-     - 1.212
-     - 1.246
-     - 1.286
+     - 1.356
+     - 1.416
+     - 1.478
    * - ``tx_clk``
      - slow
      - 313
-     - 1.096
-     - 1.137
+     - 1.246
      - 1.342
+     - 1.511
    * - ``cfg_clk``
      - slow
-     - 277
-     - 0.644
-     - 0.679
-     - 0.708
+     - 259
+     - 1.029
+     - 1.086
+     - 1.223
    * - ``core_clk``
      - fast
-     - 11066
-     - 0.758
-     - 0.967
-     - 1.069
+     - 10874
+     - 0.813
+     - 0.943
+     - 1.066
    * - ``rx_clk``
      - fast
      - 1121
-     - 0.490
-     - 0.517
-     - 0.537
+     - 0.542
+     - 0.572
+     - 0.599
    * - ``tx_clk``
      - fast
      - 313
-     - 0.481
-     - 0.497
-     - 0.585
+     - 0.507
+     - 0.547
+     - 0.581
    * - ``cfg_clk``
      - fast
-     - 277
-     - 0.279
-     - 0.293
-     - 0.301
+     - 259
+     - 0.418
+     - 0.444
+     - 0.514
 
 The core tree also reaches the ten SRAMs, which the table leaves out (the
 tree report, section Clocks of the specification, counts them). In shift the
@@ -248,7 +248,7 @@ timing model, and the top must constrain those paths itself:
    * - ``sup_stop_req`` to the core synchronizer, bounded at 24.51 ns from
        the ``cfg_clk`` edge with clock latency ignored
      - a setup arc against ``core_clk`` that credits the core tree's
-       insertion at the synchronizer, 1.71 ns (slow) and 0.69 ns (fast)
+       insertion at the synchronizer, 1.85 ns (slow) and 0.74 ns (fast)
        looser than the block's bound
      - the same ``set_max_delay -ignore_clock_latency`` from its launching
        register to ``core_clk``, with the view's figure read as that much
@@ -281,230 +281,230 @@ own tree, sees the margin that the block was signed off with.
    * - pkt
      - slow
      - setup, inputs
-     - 7.853
-     - 9.565
-     - +1.712 (a)
+     - 8.003
+     - 9.849
+     - +1.846 (a)
    * - pkt
      - slow
      - setup, outputs
-     - 21.629
-     - 21.633
-     - +0.004
+     - 20.991
+     - 20.991
+     - +0.000
    * - pkt
      - slow
      - hold, inputs
-     - -0.196
-     - -0.199
-     - -0.003
+     - -0.580
+     - -0.579
+     - +0.001
    * - pkt
      - slow
      - hold, outputs
-     - 1.095
-     - 1.095
+     - 1.528
+     - 1.528
      - +0.000
    * - reset
      - slow
      - setup, inputs
-     - 7.063
-     - 7.617
-     - +0.554 (a)
+     - 7.239
+     - 7.941
+     - +0.702 (a)
    * - rf
      - slow
      - setup, outputs
-     - 1.103
-     - 1.101
+     - 0.747
+     - 0.746
+     - -0.001
+   * - rf
+     - slow
+     - hold, outputs
+     - 2.645
+     - 2.645
+     - +0.000
+   * - rxs
+     - slow
+     - setup, inputs
+     - 8.580
+     - 8.581
+     - +0.001
+   * - rxs
+     - slow
+     - setup, outputs
+     - 6.069
+     - 6.069
+     - +0.000
+   * - rxs
+     - slow
+     - hold, inputs
+     - -1.057
+     - -1.056
+     - +0.001
+   * - rxs
+     - slow
+     - hold, outputs
+     - 2.102
+     - 2.102
+     - +0.000
+   * - txs
+     - slow
+     - setup, inputs
+     - 7.059
+     - 7.059
+     - +0.000
+   * - txs
+     - slow
+     - setup, outputs
+     - 5.451
+     - 5.452
+     - +0.001
+   * - txs
+     - slow
+     - hold, inputs
+     - -0.745
+     - -0.742
+     - +0.003
+   * - txs
+     - slow
+     - hold, outputs
+     - 1.593
+     - 1.593
+     - +0.000
+   * - pkt
+     - fast
+     - setup, inputs
+     - 8.315
+     - 9.050
+     - +0.735 (a)
+   * - pkt
+     - fast
+     - setup, outputs
+     - 22.215
+     - 22.215
+     - +0.000
+   * - pkt
+     - fast
+     - hold, inputs
+     - -0.277
+     - -0.277
+     - +0.000
+   * - pkt
+     - fast
+     - hold, outputs
+     - 0.580
+     - 0.581
+     - +0.001
+   * - reset
+     - fast
+     - setup, inputs
+     - 7.726
+     - 7.727
+     - +0.001
+   * - rf
+     - fast
+     - setup, outputs
+     - 2.666
+     - 2.665
+     - -0.001
+   * - rf
+     - fast
+     - hold, outputs
+     - 1.053
+     - 1.053
+     - +0.000
+   * - rxs
+     - fast
+     - setup, inputs
+     - 8.571
+     - 8.571
+     - +0.000
+   * - rxs
+     - fast
+     - setup, outputs
+     - 7.584
+     - 7.584
+     - +0.000
+   * - rxs
+     - fast
+     - hold, inputs
+     - -0.445
+     - -0.445
+     - +0.000
+   * - rxs
+     - fast
+     - hold, outputs
+     - 0.778
+     - 0.778
+     - +0.000
+   * - txs
+     - fast
+     - setup, inputs
+     - 7.476
+     - 7.476
+     - +0.000
+   * - txs
+     - fast
+     - setup, outputs
+     - 6.802
+     - 6.802
+     - +0.000
+   * - txs
+     - fast
+     - hold, inputs
+     - -0.343
+     - -0.343
+     - +0.000
+   * - txs
+     - fast
+     - hold, outputs
+     - 0.622
+     - 0.622
+     - +0.000
+   * - scan
+     - slow
+     - setup, inputs
+     - 23.031
+     - 23.032
+     - +0.001
+   * - scan
+     - slow
+     - setup, outputs
+     - 18.449
+     - 18.447
      - -0.002
-   * - rf
-     - slow
-     - hold, outputs
-     - 2.419
-     - 2.419
-     - +0.000
-   * - rxs
-     - slow
-     - setup, inputs
-     - 8.509
-     - 8.510
-     - +0.001
-   * - rxs
-     - slow
-     - setup, outputs
-     - 4.801
-     - 4.800
-     - -0.001
-   * - rxs
-     - slow
-     - hold, inputs
-     - -0.859
-     - -0.858
-     - +0.001
-   * - rxs
-     - slow
-     - hold, outputs
-     - 3.092
-     - 3.091
-     - -0.001
-   * - txs
-     - slow
-     - setup, inputs
-     - 5.706
-     - 5.705
-     - -0.001
-   * - txs
-     - slow
-     - setup, outputs
-     - 5.514
-     - 5.513
-     - -0.001
-   * - txs
-     - slow
-     - hold, inputs
-     - -0.700
-     - -0.700
-     - +0.000
-   * - txs
-     - slow
-     - hold, outputs
-     - 1.435
-     - 1.435
-     - +0.000
-   * - pkt
-     - fast
-     - setup, inputs
-     - 8.269
-     - 8.955
-     - +0.686 (a)
-   * - pkt
-     - fast
-     - setup, outputs
-     - 22.442
-     - 22.443
-     - +0.001
-   * - pkt
-     - fast
-     - hold, inputs
-     - -0.126
-     - -0.127
-     - -0.001
-   * - pkt
-     - fast
-     - hold, outputs
-     - 0.424
-     - 0.424
-     - +0.000
-   * - reset
-     - fast
-     - setup, inputs
-     - 7.589
-     - 7.589
-     - +0.000
-   * - rf
-     - fast
-     - setup, outputs
-     - 2.700
-     - 2.699
-     - -0.001
-   * - rf
-     - fast
-     - hold, outputs
-     - 1.051
-     - 1.051
-     - +0.000
-   * - rxs
-     - fast
-     - setup, inputs
-     - 8.547
-     - 8.547
-     - +0.000
-   * - rxs
-     - fast
-     - setup, outputs
-     - 6.996
-     - 6.996
-     - +0.000
-   * - rxs
-     - fast
-     - hold, inputs
-     - -0.382
-     - -0.382
-     - +0.000
-   * - rxs
-     - fast
-     - hold, outputs
-     - 1.245
-     - 1.245
-     - +0.000
-   * - txs
-     - fast
-     - setup, inputs
-     - 6.961
-     - 6.962
-     - +0.001
-   * - txs
-     - fast
-     - setup, outputs
-     - 6.831
-     - 6.832
-     - +0.001
-   * - txs
-     - fast
-     - hold, inputs
-     - -0.336
-     - -0.336
-     - +0.000
-   * - txs
-     - fast
-     - hold, outputs
-     - 0.584
-     - 0.585
-     - +0.001
-   * - scan
-     - slow
-     - setup, inputs
-     - 22.184
-     - 22.185
-     - +0.001
-   * - scan
-     - slow
-     - setup, outputs
-     - 18.846
-     - 18.843
-     - -0.003
    * - scan
      - slow
      - hold, inputs
-     - -1.029
-     - -1.029
-     - +0.000
+     - -1.211
+     - -1.210
+     - +0.001
    * - scan
      - slow
      - hold, outputs
-     - 2.503
-     - 2.503
+     - 2.929
+     - 2.929
      - +0.000
    * - scan
      - fast
      - setup, inputs
-     - 23.409
-     - 23.409
-     - +0.000
+     - 23.623
+     - 23.624
+     - +0.001
    * - scan
      - fast
      - setup, outputs
-     - 21.785
-     - 21.785
+     - 21.724
+     - 21.724
      - +0.000
    * - scan
      - fast
      - hold, inputs
-     - -0.608
-     - -0.608
+     - -0.563
+     - -0.563
      - +0.000
    * - scan
      - fast
      - hold, outputs
-     - 1.088
-     - 1.088
+     - 1.158
+     - 1.158
      - +0.000
 
 .. list-table:: Arcs in each view by related clock pin (generated)
@@ -621,12 +621,12 @@ the tester may switch from shift to capture between two clock pulses.
    * - Chains
      - Flops each
      - Lockup latches
-   * - 0 to 5
-     - 1,655
-     - two each on chains 0 and 3
-   * - 6, 7
-     - 1,654
-     - two on chain 7
+   * - 0 to 2
+     - 1,569
+     - two on chain 0
+   * - 3 to 7
+     - 1,568
+     - two each on chains 3 and 7
 
 A lockup latch (``sg13g2_dllrq_1``) sits where a chain passes from one clock
 tree to another, open while the launching clock is low, so shift hold holds
@@ -639,18 +639,18 @@ Power
 The block's grid has Metal1 rails, TopMetal1 straps 2.2 um wide at a pitch of
 75.6 um across the whole core, and Metal5 straps 2 um wide over the ten
 SRAMs, which join their Metal4 supply pins to the TopMetal1 straps. The
-abstract's ``VDD`` and ``VSS`` pins are the TopMetal1 straps (37 and 40) and
+abstract's ``VDD`` and ``VSS`` pins are the TopMetal1 straps (36 each) and
 the Metal5 straps. The top connects on the TopMetal1 straps only, from its
 TopMetal2 grid through TopVia2, for example with a macro grid that has only
 ``add_pdn_connect``. The Metal5 straps lie under the Metal5 obstruction and
 are listed so that the abstract shows the whole grid of each net.
 
 The static drop inside the block, with ideal supplies on its TopMetal1
-straps, is 0.070% on ``VDD`` (0.84 mV) and 0.063% on ``VSS`` (0.76 mV), from
+straps, is 0.082% on ``VDD`` (0.98 mV) and 0.062% on ``VSS`` (0.75 mV), from
 the sign-off's ``ir`` check. The drops of the levels add, so the chip's 3%
-leaves 2.93% for the top's grid, bumps and package on ``VDD``, and 2.93% on
-``VSS``. The block took 86.2 mW on the workload run at the typical corner,
-about 72 mA.
+leaves 2.92% for the top's grid, bumps and package on ``VDD``, and 2.94% on
+``VSS``. The block took 48.1 mW on the workload run at the typical corner,
+about 40 mA.
 
 Metal fill and density
 ----------------------
@@ -668,7 +668,7 @@ Antennas
 The abstract gives every signal pin its antenna values (gate area and the
 partial metal areas inside the block), so the top's router can judge the
 nets that cross the edge. Every input meets a buffer of its own inside the
-block, so the gate area behind a pin is at most 1.45 um2 (``scan_en``).
+block, so the gate area behind a pin is at most 1.93 um2 (``tx_clk``).
 The top should still check its GDS with the stricter copy of the kit's
 antenna deck, which does not credit a diode that only a higher metal joins,
 since a long top wire onto a pin can break the rule where the kit's deck

@@ -136,3 +136,79 @@ Every row but three agrees within 4 ps. The pkt input rows are again the
 synchronizer (1.71 ns slow, 0.69 ns fast). The slow reset row ends on the
 block at the test-mode input of the transmit reset bypass mux
 (``u_clkrst.u_tx_reset.u_bypass/A1``), which ``test_mode`` = 0 cuts off.
+
+Release 1.1
+-----------
+
+The views were made again from the routed layout of release 1.1 (the
+layout that the whole sign-off of commit ``a9952a7`` judged; its DEF is
+byte for byte that of the sign-off's clean checkout), in the project's build
+on four threads::
+
+    make handoff
+    real 3m48.9s
+
+The abstract check passed on the new outline::
+
+    build/jijiga_fbc/handoff/jijiga_fbc.lef: 2666.88 x 1787.94 um, 315 signal pins
+    Metal5    obstruction    4592412.8 um2 of 4768221.4, open 0.000 um2
+    VDD TopMetal1    36 shapes,   136431.9 um2
+    VSS TopMetal1    36 shapes,   136434.6 um2
+    abstract: passed
+
+The read-back of all four views against the routed block (the full table,
+which the integration notes carry):
+
+=========  ======  ===============  =======  =======  ==========
+Interface  Corner  Check            Block    Model    Difference
+=========  ======  ===============  =======  =======  ==========
+pkt        slow    setup, inputs      8.003    9.849      +1.846
+pkt        slow    setup, outputs    20.991   20.991      +0.000
+pkt        slow    hold, inputs      -0.580   -0.579      +0.001
+pkt        slow    hold, outputs      1.528    1.528      +0.000
+reset      slow    setup, inputs      7.239    7.941      +0.702
+rf         slow    setup, outputs     0.747    0.746      -0.001
+rf         slow    hold, outputs      2.645    2.645      +0.000
+rxs        slow    setup, inputs      8.580    8.581      +0.001
+rxs        slow    setup, outputs     6.069    6.069      +0.000
+rxs        slow    hold, inputs      -1.057   -1.056      +0.001
+rxs        slow    hold, outputs      2.102    2.102      +0.000
+txs        slow    setup, inputs      7.059    7.059      +0.000
+txs        slow    setup, outputs     5.451    5.452      +0.001
+txs        slow    hold, inputs      -0.745   -0.742      +0.003
+txs        slow    hold, outputs      1.593    1.593      +0.000
+pkt        fast    setup, inputs      8.315    9.050      +0.735
+pkt        fast    setup, outputs    22.215   22.215      +0.000
+pkt        fast    hold, inputs      -0.277   -0.277      +0.000
+pkt        fast    hold, outputs      0.580    0.581      +0.001
+reset      fast    setup, inputs      7.726    7.727      +0.001
+rf         fast    setup, outputs     2.666    2.665      -0.001
+rf         fast    hold, outputs      1.053    1.053      +0.000
+rxs        fast    setup, inputs      8.571    8.571      +0.000
+rxs        fast    setup, outputs     7.584    7.584      +0.000
+rxs        fast    hold, inputs      -0.445   -0.445      +0.000
+rxs        fast    hold, outputs      0.778    0.778      +0.000
+txs        fast    setup, inputs      7.476    7.476      +0.000
+txs        fast    setup, outputs     6.802    6.802      +0.000
+txs        fast    hold, inputs      -0.343   -0.343      +0.000
+txs        fast    hold, outputs      0.622    0.622      +0.000
+scan       slow    setup, inputs     23.031   23.032      +0.001
+scan       slow    setup, outputs    18.449   18.447      -0.002
+scan       slow    hold, inputs      -1.211   -1.210      +0.001
+scan       slow    hold, outputs      2.929    2.929      +0.000
+scan       fast    setup, inputs     23.623   23.624      +0.001
+scan       fast    setup, outputs    21.724   21.724      +0.000
+scan       fast    hold, inputs      -0.563   -0.563      +0.000
+scan       fast    hold, outputs      1.158    1.158      +0.000
+=========  ======  ===============  =======  =======  ==========
+
+Every row agrees within 3 ps but three, which are the same ones as in
+release 1.0 and for the same reasons: the pkt input rows at both corners
+(+1.846 and +0.735 ns) are the ``sup_stop_req`` bound, which ignores clock
+latency while the view credits the core tree's insertion at the
+synchronizer, and the slow reset row (+0.702 ns) ends on the block at the
+test-mode input of the transmit reset bypass mux
+(``u_clkrst.u_tx_reset.u_bypass/A1``), which ``test_mode`` = 0 cuts off.
+The rf output row at the slow corner has the least margin of the ports
+(0.747 ns, against 0.921 ns in release 1.0); ``rf_gain`` now leaves a
+register behind a clock gate, and the cause of the 0.17 ns was not traced.
