@@ -132,16 +132,75 @@ sign-off's for setup. The rtl check now leaves 1,616 compare points to its
 random runs, against 570 before the rework; the gain unit's product
 registers are still among them.
 
-========================  =============  ==============
-Figure                    layout I       this run
-                          (90ebdc0)      (9d63aaf)
-========================  =============  ==============
-cells (sign-off count)    90,206         89,166
-setup, slow (ns)          +0.443         +0.235
-hold, fast (ns)           +0.022         +0.096
-core tree skew (ns)       0.532          0.278
+========================  ===============  ===============
+Figure                    layout I         this run
+                          (90ebdc0)        (9d63aaf)
+========================  ===============  ===============
+cells (sign-off count)    90,206           89,166
+setup, slow (ns)          +0.443           +0.235
+hold, fast (ns)           +0.022           +0.096
+core tree skew (ns)       0.532            0.278
 IR drop VDD / VSS         0.068% / 0.057%  0.070% / 0.063%
-power, workload (mW)      90.0           86.2
-wire length (um)          6,914,500      6,897,800
-rotation (cycles)         35             23
-========================  =============  ==============
+power, workload (mW)      90.0             86.2
+wire length (um)          6,914,500        6,897,800
+rotation (cycles)         35               23
+========================  ===============  ===============
+
+Release 1.1
+-----------
+
+The whole sign-off of the area-recovered block (``runs/area-recovery.rst``,
+attempt 3) ran from a clean checkout of commit ``a9952a7`` placed beside the
+locked limits, so that the lock check was judged, with a build folder of its
+own that started empty. ``make signoff SIGNOFF_ARGS=--record`` rebuilt the
+block to GDS in the outline of release 1.1 and ran the sign-off and the
+project's own checks in 65 minutes on eight jobs::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1334 s
+    PASS  rtl          7 of 7 items passed, 1345 s
+            note: not a full proof: 2298 of 40723 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 3259 s
+    SIGNOFF PASS jijiga_fbc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    pass  sign-off
+    pass  scan-shift
+    pass  reset-x-final
+    pass  tree-report
+    pass  check-floorplan
+    signoff: all 5 checks passed
+
+The routed DEF of that checkout is byte for byte the one of the project's
+own build. The router read setup +0.799 ns and hold +0.086 ns on its corner
+parasitics, against +0.853 ns and +0.082 ns at sign-off. The DRC ran the
+kit's 862 main and extra rules without a marker; the extra rules, on one
+core each, took most of the hour. Six mutants survive the bench (26 of 30
+and 18 of 20 caught); ``doc/verification.rst`` explains each, and the
+engine's unit testbench catches the one that changes the engine's results.
+
+========================  ===============  ===============
+Figure                    release 1.0      release 1.1
+                          (9d63aaf)        (a9952a7)
+========================  ===============  ===============
+cells (sign-off count)    89,166           70,870
+registers                 12,757           12,547
+die (um)                  2,773.92 x       2,666.88 x
+                          1,859.76         1,787.94
+utilization, placed       n/a              56.3%
+setup, slow (ns)          +0.235           +0.853
+hold, fast (ns)           +0.096           +0.082
+recovery, slow (ns)       +2.317           +1.262
+removal, fast (ns)        +0.098           +0.144
+core tree (ns)            1.974 to 2.252   1.991 to 2.415
+core tree skew (ns)       0.278            0.424
+IR drop VDD / VSS         0.070% / 0.063%  0.082% / 0.062%
+power, workload (mW)      86.2             48.1
+wire length (um)          6,897,800        6,168,550
+LVS instances             301,262          249,602
+compare points on random  1,616            2,298
+========================  ===============  ===============
+
+The power fell by 44%, most of it in the flip-flops, which the clock gates
+now hold still: sequential power went from 52.3 to 23.2 mW and clock power
+from 19.5 to 11.1 mW, with the SRAMs unchanged at 9.6 mW. The core
+tree's skew grew from 0.278 to 0.424 ns (target 0.6 ns) with 125 more gated
+branches, which the tree builder balances against the free ones coarsely.
