@@ -436,6 +436,18 @@ the same rework around two shared multiplier-adders and a squarer, and its
 registers in the table belong to them. The list of the earlier run was not
 kept, so the growth cannot be split between these two changes bit by bit.
 
+At release 1.1 (commit ``a9952a7``, whole sign-off) the proof decided
+38,425 of 40,723 compare points and left 2,298. The groups are those of the
+table, with two changes. ``u_jacobi.u_sweep.v_im`` (all 32 entries, 512
+bits) and ``off_im`` (all 12 entries, 288 bits) are now left whole, like the
+real parts, since the rotator forms the imaginary part of both rotated
+columns in one sum of its products. In the other groups the area rework
+moved a few bits: the rotator's products are 37 and 35 bits, the angle
+unit's ``held_x`` 20 and ``right_q`` 18, and ``left_q``, the
+multiply-accumulators' ``acc_im`` and ``acc_re`` and the lanes' ``s2_im``
+are out of the list. The attempts of the rework and the figure of each are in
+the run record *Area recovery*.
+
 What is not checked
 -------------------
 
