@@ -228,3 +228,42 @@ schedule with fewer multipliers (for example four lane multipliers at 36
 cycles a vector, which changes what the ports show, or a transform that
 borrows the rotator) or the eigenbases kept in memory, each a change of the
 engine's plan that is not made here.
+
+Layout of attempt 3
+-------------------
+
+The floorplan sized the core from the new netlist at 53%: 2,646.7 x
+1,765.3 um (die 2,666.88 x 1,787.94 um, 1.49:1, 4.77 mm2 against 5.16), with
+the SRAM rows, the tap columns, the corridor and the pin edges placed by the
+same scripts. The rows and tap columns still fit with 104 um to spare across;
+channel J is 758 um high and channel C 506 um.
+
+The first placement in the smaller outline stopped::
+
+    [INFO LPN-0111] In region top-level: the cells, with padding, take 1533168.06 um^2,
+        and the rows have 1328712.96 um^2 beside taps, fixed cells and blockages
+    [ERROR GPL-0301] Utilization 115.387 % exceeds 100% in region top-level.
+
+The floorplan put the engine's and the tracker's registers into a placement
+region over channel J, but the scan swap that follows replaces every
+flip-flop with a new instance, so in release 1.0 the region had no member
+(0 in the floorplan database of ``9d63aaf``) and the placer ignored it.
+With clock gates in the engine, 78 gate cells stayed members, and the placer
+closed the region's 1.73 mm2 of rows to every other cell. The region was
+removed, which leaves the placement free as it was signed off.
+
+============  ========  ========  ==========  ========  ===
+Stage         WNS (ns)  TNS (ns)  hold (ns)   overflow  DRC
+============  ========  ========  ==========  ========  ===
+placement     +0.822    0         -0.616      n/a       n/a
+global route  +0.924    0         -0.628      0         n/a
+clock tree    +0.928    0         +0.100      n/a       n/a
+routed        +0.799    0         +0.086      0         0
+sign-off      +0.853    0         +0.082      n/a       0
+============  ========  ========  ==========  ========  ===
+
+Hold before the tree ends at the SRAMs' data inputs against ideal clocks, as
+in every run before. The routed figures are the router's on the sign-off's
+corner parasitics. The tree report passes: core 1.991 to 2.415 ns (skew
+0.424 ns), rx 1.362 to 1.477 ns, tx 1.319 to 1.543 ns, cfg 1.065 to
+1.237 ns, against 3.0 and 2.7 ns of insertion and 0.6 and 0.5 ns of skew.
