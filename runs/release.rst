@@ -16,3 +16,29 @@ kit's extra DRC rules out at this size; the whole run before it ran them
 (862 rules, no marker). Lock was not applicable because the clone has no
 locked copy beside it. The project's own open item (``size_ceiling``,
 89,166 cells against 63,000) is not a sign-off check and stays open.
+
+Release 1.1
+===========
+
+The release run judged the layout that the whole sign-off of release 1.1
+had passed at commit ``a9952a7``, in the same clean checkout beside the
+locked limits and its build, after the checkout was brought to commit
+``80861f8`` (which adds the recorded ``runs/signoff.csv`` and changes no
+design, flow or sign-off input; the routed files were those of the whole
+run), with the release bars (``signoff run signoff/jijiga_fbc.toml
+--release -j 8``, 21 minutes)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 918 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  rtl          7 of 7 items passed, 1240 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS jijiga_fbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed. The lock check compared the locked limits, testbench
+and cases with the checkout, and the record check compared the run's
+figures with ``runs/signoff.csv`` written by the whole run. The release bars
+leave the kit's extra DRC rules out at this size; the whole run before it
+ran them (862 rules, no marker). The project's own open item
+(``size_ceiling``, 70,870 cells against 63,000) is not a sign-off check and
+stays open.

@@ -25,74 +25,91 @@ plan in [doc/design_review.rst](doc/design_review.rst). Verification is in
 
 ## Release
 
-Release 1.0 is the commit that adds this section, tagged `v1.0`. Its design, flow and scripts are those of
-commit `9d63aaf`, on which every figure below was measured; the commits after
-it change only documents, records and the hand-off read-back's insertion
-table. The sign-off's release run on that layout (`--release`) also ended in
-**SIGNOFF PASS** (29 checks; [runs/release.rst](runs/release.rst)). The
-specification's size ceiling stays a miss (see below).
+Release 1.1 is the commit that adds this section, tagged `v1.1`. Its
+design, flow and scripts are those of commit `a9952a7`, on which every
+figure below was measured; the commits after it change only documents,
+records, the engine's unit testbench and its cases, and the project's own
+open-item row. It recovers area from release 1.0 without a change at the
+ports ([runs/area-recovery.rst](runs/area-recovery.rst)): 70,870 cells
+against 89,166 by the sign-off's count, in a new outline sized from the
+netlist at 53%. The sign-off's release run on that layout (`--release`)
+ended in **SIGNOFF PASS** (30 checks, lock and record judged;
+[runs/release.rst](runs/release.rst)).
+The specification's size ceiling stays a miss (see below).
+
+Release 1.0 (tag `v1.0`, design of commit `9d63aaf`) stays buildable:
+`git checkout v1.0` and `make`, or `make signoff`, build it in its own
+frozen outline of 2,773.92 x 1,859.76 um from its own scripts.
 
 ## Targets and results
 
-Figures come from commit `9d63aaf`: `make signoff` from a clean clone, which
-rebuilt the block to GDS and ran the whole sign-off and then the project's
-own checks of the routed block, all of which passed: **SIGNOFF PASS** with 28
-checks passed, 60 minutes in all on eight jobs
-([runs/whole-signoff.rst](runs/whole-signoff.rst)). Frozen, rebuilt, levels,
-faults and record had nothing to judge, and lock was not applicable because
-a clone outside the project's folder has no locked copy beside it to
-compare with. `make ci` passed from another clean clone at commit `df52e62`, 13 minutes. The
+Figures come from commit `a9952a7`: `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout placed beside the locked limits, so that the lock
+was judged, which rebuilt the block to GDS and ran the whole sign-off and
+then the project's own checks of the routed block, all of which passed:
+**SIGNOFF PASS** with 29 checks passed (frozen, rebuilt, levels, faults and
+record had nothing to judge), 65 minutes in all on eight jobs
+([runs/whole-signoff.rst](runs/whole-signoff.rst)). `make ci` passed from a
+clean clone at commit `b38d7f8` with an empty home folder, 19 minutes. The
 sign-off's main figures are in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | at most 36 core cycles per vector | 24 | bench FIGURE `vector_cycles`, sign-off `goals` |
-| Refresh of 64 subbands | at most 11,750 core cycles (100 us) | 10,518 | bench FIGURE `refresh_cycles`, sign-off `goals` |
+| Refresh of 64 subbands | at most 11,750 core cycles (100 us) | 10,518; 10,729 in the unit bench's pass at the derived worst grant waits | bench FIGURE `refresh_cycles`, sign-off `goals`; `tests/unit_jacobi.sh` |
 | Jacobi rotation, pivot read to last write | at most 24 core cycles | 23 | unit bench FIGURE `rotation_cycles` ([runs/rotation-loop.rst](runs/rotation-loop.rst)) |
 | Clock-stop detection | within 64 core cycles | at most 21 (unit bench); bound asserted at the ports | bench `clock_stop`, `tests/unit_crossings.sh` |
 | Four stops and restarts | no vector lost, repeated or corrupted outside the stop windows | passes | bench `stops4` (two seeds) |
-| Size | about 31,500 cells, ceiling 63,000 | 89,166 cells (89,176 by synthesis's own count), 12,757 registers | sign-off figure `synth_cells` |
-| Outline | 1.5:1, long side south; die area at most the RTL freeze's 5,159,000 um2 | die 2,773.92 x 1,859.76 um (5.16 mm2), core 5.06 mm2 | sign-off figures `die_area_um2`, `core_area_um2`, `goals` |
-| Utilization at the floorplan | 53% | 52.33% (frozen outline, 53% +-1) | `make check-floorplan` |
-| Timing, func and shift | setup at slow, hold at slow and fast, 5% OCV, recovery and removal | setup +0.235 ns (slow), hold +0.096 ns (fast, func; shift +0.098), recovery +2.317 ns, removal +0.098 ns (fast) | sign-off `slack` |
-| Core clock tree | insertion 3.0 ns, skew 0.6 ns, fanout 8 | 1.974 to 2.252 ns, skew 0.278 ns, fanout 8 | `make tree-report` |
-| rx, tx, cfg clock trees | insertion 2.7 ns, skew 0.5 ns | at most rx 1.299, tx 1.353, cfg 0.751 ns; skew 0.070, 0.205, 0.062 ns | `make tree-report` |
-| Scan chains | eight, within 5% of one length | 1,594 and 1,595 flops, all shift | `make scan-shift` |
+| Size | about 31,500 cells, ceiling 63,000 | 70,870 cells (70,880 by synthesis's own count), 12,547 registers; release 1.0 had 89,166 and 12,757 | sign-off figure `synth_cells` ([runs/area-recovery.rst](runs/area-recovery.rst)) |
+| Outline | 1.5:1, long side south; die area at most 5,159,000 um2 | die 2,666.88 x 1,787.94 um (4.77 mm2), core 4.67 mm2 | sign-off figures `die_area_um2`, `core_area_um2`, `goals` |
+| Utilization at the floorplan | 53% | 52.98% | `make check-floorplan` |
+| Timing, func and shift | setup at slow, hold at slow and fast, 5% OCV, recovery and removal | setup +0.853 ns (slow), hold +0.082 ns (fast, func; shift +0.088), recovery +1.262 ns, removal +0.144 ns (fast) | sign-off `slack` |
+| Core clock tree | insertion 3.0 ns, skew 0.6 ns, fanout 8 | 1.991 to 2.415 ns, skew 0.424 ns, fanout 8 | `make tree-report` |
+| rx, tx, cfg clock trees | insertion 2.7 ns, skew 0.5 ns | at most rx 1.477, tx 1.543, cfg 1.237 ns; skew 0.115, 0.224, 0.172 ns | `make tree-report` |
+| Scan chains | eight, within 5% of one length | 1,568 and 1,569 flops, all shift | `make scan-shift` |
 | Reset | no control output unknown after reset | passes on the RTL and the routed netlist | `make reset-x-final` |
-| IR drop | 3% per rail | 0.070% VDD, 0.063% VSS | sign-off `ir` |
-| DRC, LVS, antennas | clean | DRC 0 markers (862 main and extra rules), LVS clean (301,262 instances, 105,130 nets), 0 antenna violations | sign-off `drc`, `lvs`, `antenna` |
-| Equivalence | routed netlist equal to synthesis and RTL | equal to synthesis (12,758 registers); to the RTL 39,737 of 41,353 compare points proved, 1,616 on random runs | sign-off `equiv`, `rtl` |
+| IR drop | 3% per rail | 0.082% VDD, 0.062% VSS | sign-off `ir` |
+| DRC, LVS, antennas | clean | DRC 0 markers (862 main and extra rules), LVS clean (249,602 instances, 87,554 nets), 0 antenna violations | sign-off `drc`, `lvs`, `antenna` |
+| Equivalence | routed netlist equal to synthesis and RTL | equal to synthesis (12,548 registers); to the RTL 38,425 of 40,723 compare points proved, 2,298 on random runs | sign-off `equiv`, `rtl` |
 | Gate-level bench | all runs on both netlists | all 12 runs on both netlists | sign-off `gatesim` |
 | Crossings | every crossing listed and of its scheme | 16 of 16 items | sign-off `crossings` |
-| Coverage | 90% lines and branches | 98.5% lines, 97.4% branches | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% in control (19 of 20) | sign-off `mutants` |
-| Power | none set | 86.2 mW on the workload run | sign-off `power`, typical corner |
+| Coverage | 90% lines and branches | 98.9% lines, 97.7% branches | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% in control (18 of 20) | sign-off `mutants` |
+| Power | none set | 48.1 mW on the workload run (86.2 mW in release 1.0) | sign-off `power`, typical corner |
 
 ## RTL freeze
 
-The RTL was frozen at commit `a095769` with the outline above, which is now
-a limit. It changed twice since, each change with its reason in the commit:
-the refresh engine's rework for the 24-cycle rotation (`a7d935f`, the angle
-unit, rotator, sweep and control) and the savings inside the engine that paid
-for it (`bdb4ab6`), so that the block does not grow.
+The RTL was frozen at commit `a095769` with the outline of release 1.0. It
+changed three times since, each change with its reason in the commit: the
+refresh engine's rework for the 24-cycle rotation (`a7d935f`) and the
+savings inside the engine that paid for it (`bdb4ab6`), and, for release
+1.1, the area recovery, because the size ceiling is missed: clock gates in
+place of hold multiplexers, shared read ports and write buses, and narrower
+arithmetic, with nothing changed at the ports and the engine bit-exact to
+its model. The outline of release 1.1 was sized from that netlist and is
+frozen in `flow/config.mk`.
 
 ## What is open
 
-* Size. The block is 2.8 times the planned 31,500 cells and 1.4 times the
-  specification's ceiling of 63,000. The kit has no full-adder cell, so a
-  16x16 multiplier costs about 1,700 cells, and the refresh engine alone is
-  about 55,000 cells. The ceiling stays a miss (`signoff/pending`,
-  `size_ceiling`, 89,166 cells); the sign-off's own `size` check, against
-  1.5 times the planned figure of the design description, passes.
-* The sign-off's `rtl` check proves all but 1,616 of 41,353 compare points of
-  the routed netlist against the RTL (570 before the refresh engine's
-  rework); those (the gain unit's product registers among them) rest on its
-  64 random runs of 20,000 cycles.
+* Size. The block is 2.25 times the planned 31,500 cells and 1.12 times the
+  specification's ceiling of 63,000, after three area-recovery attempts
+  (synthesis at high effort, clock gates, restructured ports, buses and
+  widths). The kit has no full-adder cell, so each of the 21 multipliers
+  costs about 1,000 cells, and every lane and engine multiplier is busy in
+  each cycle of the present schedule. The ceiling stays a miss
+  (`signoff/pending`, `size_ceiling`, 70,870 cells); the sign-off's own
+  `size` check, against 1.5 times the planned figure of the design
+  description, passes.
+* The sign-off's `rtl` check proves all but 2,298 of 40,723 compare points of
+  the routed netlist against the RTL (1,616 in release 1.0); those rest on
+  its 64 random runs of 20,000 cycles. The groups and the reason are in
+  [doc/verification.rst](doc/verification.rst) (equivalence with the RTL);
+  in release 1.1 the sweep's imaginary parts joined them.
 * The DRC runs the kit's main and extra rules, but not the density rules: the
   block has no metal fill of its own, which the chip top is to add.
-* Four mutants survive the bench, none of which changes a port in the
-  configuration the bench runs; each is described in
-  [doc/verification.rst](doc/verification.rst).
+* Six mutants survive the bench, none of which changes a port in the
+  configuration the bench runs; the engine's unit testbench catches one of
+  them, and each is described in [doc/verification.rst](doc/verification.rst).
 * The timing views cannot carry three exceptions that end on a pin (the
   supervisor stop request's bound, `scan_out` in func mode, the reset pins);
   [doc/integration.rst](doc/integration.rst) says what each view shows there
@@ -106,6 +123,13 @@ for it (`bdb4ab6`), so that the block does not grow.
   after another, which the interface excludes and the receive port accepts,
   holds the weight write of subband 0, 1 or 2 off without end at two lanes
   (case J7 of the design review).
+* Two corners where the RTL and the datapath model part, found by reading
+  the RTL against the model and not yet run: with e = zh = -32768 - 32768j
+  an LMS product part is exactly 2^31, which the canceller's 32-bit step
+  takes as negative; and with all eight taps and history samples at
+  -32768 - 32768j the FIR sum reaches 2^34 and wraps in the 35-bit
+  accumulator, where the datapath specification says every product part is
+  below 2^31.
 * The four-state reset check cannot see a missing core reset on the RTL,
   since Verilog's `if` treats an unknown condition as false; on the routed
   netlist it can, and it passes there.
