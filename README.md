@@ -37,7 +37,7 @@ ended in **SIGNOFF PASS** (30 checks, lock and record judged;
 [runs/release.rst](runs/release.rst)).
 The specification's size ceiling stays a miss (see below).
 
-Release 1.0 (tag `v1.0`, design of commit `9d63aaf`) stays buildable:
+Release 1.0 (tag `v1.0` on commit `414c0ac`, design of commit `9d63aaf`) stays buildable:
 `git checkout v1.0` and `make`, or `make signoff`, build it in its own
 frozen outline of 2,773.92 x 1,859.76 um from its own scripts.
 
