@@ -25,7 +25,7 @@ plan in [doc/design_review.rst](doc/design_review.rst). Verification is in
 
 ## Release
 
-Release 1.1 is the commit that adds this section, tagged `v1.1`. Its
+Release 1.1 is the commit tagged `v1.1`, which carries this section. Its
 design, flow and scripts are those of commit `a9952a7`, on which every
 figure below was measured; the commits after it change only documents,
 records, the engine's unit testbench and its cases, and the project's own
