@@ -229,6 +229,33 @@ cycles a vector, which changes what the ports show, or a transform that
 borrows the rotator) or the eigenbases kept in memory, each a change of the
 engine's plan that is not made here.
 
+Judged, not built
+-----------------
+
+These were weighed during the attempts and left out, each with its expected
+saving (estimates, not measured unless stated):
+
+=================================================  ===========  ==========================================
+Idea                                               saving       why not built
+=================================================  ===========  ==========================================
+four lane multipliers at 36 cycles a vector        2,000-2,500  changes the throughput that the ports show
+FIFO depth 4 instead of 8                          about 1,000  changes back-pressure at the ports
+rotator's final sums in the product cycle          800-1,200    the product stage is already among the
+                                                                slowest paths; needs a timing study
+working A as a ping-pong with the transform's      600-900      changes the swap between transform and
+next bank                                                       sweep in both modules
+capture registers of the engine's memory words     130-260      reads would move one cycle (a schedule
+removed                                                         change)
+angle coefficients one cycle later, not copied     100-150      changes the documented cycle of the
+by the rotator on every fetch                                   coefficients
+memory write data straight from stable registers   about 128    breaks the memory interface rule of the
+                                                                datapath specification
+gates on each of the 64 history pointers           about 130    area about the same, 64 more clock nets:
+                                                                it would only lower the count
+G rows of the transform as a ring                  46 measured  toggles 512 flip-flops every cycle in the
+                                                                B phases
+=================================================  ===========  ==========================================
+
 Layout of attempt 3
 -------------------
 
