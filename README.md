@@ -50,7 +50,7 @@ then the project's own checks of the routed block, all of which passed:
 **SIGNOFF PASS** with 29 checks passed (frozen, rebuilt, levels, faults and
 record had nothing to judge), 65 minutes in all on eight jobs
 ([runs/whole-signoff.rst](runs/whole-signoff.rst)). `make ci` passed from a
-clean clone at commit `b38d7f8` with an empty home folder, 19 minutes. The
+clean clone at commit `f021140` with an empty home folder, 18 minutes. The
 sign-off's main figures are in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Specification | Measured | Source |
