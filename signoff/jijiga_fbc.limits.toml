@@ -106,7 +106,8 @@ max = 36
 figure = "bench_refresh_cycles"
 max = 11750
 
-# outline at RTL freeze: 2,773.92 x 1,859.76 um at 53% starting utilization
+# outline sized at 53% starting utilization from the area-recovered netlist:
+# 2,666.88 x 1,787.94 um
 [[goal]]
 figure = "die_area_um2"
-max = 5159000
+max = 4769000
