@@ -4,11 +4,12 @@
 # go to the simulation (+hold_reset=core shows the check failing).
 set -u
 cd "$(dirname "$0")/.."
+rtl="${RTL_DIR:-rtl}"
 build=build/reset_x
 mkdir -p $build
 status=0
 
-{ tests/kit_models.sh; ls rtl/*.v; } > $build/rtl.f
+{ tests/kit_models.sh; ls "$rtl"/*.v; } > $build/rtl.f
 tools/simulate.sh $build/rtl.log reset_x_tb -f $build/rtl.f tests/reset_x_tb.sv "$@"
 result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' $build/rtl.log | tail -1)
 echo "RTL: ${result:-no result, see $build/rtl.log}"

@@ -4,6 +4,7 @@
 # last line is BENCH PASS.
 set -u
 cd "$(dirname "$0")/.."
+rtl="${RTL_DIR:-rtl}"
 
 build=build/bench
 mkdir -p "$build"
@@ -18,7 +19,7 @@ for lanes in 2 3; do
         tests/kit_models.sh
         echo tb/fbc_ref_pkg.sv
         echo "$bench"
-        ls rtl/*.v
+        ls "$rtl"/*.v
     } > "$build/files_lanes$lanes.f"
 done
 

@@ -2,13 +2,14 @@
 # Unit testbenches of the clocking, crossing and port units
 set -u
 cd "$(dirname "$0")/.."
+rtl="${RTL_DIR:-rtl}"
 
 build=build/unit
 mkdir -p $build
 list=$build/crossings.f
 {
     tests/kit_models.sh
-    ls rtl/*.v
+    ls "$rtl"/*.v
 } > $list
 
 total_passed=0

@@ -2,6 +2,7 @@
 # Unit test of the datapath against model/datapath.py, at two and three lanes.
 set -u
 cd "$(dirname "$0")/.."
+rtl="${RTL_DIR:-rtl}"
 
 : "${PDK_ROOT:?PDK_ROOT must point at the PDK}"
 out=build/unit
@@ -17,16 +18,16 @@ total_failed=0
 list=$out/datapath.f
 {
     tests/kit_models.sh
-    echo rtl/fbc_sram_1p_256x64.v
-    echo rtl/fbc_sram_1p_512x64.v
-    echo rtl/fbc_sram_2p_256x32.v
-    echo rtl/fbc_clock_gate.v
-    echo rtl/fbc_sched.v
-    echo rtl/fbc_lanes.v
-    echo rtl/fbc_spatial.v
-    echo rtl/fbc_canceller.v
-    echo rtl/fbc_tracker.v
-    echo rtl/fbc_gain.v
+    echo "$rtl"/fbc_sram_1p_256x64.v
+    echo "$rtl"/fbc_sram_1p_512x64.v
+    echo "$rtl"/fbc_sram_2p_256x32.v
+    echo "$rtl"/fbc_clock_gate.v
+    echo "$rtl"/fbc_sched.v
+    echo "$rtl"/fbc_lanes.v
+    echo "$rtl"/fbc_spatial.v
+    echo "$rtl"/fbc_canceller.v
+    echo "$rtl"/fbc_tracker.v
+    echo "$rtl"/fbc_gain.v
     echo tb/unit/datapath_tb.sv
 } > "$list"
 for lanes in 2 3; do

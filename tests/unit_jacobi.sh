@@ -2,6 +2,7 @@
 # Runs the Jacobi engine unit testbench and the grant-wait testbench from the repository root
 set -u
 cd "$(dirname "$0")/.."
+rtl="${RTL_DIR:-rtl}"
 build=build/unit/jacobi
 mkdir -p "$build"
 
@@ -21,7 +22,7 @@ count() {
     total_failed=$((total_failed + ${failed%% failed}))
 }
 
-{ tests/kit_models.sh; echo tb/unit/jacobi_tb.sv; ls rtl/fbc_jacobi*.v rtl/fbc_clock_gate.v; } > "$build/engine.f"
+{ tests/kit_models.sh; echo tb/unit/jacobi_tb.sv; ls "$rtl"/fbc_jacobi*.v "$rtl"/fbc_clock_gate.v; } > "$build/engine.f"
 tools/simulate.sh "$build/run.log" jacobi_tb -f "$build/engine.f"
 count "$build/run.log" "engine"
 
@@ -30,10 +31,10 @@ tests/kit_models.sh > "$build/models.f"
 # grant waits at both lane counts, with whole frames and with frames cut short
 for lanes in 2 3; do
     tools/simulate.sh "$build/grants_lanes$lanes.log" jacobi_grants_tb tb/unit/jacobi_grants_tb.sv \
-        rtl/fbc_sched.v rtl/fbc_spatial.v rtl/fbc_tracker.v -f "$build/models.f" rtl/fbc_clock_gate.v -GLANES=$lanes
+        "$rtl"/fbc_sched.v "$rtl"/fbc_spatial.v "$rtl"/fbc_tracker.v -f "$build/models.f" "$rtl"/fbc_clock_gate.v -GLANES=$lanes
     count "$build/grants_lanes$lanes.log" "grants, LANES=$lanes"
     tools/simulate.sh "$build/grants_short_lanes$lanes.log" jacobi_grants_tb tb/unit/jacobi_grants_tb.sv \
-        rtl/fbc_sched.v rtl/fbc_spatial.v rtl/fbc_tracker.v -f "$build/models.f" rtl/fbc_clock_gate.v -GLANES=$lanes +short_percent=30 +requests=20000
+        "$rtl"/fbc_sched.v "$rtl"/fbc_spatial.v "$rtl"/fbc_tracker.v -f "$build/models.f" "$rtl"/fbc_clock_gate.v -GLANES=$lanes +short_percent=30 +requests=20000
     count "$build/grants_short_lanes$lanes.log" "grants with short frames, LANES=$lanes"
 done
 

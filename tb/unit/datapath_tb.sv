@@ -700,6 +700,7 @@ module datapath_tb;
 
     reg [127:0] expected_leak [0:255];
     integer     leak_reads = 0;
+    integer     leak_requests = 0;
 
     task automatic leak_read(input [5:0] subband);
         integer row;
@@ -787,8 +788,13 @@ module datapath_tb;
     reg [63:0]  words [0:7];
     reg [63:0]  rdata;
 
+    // A short case (+short_case) is too brief for drops and a sustained run,
+    // so the checks that need them are left to the model's long random case.
+    bit short_case;
+
     initial begin
         if (!$value$plusargs("case=%s", case_dir)) case_dir = "build/unit/case";
+        short_case = $test$plusargs("short_case");
 
         // expected transmit vectors, gains, leak reads
         fd = $fopen({case_dir, "/expected_tx.txt"}, "r");
@@ -873,19 +879,29 @@ module datapath_tb;
                 request_word[request_count][0] = 64'd2;
                 request_word[request_count][1] = field[0][63:0];
                 request_count = request_count + 1;
+                leak_requests = leak_requests + 1;
+            end else if (kind == "mem") begin
+                code = $sscanf(line, "mem %h %h %h", field[0], field[1], field[2]);
+                sustained = 1'b0;
+                while (!dp_init_done) @(negedge clk);
+                drain();
+                mem_access(1'b1, field[0][3:0], field[1][10:0], field[2][63:0], rdata);
+                sustained = 1'b1;
             end
         end
         $fclose(fd);
         sustained = 1'b0;
         drain();
         check(tx_count == expected_count, $sformatf("transmit vector count %0d, expected %0d", tx_count, expected_count));
-        check(drops_seen > 0 && tx_drops == drops_seen, $sformatf("tx_drops %0d, drops seen %0d", tx_drops, drops_seen));
+        check((drops_seen > 0 || short_case) && tx_drops == drops_seen, $sformatf("tx_drops %0d, drops seen %0d", tx_drops, drops_seen));
         check(gain_count == gain_expected, $sformatf("rf_gain count %0d, expected %0d", gain_count, gain_expected));
-        check(leak_reads == 2, $sformatf("leak reads %0d", leak_reads));
+        check(leak_reads == leak_requests && (leak_reads == 2 || short_case), $sformatf("leak reads %0d of %0d", leak_reads, leak_requests));
         check(early_pops == 0, "no pop before init");
-        check(spacing_min == II && spacing_max <= II + ((LANES == 3) ? II : 0),
-              $sformatf("pop spacing %0d to %0d cycles, interval %0d", spacing_min, spacing_max, II));
-        $display("pop spacing under sustained input: %0d to %0d cycles", spacing_min, spacing_max);
+        if (!short_case) begin
+            check(spacing_min == II && spacing_max <= II + ((LANES == 3) ? II : 0),
+                  $sformatf("pop spacing %0d to %0d cycles, interval %0d", spacing_min, spacing_max, II));
+            $display("pop spacing under sustained input: %0d to %0d cycles", spacing_min, spacing_max);
+        end
 
         // memory contents through the register port
         fd = $fopen({case_dir, "/expected_mem.txt"}, "r");
