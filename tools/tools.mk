@@ -45,6 +45,25 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha
 	$(call layout_stage,route,$(FINAL_DIR))
 
+# ECO stages on the base's routed database
+ECO_TOOL_FILES = $(PROJECT_ROOT)/tools/eco_hooks.tcl
+export ECO_HOOKS = $(PROJECT_ROOT)/tools/eco_hooks.tcl
+
+define eco_stage
+	STAGE=$(1) STAGE_DIR=$(abspath $(2)) ECO_NETLIST=$(abspath $(ECO_NETLIST)) $(LAYPNR) -exit $(PROJECT_ROOT)/flow/eco.tcl > $(2)/$(1).log 2>&1 \
+	    || { tail -30 $(2)/$(1).log; exit 1; }
+endef
+
+$(ECO_TARGET_DB): $(ECO_TARGET_DIR)/inputs.sha
+	$(call eco_stage,chains,$(ECO_TARGET_DIR))
+	$(call eco_stage,target,$(ECO_TARGET_DIR))
+
+$(ECO_PATCH_DB): $(ECO_PATCH_DIR)/inputs.sha
+	$(call eco_stage,patch,$(ECO_PATCH_DIR))
+
+$(ECO_FINAL_DB): $(ECO_FINAL_DIR)/inputs.sha
+	$(call eco_stage,route,$(ECO_FINAL_DIR))
+
 # Equivalence of the last layout netlist with the RTL. The checker refuses
 # paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one folder below. Scan is held off and the
