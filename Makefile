@@ -6,6 +6,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/config.mk
+include flow/eco_config.mk
 
 THREADS ?= 8
 export THREADS
@@ -19,7 +20,15 @@ GROUTE_DIR = $(BUILD)/groute
 CTS_DIR = $(BUILD)/cts
 FINAL_DIR = $(BUILD)/final
 
-RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+# Release 1.2 is release 1.1's routed block with the change in eco/ patched
+# in. rtl/ stays as release 1.1 froze it, so that its layout can be rebuilt;
+# the present RTL is a copy of it with the patches applied, and a layout
+# anew (the default goal) starts from that copy.
+FROZEN_RTL_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+ECO_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
+ECO_SOURCE = build/eco/source
+ECO_RTL_FILES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(PROJECT_ROOT)/$(ECO_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
+RTL_FILES ?= $(ECO_RTL_FILES)
 export RTL_FILES
 
 NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -54,7 +63,7 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-$(SYNTH_DIR)/inputs.sha: FORCE
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) FORCE
 	$(call digest,$(RTL_FILES) $(FUNC_SDC) $(SLOW_LIB_FILES) $(TECH_LEF) $(SYNTH_TOOL_FILES),LANES=$(LANES) $(SYNTH_TOOL_VERSION))
 
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
@@ -72,7 +81,63 @@ $(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
 $(FINAL_DIR)/inputs.sha: $(CTS_DB) FORCE
 	$(call digest,$(CTS_DB) $(FUNC_SDC) $(KIT_VIEWS) $(FAST_LIB_FILES) flow/config.mk flow/groute.tcl flow/route.tcl $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
 
+# ECO
+# The base is release 1.1's routed block, built from rtl/ and the flow as
+# that release froze them (commit a9952a7), in a folder of its own. The ECO
+# synthesizes the present RTL with the same settings and patches the change
+# into the base's routed database.
+BASE_BUILD = build/base
+BASE_FINAL_DB = $(BASE_BUILD)/final/$(DESIGN_NAME).odb
+ECO_BUILD = build/eco
+ECO_NETLIST = $(ECO_BUILD)/synth/$(DESIGN_NAME).v
+ECO_TARGET_DIR = $(ECO_BUILD)/target
+ECO_PATCH_DIR = $(ECO_BUILD)/patch
+ECO_FINAL_DIR = $(ECO_BUILD)/route
+ECO_TARGET_DB = $(ECO_TARGET_DIR)/target.odb
+ECO_PATCH_DB = $(ECO_PATCH_DIR)/patch.odb
+ECO_FINAL_DB = $(ECO_FINAL_DIR)/$(DESIGN_NAME).odb
+ECO_GDS = $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
+ECO_SCRIPTS = $(KIT_VIEWS) $(FAST_LIB_FILES) flow/config.mk flow/eco_config.mk flow/eco.tcl flow/eco_edits.tcl flow/scan.tcl
+export BASE_DB = $(abspath $(BASE_FINAL_DB))
+export ECO_TARGET = $(abspath $(ECO_TARGET_DB))
+export PATCH_DB = $(abspath $(ECO_PATCH_DB))
+export PATCH_CHANGES = $(abspath $(ECO_PATCH_DIR))/patch.changes
+
 include tools/tools.mk
+
+# the present RTL: a copy of rtl/ with the patches of eco/ applied in order
+.PHONY: rtl
+rtl: $(ECO_RTL_FILES)
+
+$(ECO_RTL_FILES) &: $(FROZEN_RTL_FILES) $(ECO_PATCHES)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl $(ECO_SOURCE)/rtl
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+
+.PHONY: base eco eco-synth
+
+base:
+	$(MAKE) gds BUILD=$(BASE_BUILD) RTL_FILES="$(FROZEN_RTL_FILES)"
+
+eco-synth: $(ECO_RTL_FILES)
+	$(MAKE) synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco: base eco-synth
+	$(MAKE) $(ECO_GDS)
+
+$(ECO_TARGET_DIR)/inputs.sha: FORCE
+	$(call digest,$(BASE_FINAL_DB) $(ECO_NETLIST) $(ECO_SCRIPTS) $(ECO_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
+
+$(ECO_PATCH_DIR)/inputs.sha: $(ECO_TARGET_DB) FORCE
+	$(call digest,$(BASE_FINAL_DB) $(ECO_TARGET_DB) $(FUNC_SDC) $(ECO_SCRIPTS) $(ECO_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
+
+$(ECO_FINAL_DIR)/inputs.sha: $(ECO_PATCH_DB) FORCE
+	$(call digest,$(ECO_PATCH_DB) $(FUNC_SDC) $(ECO_SCRIPTS) $(ECO_TOOL_FILES) $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
+
+$(ECO_GDS): $(ECO_FINAL_DB) scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def -rd out=$@ \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(KIT_GDS)" \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map > $(ECO_FINAL_DIR)/gds.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
 
 # GDS of the routed block with the kit's cells and SRAMs merged
 KIT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(call view,gds,$(m).gds,sg13g2_sram))
@@ -82,8 +147,8 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(KIT_GDS)" \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 
-# the whole sign-off on the routed block (about an hour, some 30 GB), then our
-# own checks of the same layout
+# the whole sign-off on release 1.2's layout, the ECO'd block (about an hour,
+# some 30 GB), then our own checks of the same layout
 # Every check runs even when one before it failed. Each appends its exit
 # status to the results file, and the last step lists them and fails if any
 # check failed or left no status.
@@ -91,18 +156,18 @@ SIGNOFF ?= signoff
 # extra options of the sign-off run, such as --record or --release
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT = build/signoff/full
-SIGNOFF_RESULTS = $(BUILD)/signoff.results
+SIGNOFF_RESULTS = $(ECO_BUILD)/signoff.results
+OWN_CHECKS = scan-shift reset-x-final tree-report check-floorplan test-enable-check
+ECO_CHECKS = CHECKED_DIR=$(ECO_FINAL_DIR) CHECK_PLACE_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def \
+    CHECK_FLOORPLAN_DEF=$(BASE_BUILD)/floorplan/floorplan.def
 
 .PHONY: signoff
-signoff: $(FINAL_GDS)
+signoff: eco
 	@rm -f $(SIGNOFF_RESULTS)
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); echo "sign-off $$?" >> $(SIGNOFF_RESULTS)
-	$(MAKE) scan-shift; echo "scan-shift $$?" >> $(SIGNOFF_RESULTS)
-	$(MAKE) reset-x-final; echo "reset-x-final $$?" >> $(SIGNOFF_RESULTS)
-	$(MAKE) tree-report; echo "tree-report $$?" >> $(SIGNOFF_RESULTS)
-	$(MAKE) check-floorplan; echo "check-floorplan $$?" >> $(SIGNOFF_RESULTS)
+	for check in $(OWN_CHECKS); do $(MAKE) $$check $(ECO_CHECKS); echo "$$check $$?" >> $(SIGNOFF_RESULTS); done
 	@awk '{ print ($$2 == 0 ? "pass  " : "FAIL  ") $$1; failed += $$2 != 0 } \
-	    END { print (NR == 5 && !failed ? "signoff: all 5 checks passed" : "signoff: " failed + 5 - NR " of 5 checks failed"); exit NR != 5 || failed }' $(SIGNOFF_RESULTS)
+	    END { print (NR == 6 && !failed ? "signoff: all 6 checks passed" : "signoff: " failed + 6 - NR " of 6 checks failed"); exit NR != 6 || failed }' $(SIGNOFF_RESULTS)
 
 # sign-off's early checks on the placed design
 early: $(PLACE_DB)
@@ -129,37 +194,51 @@ clean:
 	rm -rf $(BUILD)
 
 # tests in the simulator
+# They run on the present RTL; TEST_RTL_DIR=rtl runs them on release 1.1's.
 .PHONY: bench unit reset-x tests ci
+TEST_RTL_DIR ?= $(ECO_SOURCE)/rtl
+TEST_RTL = $(if $(filter rtl,$(TEST_RTL_DIR)),,rtl)
 
-bench:
-	sh tests/run_bench.sh
+bench: $(TEST_RTL)
+	RTL_DIR=$(TEST_RTL_DIR) sh tests/run_bench.sh
 
-unit:
-	bash tests/unit_crossings.sh
-	sh tests/unit_datapath.sh
-	sh tests/unit_angle.sh
-	sh tests/unit_jacobi.sh
-	sh tests/unit_normalize.sh
+unit: $(TEST_RTL)
+	RTL_DIR=$(TEST_RTL_DIR) bash tests/unit_crossings.sh
+	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_datapath.sh
+	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_extremes.sh
+	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_corners.sh
+	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_angle.sh
+	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_jacobi.sh
+	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_normalize.sh
 
-reset-x:
-	NETLIST=$(if $(wildcard $(NETLIST)),$(NETLIST)) sh tests/reset_x.sh
+reset-x: $(TEST_RTL)
+	RTL_DIR=$(TEST_RTL_DIR) NETLIST=$(if $(wildcard $(NETLIST)),$(NETLIST)) sh tests/reset_x.sh
 
-# checks of the routed block
-.PHONY: layout-checks scan-shift reset-x-final tree-report
+# checks of the routed block; CHECKED_DIR names another routed layout
+.PHONY: layout-checks scan-shift reset-x-final tree-report test-enable-check
+CHECKED_DIR ?= $(FINAL_DIR)
+CHECKED_DB = $(CHECKED_DIR)/$(DESIGN_NAME).odb
+KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(m).v)
 
-layout-checks: scan-shift reset-x-final tree-report
+layout-checks: scan-shift reset-x-final tree-report test-enable-check
 
-scan-shift: $(FINAL_DB)
-	NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v sh tests/scan_shift.sh
+scan-shift: $(CHECKED_DB)
+	NETLIST=$(CHECKED_DIR)/$(DESIGN_NAME).v sh tests/scan_shift.sh
 
-reset-x-final: $(FINAL_DB)
-	NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v sh tests/reset_x.sh
+reset-x-final: $(CHECKED_DB) $(TEST_RTL)
+	RTL_DIR=$(TEST_RTL_DIR) NETLIST=$(CHECKED_DIR)/$(DESIGN_NAME).v sh tests/reset_x.sh
 
 # clock trees of the routed block, per clock, against the specification
-tree-report: $(FINAL_DB)
-	rm -f $(FINAL_DIR)/tree.rpt
-	TREE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def TREE_REPORT=$(FINAL_DIR)/tree.rpt \
+tree-report: $(CHECKED_DB)
+	rm -f $(CHECKED_DIR)/tree.rpt
+	TREE_DEF=$(CHECKED_DIR)/$(DESIGN_NAME).def TREE_REPORT=$(CHECKED_DIR)/tree.rpt \
 	openroad -exit -no_init -threads $(THREADS) scripts/tree_report.tcl
+
+# no enable logic hidden behind a clock gate that test_mode forces open in
+# capture; release 1.1's layout fails it with 236 cells
+test-enable-check: $(CHECKED_DB) $(TEST_RTL)
+	cd scripts && python3 gate_cones.py --rtl $(abspath $(TEST_RTL_DIR)) --fail-hidden \
+	    $(abspath $(CHECKED_DIR))/$(DESIGN_NAME).v $(KIT_MODELS)
 
 tests: bench unit reset-x
 
@@ -169,7 +248,7 @@ tests: bench unit reset-x
 # block to GDS with the checks of the routed netlist and trees.
 SIGNOFF_CI_OUT = build/signoff/ci
 
-ci: tools-present
+ci: tools-present rtl
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_CI_OUT)
 	$(MAKE) tests
 	$(MAKE) place

@@ -1,13 +1,32 @@
-# jijiga_fbc: implementation side of the sign-off configuration
+# jijiga_fbc release 1.2: release 1.1's routed block with the ECO of eco/
 include = "signoff/jijiga_fbc.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 # About 90,000 cells and ten SRAMs: every tool gets three times its time.
 patience = 3
 
 [files]
-synth = "build/jijiga_fbc/synth/jijiga_fbc.v"
-def = "build/jijiga_fbc/final/jijiga_fbc.def"
-gds = "build/jijiga_fbc/final/jijiga_fbc.gds"
+synth = "build/eco/synth/jijiga_fbc.v"
+def = "build/eco/route/jijiga_fbc.def"
+gds = "build/eco/route/jijiga_fbc.gds"
+
+[frozen]
+start = "build/base/final/jijiga_fbc.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The ECO's report (build/eco/patch/patch.changes) lists the same cells: the
+# old cones' gates that the new netlist left dead, and the four new flops.
+except = [
+    "_059221_", "_059365_", "_060673_", "_060697_", "_067215_", "_067231_", "_067248_",
+    "_069775_", "_069827_", "_078634_", "_078662_", "_081486_", "_081508_", "_081538_",
+    "_081604_", "_081706_", "_081831_", "_082396_", "_086108_", "_086394_", "_086395_",
+    "_088864_", "_093188_", "_094363_", "_094711_", "_094714_", "_094716_", "_100414_",
+    "_100415_", "_100418_", "_100419_", "_100420_", "_103094_", "_103142_", "_110455_",
+    "_110464_", "_110467_", "_110468_", "_112591_", "_112594_", "_112595_", "_112596_",
+    "_112597_", "_112598_", "_112599_", "_112601_", "_112602_", "_112603_", "_115242_",
+    "rebuffer5634", "rebuffer14339", "rebuffer22380", "remap23597",
+    "u_lanes.g_lane[0].sum0_im[35]$_DFF_PP0_", "u_lanes.g_lane[0].sum0_re[35]$_DFF_PP0_",
+    "u_lanes.g_lane[1].sum0_im[35]$_DFF_PP0_", "u_lanes.g_lane[1].sum0_re[35]$_DFF_PP0_",
+]
+reason = "release 1.2 patches the datapath's arithmetic corners and the clock gates' test enable into release 1.1's routed block: the gates of the replaced cones are removed, and the four new accumulator flops are new sinks of the core tree"
 
 [[mode]]
 name = "func"

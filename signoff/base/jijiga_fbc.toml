@@ -1,0 +1,122 @@
+# jijiga_fbc release 1.1 (the ECO's base): its routed block from rtl/ as frozen
+include = "signoff/jijiga_fbc.limits.toml"
+design = "design.json"
+# About 90,000 cells and ten SRAMs: every tool gets three times its time.
+patience = 3
+
+[files]
+synth = "build/base/synth/jijiga_fbc.v"
+def = "build/base/final/jijiga_fbc.def"
+gds = "build/base/final/jijiga_fbc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jijiga_fbc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jijiga_fbc.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Lockup latches that scan stitching puts between domains on a chain.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1, reset tied high) hold a bit for half a cycle where a chain crosses from one clock domain into another"
+
+# The RTL declares the scan ports with the outputs tied low; layout swaps the
+# flops and stitches the chains.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout; in the application test_mode and scan_en are held low"
+
+# Crossings between the four clock domains, as "Clocks, resets and
+# crossings" in the specification describes them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["sup_stop_req"]
+to = ["u_clkrst.u_request_sync.stage"]
+reason = "supervisor stop request, a level held until the acknowledge answers it, into a two-stage synchronizer of the always-on part"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.u_read.ptr_gray", "u_rx_fifo.u_write.ptr_gray", "u_tx_fifo.u_read.ptr_gray", "u_tx_fifo.u_write.ptr_gray"]
+reason = "4-bit Gray pointers of the eight-entry stream FIFOs; one bit changes per entry"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.u_read.u_link.up", "u_rx_fifo.u_write.u_link.up", "u_tx_fifo.u_read.u_link.up", "u_tx_fifo.u_write.u_link.up", "u_cfg_cdc.u_cfg_link.up", "u_cfg_cdc.u_core_link.up"]
+reason = "link-up levels by which each half of a crossing sees that its peer is out of reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.answer"]
+reason = "request and answer toggles of the packet port's register crossing; the fields they announce are held until the toggle returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.u_rx_monitor.toggle", "u_clkrst.u_tx_monitor.toggle"]
+reason = "activity toggles of the rx and tx clock monitors, sampled on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.park_req", "u_clkrst.stop_ack", "u_rx_port.parked", "u_tx_port.idle"]
+reason = "levels of the stop handshake (park request, acknowledge, rx parked, tx idle), each held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+modes = ["func"]
+reason = "rx reset pin, asserted asynchronously and released through the rx reset synchronizer and the rx monitor's toggle reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+modes = ["func"]
+reason = "tx reset pin, asserted asynchronously and released through the tx reset synchronizer and the tx monitor's toggle reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "cfg reset pin, asserted asynchronously and released through the cfg reset synchronizer and the stop handshake's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkrst.rx_release", "u_clkrst.tx_release"]
+modes = ["func"]
+reason = "domain holds of the always-on part assert the rx and tx resets asynchronously and are released through the domain's own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.u_write.entry", "u_tx_fifo.u_write.entry"]
+to = ["u_rx_fifo.u_read.data", "u_tx_fifo.u_read.data"]
+reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_addr", "u_cfg_cdc.held_wdata", "u_cfg_cdc.held_write"]
+to = ["u_cfg_cdc.reg_addr", "u_cfg_cdc.reg_wdata", "u_cfg_cdc.reg_write"]
+reason = "request fields held by the cfg half, copied by the core half after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.answer_rdata", "u_cfg_cdc.answer_status"]
+to = ["u_cfg_cdc.taken_rdata", "u_cfg_cdc.taken_status"]
+reason = "answer fields held by the core half, copied by the cfg half after the synchronized answer toggle"
