@@ -615,6 +615,17 @@ every reset synchronizer and puts every domain on ``core_clk``.
 ``scan_en`` has its own buffer tree, timed to the core clock in both modes, so
 the tester may switch from shift to capture between two clock pulses.
 
+In release 1.1 every clock gate but the root one takes ``test_mode`` as its
+test enable, so in capture each gated register loads on every clock and no
+pattern sees a fault in the enable logic of the 141 gates. Release 1.2 moves
+their test enable to ``scan_en``. The tester's sequence stays the same, with
+``test_mode`` and ``scan_en`` high while it shifts and ``scan_en`` low for
+capture. The gated registers then hold in capture wherever their enable is
+low, so the pattern generator must model the clock gates. This regains 2,071
+stuck-at fault sites, 0.33% of the block's 631,502: 1,648 on the 236 cells of
+enable logic that only those gates read, 282 on their GATE pins and 141 on
+their SCE pins stuck at 1.
+
 .. list-table:: Scan chains (``make scan-shift`` on the signed-off layout)
    :header-rows: 1
 

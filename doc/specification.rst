@@ -338,8 +338,105 @@ eight chains within 5% of one length are stitched by location after global
 placement. Every chain starts and ends in the core domain, so its port
 registers sit on the core tree, and it crosses into another domain only
 through a lockup latch (``sg13g2_dllrq_1``). No chain ends on a synchronizer's
-first stage. Every clock gate has its test enable on ``scan_en`` or
-``test_mode``.
+first stage.
+
+The root clock gate takes ``test_mode | scan_en`` as its test enable. In
+release 1.1 the other 141 clock gates (125 in front of register files and
+enabled words, 16 on the FIFO entries) take ``test_mode``, which stays high
+through capture. Those gates are then open on every capture clock, so no
+pattern sees a fault in the logic that drives their enables. In the routed
+netlist that logic is 236 cells with 824 pins, or 1,648 stuck-at fault sites
+at two per pin. The block has 86,772 cells without fill and antenna cells and
+631,502 fault sites, so these are 0.26% of them.
+
+Release 1.2 moves the test enable of the 141 gates to ``scan_en``, which is
+low in capture. Each gate then follows its enable, and a fault in the enable
+logic shows in the registers that the gate loads. This regains the 1,648
+sites, the 282 on the GATE pins themselves and the stuck-at-1 sites of the
+141 SCE pins, 2,071 in all (0.33%). No other cell changes, because every
+other cell already reaches a register, an SRAM or a port by another path.
+With only the root gate left open in capture, no cell is hidden, since the
+inverter on its enable also feeds the stop handshake.
+
+.. list-table:: Clock gates on ``test_mode`` in release 1.1 and the logic they hide
+   :header-rows: 1
+
+   * - Module
+     - Gates
+     - Hidden cells
+     - Fault sites
+   * - ``fbc_jacobi_sweep``
+     - 52
+     - 158
+     - 1,086
+   * - ``fbc_jacobi_transform``
+     - 19
+     - 19
+     - 150
+   * - ``fbc_jacobi``
+     - 7
+     - 12
+     - 88
+   * - ``fbc_cdc_fifo_write``
+     - 16
+     - 12
+     - 86
+   * - ``fbc_regs``
+     - 10
+     - 10
+     - 76
+   * - ``fbc_gain``
+     - 8
+     - 9
+     - 56
+   * - ``fbc_sched``
+     - 6
+     - 7
+     - 48
+   * - ``fbc_tracker``
+     - 2
+     - 4
+     - 26
+   * - ``fbc_pkt_port``
+     - 3
+     - 3
+     - 22
+   * - ``fbc_tx_port``
+     - 1
+     - 1
+     - 6
+   * - ``fbc_cfg_cdc``, ``fbc_spatial``, ``fbc_canceller``,
+       ``fbc_cdc_fifo_read``, ``fbc_lanes``, ``fbc_rx_port``
+     - 17
+     - 0
+     - 0
+   * - shared by the sweep and the transform
+     -
+     - 1
+     - 4
+   * - All
+     - 141
+     - 236
+     - 1,648
+
+The count is structural. A cell is counted where every path from its output
+ends at the GATE pin of a gate on ``test_mode``, and a pattern generator may
+still find some of these sites untestable. ``scripts/gate_cones.py`` made the
+count from the routed netlist, and an OpenSTA fan-out query over the same
+netlist finds the same 236 cells.
+
+In the ECO of release 1.2 the layout tool rehung the buffers of
+``test_mode`` that served only these gates onto ``scan_en``, and the ECO
+moved the loads that then put a ``scan_en`` net over eight pins to a net of
+the same tree with room, or behind a new buffer, so the fanout limit holds.
+The shift constraints hold ``scan_en`` at 1 as they hold ``test_mode``, so
+shift timing does not change, and in func mode the SCE pins come under the
+8.51 ns bound on ``scan_en``. ``make test-enable-check`` runs
+``scripts/gate_cones.py`` on the routed netlist and fails if any cell is
+hidden behind a gate that ``test_mode`` forces open. It fails on release
+1.1's layout (236 cells) and passes on release 1.2's. The scan shift check
+holds both pins high, and the reset check and the block's bench hold both
+low.
 
 Targets
 -------

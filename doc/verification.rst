@@ -290,6 +290,19 @@ directed cases that the bench cannot arrange at the ports, such as:
   subbands put a corrected transmit entry within one product's lowest bit of
   a rounding step of the first MAC's real sums, so an error of one in any of
   those products changes an eigenbasis word.
+* The spread sum at full scale (``tests/unit_extremes.sh``, case written by
+  ``model/gen_datapath_extremes.py``): transmit weights and z at
+  -32768 - 32768j sum the spread to 2^32, which release 1.1's 33-bit spread
+  wrapped (one transmit vector wrong at both lane counts).
+* The datapath at its two arithmetic extremes (``tests/unit_corners.sh``).
+  The datapath unit testbench runs two short cases written by
+  ``model/gen_datapath_corners.py``, whose weights, taps and history are
+  loaded through the register port. In the first, e = zh = -32768 - 32768j,
+  so every LMS product has a real part of exactly 2^31. In the second, all
+  eight taps and history samples are -32768 - 32768j, so the FIR sum has an
+  imaginary part of 2^34. The RTL of release 1.1 failed both at two and
+  three lanes, since its LMS step read 2^31 as negative and its 35-bit
+  accumulator wrapped at 2^34.
 * The angle unit alone, on 4,000 pivots through the model's ``angle()``, with
   the exact cycles of its diagonal step and coefficients (see
   :doc:`spec/jacobi`, section Verification and size). It failed with the
@@ -482,6 +495,11 @@ refresh engine in cases that only the engine's unit testbench reaches. All
 but the test-mode bypass were applied by hand to a copy of the RTL, and the
 twelve runs at two lanes passed with each of them.
 
+On release 1.2's RTL, the copy of ``rtl/`` with the patches of ``eco/``, the
+check draws the same mutants and the same six survive (26 of 30, 18 of 20, in
+the whole sign-off run of release 1.2). The lines below are those of ``rtl/``;
+only the canceller's moves by one in the patched copy.
+
 * ``rtl/fbc_regs.v:152``, bit 1 of the register file's next state inverted
   in the acknowledged state, so that it goes idle while ``reg_req`` is high
   and stays while it is low. The request crossing lowers ``reg_req`` in the
@@ -491,7 +509,7 @@ twelve runs at two lanes passed with each of them.
   acknowledged cycle with the request high, where the mutant returns to idle
   one cycle early with nothing pending. It never sees the request low while
   acknowledged, which is where the mutant would hang.
-* ``rtl/fbc_canceller.v:486``, the output of bit 0 of subband 10's history
+* ``rtl/fbc_canceller.v:487`` (line 486 in ``rtl/``), the output of bit 0 of subband 10's history
   pointer inverted. The inverted bit also feeds the pointer's hold path, so
   the stored bit flips in every cycle without a push. At two lanes every
   history read and push is presented an odd number of cycles after the

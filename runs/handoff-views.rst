@@ -210,5 +210,8 @@ synchronizer, and the slow reset row (+0.702 ns) ends on the block at the
 test-mode input of the transmit reset bypass mux
 (``u_clkrst.u_tx_reset.u_bypass/A1``), which ``test_mode`` = 0 cuts off.
 The rf output row at the slow corner has the least margin of the ports
-(0.747 ns, against 0.921 ns in release 1.0); ``rf_gain`` now leaves a
-register behind a clock gate, and the cause of the 0.17 ns was not traced.
+(0.747 ns). Release 1.0's layout read 1.103 ns in the table of the final
+layout, and the 0.921 ns of the first run came from an earlier layout. The
+run record *rf_gain output slack* traces the 0.356 ns. Most of it is the
+longer wire from the gain registers, which now sit about 200 um farther from
+their pins, and the rest is the new clock gate in front of them.

@@ -95,9 +95,11 @@ three real products instead of four, from sums of the factors:
 A product whose operands are registered in cycle c is in its accumulator in
 cycle c+3. The consumers read the accumulators in fixed cycles.
 
-Every part of a complex product of 16-bit factors is below 2^31 in
-magnitude, so a sum of eight (the longest, in the FIR) fits the 35 bits that
-an accumulator keeps, and the lane presents it sign-extended to 36 bits. Only
+A part of a complex product of 16-bit factors lies in (-2^31, 2^31]. It
+reaches 2^31 only with both factors at -32768 - 32768j (the imaginary part
+of a*b, the real part of a*conj(b)). A sum of eight (the longest, in the
+FIR) can therefore reach 2^34, so an accumulator keeps 36 bits and the lane
+presents them as they are. Only
 the spatial lane at three lanes ever selects accumulator 1, so the other
 lanes have none and present zero in its place.
 
@@ -236,6 +238,7 @@ entries, y, r, e, z and t are 16-bit. sat16 clamps, and rnd_s(v) = (v +
   saturation, write).
 * t_a = sat16(rnd14(sum over k of W_tx[a][k] z_k) + q_a). The probe is folded
   into the rounding sum as (sum + 2^13 + q_a 2^14) >>> 14, which is exact.
+  The sum of the two products reaches 2^32, so it is kept in 34 bits.
 * LMS: h' = sat16(h + rnd_{14+m}(e_k conj(zh_j[d]))), m = ``LMS_SHIFT``, from
   the history before this vector's push. The canceller computes w = p >>>
   (13+m), then h' = sat16((2h + w + 1) >>> 1), which equals the rounded form
@@ -246,6 +249,168 @@ entries, y, r, e, z and t are 16-bit. sat16 clamps, and rnd_s(v) = (v +
 
 The model of all of this is ``model/datapath.py``, and the unit testbench
 compares the RTL with it bit for bit.
+
+Arithmetic bounds
+-----------------
+
+Every product and sum of the datapath is sized for its worst operands, which
+are the most negative values of the formats: -32768 - 32768j for weights,
+taps, history, e and z, and -8192 - 8192j for x. Note that a part of a
+complex product of two 16-bit numbers reaches +2^31 (the imaginary part of
+a b, or the real part of a conj(b), at -32768 - 32768j), so 32 bits are one
+short for it. The table gives each signal with its width in two's complement
+unless it says unsigned. "Extremes case" is ``tests/unit_extremes.sh`` (see
+Verification below).
+
+.. list-table:: Datapath bounds
+   :header-rows: 1
+
+   * - Unit
+     - Signal
+     - Operands
+     - Width
+     - Worst magnitude
+     - Proof
+   * - lanes
+     - ``a_sum``, ``b_second``, ``b_third`` (ar + ai, br + bi, br - bi)
+     - two 16-bit parts
+     - 17
+     - 2^16 (-2^16 at -32768 - 32768j)
+     - -2^16 is the 17-bit minimum, and br - bi stays within 2^16 - 1
+   * - lanes
+     - ``product_first``, ``product_second``, ``product_third``
+     - 17-bit sum x 16-bit part
+     - 33
+     - 2^31
+     - 2^16 x 2^15 = 2^31 < 2^32
+   * - lanes
+     - ``s2_re``, ``s2_im`` (complex product part)
+     - difference of two 33-bit products
+     - 33
+     - +2^31
+     - each part is a sum of two real products of at most 2^30, and the
+       difference of two products wraps to that exact part
+   * - lanes
+     - ``sum0``, ``sum1`` (accumulators)
+     - up to eight complex product parts
+     - 36 (35 in release 1.1)
+     - +2^34, in the FIR
+     - 8 x 2^31 = 2^34 < 2^35, shown by the FIR case
+   * - spatial
+     - y sum, ``y0_re`` to ``y1_im``
+     - four products conj(W) x, 16-bit W, 14-bit x
+     - 33 of the accumulator
+     - 2^31
+     - 4 x 2 x 2^15 x 2^13 = 2^31 < 2^32, shown by the extremes case
+       (subband 42, second frame)
+   * - spatial
+     - y rounding, ``round_sat14``
+     - y sum + 2^13
+     - 33
+     - 2^31 + 2^13
+     - below 2^32
+   * - spatial
+     - spread sum, ``spread_re``, ``spread_im``
+     - two products W z, both 16-bit
+     - 34
+     - +2^32
+     - 2 x 2^31 = 2^32 < 2^33, shown by the extremes case (subband 42, first
+       frame), which failed at the former 33 bits
+   * - spatial
+     - ``probe_re``, ``probe_im``
+     - +-L 2^14, L unsigned 8-bit
+     - 23
+     - 255 x 2^14
+     - below 2^22
+   * - spatial
+     - ``sum_re``, ``sum_im`` (spread, probe and 2^13)
+     - 34-bit spread, 23-bit probe
+     - 34
+     - 2^32 + 255 x 2^14 + 2^13
+     - below 2^33
+   * - canceller
+     - FIR sum, from ``acc0`` of lanes 0 and 1
+     - eight products h zh, both 16-bit
+     - 35
+     - +2^34
+     - 8 x 2^31 = 2^34 wraps at 35 bits. Widened by one bit in release 1.2
+   * - canceller
+     - r rounding, ``round_sat14``
+     - 36-bit FIR sum + 2^13
+     - 36
+     - 2^34 + 2^13
+     - below 2^35
+   * - canceller
+     - e = y - r, ``sat_difference``
+     - two 16-bit values
+     - 17
+     - 2^16 - 1
+     - 32767 + 32768 < 2^16
+   * - canceller
+     - LMS product, bits 31 to 13 of ``acc0``
+     - one product e conj(zh), both 16-bit
+     - 19 (32 of the accumulator)
+     - +2^31
+     - 2^31 reads as negative in 32 bits. Widened by one bit in release 1.2
+   * - canceller
+     - ``tap_update`` total 2h + w + 1
+     - 16-bit h, 20-bit step
+     - 22
+     - 2^16 + 2^18 + 1
+     - below 2^21
+   * - gain
+     - ``m1_product``, e g + 32
+     - 16-bit e x 8-bit unsigned g
+     - 25
+     - 32768 x 255 + 32
+     - below 2^23
+   * - gain
+     - ``residual_sum``
+     - four \|e\| parts per vector, 64 vectors per frame
+     - 26 unsigned
+     - 64 x 4 x 2^15 = 2^23
+     - below 2^26, shown by the extremes case (e = -32768 - 32768j)
+   * - gain
+     - ``leak_sum``
+     - 19-bit ``leak_level``, 64 vectors per frame
+     - 26 unsigned
+     - 64 x 2^18 = 2^24
+     - below 2^26
+   * - gain
+     - ``frame_bits``, ``raw``
+     - two 5-bit bit lengths
+     - 6 unsigned, 9
+     - 52, then 255 - 208 = 47
+     - 26 + 26 < 2^6, and raw never goes negative
+   * - tracker
+     - ``x_sum``, ``x_difference`` and their negations
+     - two 14-bit parts
+     - 16
+     - 2^14 (-16384, and +16384 negated)
+     - below 2^15, shown by the extremes case (subband 50, x = -8192 -
+       8192j)
+   * - tracker
+     - ``difference`` c - G
+     - 16-bit c and G
+     - 17
+     - 16384 + 32768
+     - below 2^16
+   * - tracker
+     - ``g_new``, G + ((c - G) >>> k)
+     - 16-bit G, 17-bit step
+     - 16
+     - 2^15
+     - G' lies between G and c
+   * - tracker
+     - ``level_next``
+     - eight \|part\| of 16 bits
+     - 19 unsigned
+     - 8 x 2^15 = 2^18
+     - below 2^19
+
+A frame holds at most 64 vectors, because it ends after subband 63 and
+subbands arrive in order. ``count`` (7 bits) would allow 127, and even then
+both frame sums stay below 2^25.
 
 Probe
 -----
@@ -396,6 +561,17 @@ port. It ends with a weight request that rises in the slot after the window
 decision, for the subband of a vector in flight, and fails if a weight word of
 that subband is written inside the vector's window. It prints one line ``N
 passed, M failed`` per lane count and fails on any miss.
+
+``tests/unit_extremes.sh`` runs the same testbench on the committed case in
+``tests/cases/datapath_extremes``, which ``model/gen_datapath_extremes.py``
+writes from the model. Subband 42 has -32768 - 32768j in every weight. Its
+first vector gives y = e = z = -32768 - 32768j, so the spread sum reaches
+2^32, and its second sums the combine to exactly 2^31. Subband 50 takes x =
+-8192 - 8192j on every antenna. The generator fails if the case misses
+either extreme or reaches the FIR or LMS corner that release 1.2 widens.
+Before the spread was widened to 34 bits, the case failed at both lane
+counts on vector 42, whose imaginary parts came out as 16'h8000 instead of
+16'h7FFF. It now gives 4955 passed, 0 failed at each lane count.
 
 .. list-table:: Unit test result
    :header-rows: 1

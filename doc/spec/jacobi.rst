@@ -180,6 +180,201 @@ leaves row 0 at entry 0.
      - 8.5e-4
      - 7.2e-3 and growing
 
+Arithmetic bounds
+-----------------
+
+The engine's words are at their worst with -32768 in every 16-bit field of
+G and V, and with -2^23 in every 24-bit part of A. A product of two such
+complex numbers has a part of +2^31, so every sum of four reaches 2^33. The
+multiply-accumulators keep 36 bits, and the results are read from bits 34
+down, so a finished sum must stay below 2^34 in magnitude. The angle unit
+sees its pivot normalized to 16 bits, and sigma stays within 46,341
+(2^16 / sqrt(2)) apart from the table error. A search of the model over
+300,000 random pivots and about 1,000 edge pivots gives at most 46,275 in either part
+and 19,179 for c'.
+
+.. list-table:: Engine bounds
+   :header-rows: 1
+
+   * - Unit
+     - Signal
+     - Operands
+     - Width
+     - Worst magnitude
+     - Proof
+   * - MAC
+     - ``x_sum``, ``sum_a``, ``sum_b``
+     - two 16-bit parts
+     - 17
+     - 2^16
+     - -2^16 is the 17-bit minimum
+   * - MAC
+     - ``p_common``, ``p_a``, ``p_b``
+     - 16-bit part x 17-bit sum
+     - 33
+     - 2^31
+     - 2^15 x 2^16 = 2^31 < 2^32
+   * - MAC
+     - ``acc_re``, ``acc_im``
+     - start word and up to four complex product parts
+     - 36
+     - see the sums below
+     - each part of a complex product is at most 2^31
+   * - transform
+     - B = V^H G, and V^H G^H
+     - four products, 16-bit V and G, start 2^13
+     - 35 read of 36
+     - 2^33 + 2^13
+     - 4 x 2^31 + 2^13 < 2^34, then rounded by 14 and saturated to 18 bits
+   * - transform
+     - ``normalize_b``
+     - 18-bit B, shift -4 to 2
+     - 16
+     - 2^15 after a rounded right shift
+     - the mask bounds every part, and 2^15 is clamped to 2^15 - 1
+   * - transform
+     - A = B B^H
+     - four products of 16-bit B, start 2^9
+     - 35 read of 36
+     - 2^33 + 2^9 (diagonal at -32768 - 32768j)
+     - 4 x 2^31 + 2^9 < 2^34, then rounded by 10 and saturated to 24 bits
+   * - transform
+     - norms \|v_p\|^2 - 2^28
+     - four \|v\|^2 of 16-bit V, start 2^12 - 2^28
+     - 35 read of 36
+     - 2^33 - 2^28 + 2^12
+     - below 2^34, then rounded by 13 and saturated to 16 bits
+   * - transform
+     - cross term v_p^H v_q
+     - four products of 16-bit V, start 2^12
+     - 35 read of 36
+     - 2^33 + 2^12
+     - below 2^34
+   * - transform
+     - corrected entry, 2^16 u + 2^15 - 1 - P
+     - 16-bit u, k v (16 x 16) and h conj(v) (16 x 16)
+     - 35 read of 36
+     - 2^31 + 2^15 + 2^30 + 2^31
+     - below 2^33, then shifted by 16 and saturated to 16 bits
+   * - transform
+     - ``round_result``
+     - bits 34 down of the accumulator
+     - 25
+     - 2^19 (B), 2^23 (A), 2^20 (norms)
+     - below 2^24 signed, before ``clamp_result``
+   * - angle
+     - ``difference``, ``reverse`` (d - a)
+     - two 24-bit parts
+     - 25
+     - 2^24 - 1
+     - below 2^24
+   * - angle
+     - ``abs_re``, ``abs_im``
+     - 24-bit part
+     - 24 unsigned
+     - 2^23
+     - below 2^24
+   * - angle
+     - ``square_x``
+     - 15-bit unsigned x
+     - 30 unsigned
+     - (2^15 - 1)^2
+     - below 2^30
+   * - angle
+     - b_re^2, b_im^2 on both multiplier-adders
+     - 16-bit b
+     - 31 of 36 and 37
+     - 2^30
+     - below 2^31 unsigned
+   * - angle
+     - ``qb``, ``q`` (\|b\|^2 and x^2 + 4\|b\|^2)
+     - squares above
+     - 32, 34 unsigned
+     - 2^31, and 2^30 + 2^33
+     - below 2^32 and 2^34
+   * - angle
+     - ``u`` = \|x\| + r
+     - 15-bit x, root up to 98,304
+     - 18 unsigned
+     - below 2^17
+     - the root of the largest q is 98,304
+   * - angle
+     - qb_top h^2, qb_top h
+     - 17-bit qb_top, 17-bit h^2, 12-bit h (at most 4,032)
+     - 34, 29 unsigned
+     - below 2^34, and below 2^17 x 4,032
+     - 4,032 < 2^12, so the second product is below 2^29
+   * - angle
+     - cosine interpolation, step x fraction + 2^12 entry
+     - 11-bit step, 12-bit fraction, 17-bit entry
+     - 17 read of 36
+     - 38,391 x 2^12 + 2^22
+     - below 2^28
+   * - angle
+     - h c, h (c - 2^17) + 2^17 h
+     - 12-bit h, 17-bit c - 2^17
+     - 17 read of 37
+     - 4,032 x 2^17
+     - below 2^29
+   * - angle
+     - sigma, +-b hc + 2^(f-1)
+     - 17-bit +-b (2^15 at most), 17-bit hc
+     - 17 read
+     - 46,275 seen
+     - below 2^16, shown by the angle unit testbench at full-scale parts
+   * - angle
+     - ``delta_magnitude``, ``delta_signed``
+     - qb_top h shifted right by 1 or more
+     - 29 unsigned, 30
+     - below 2^29
+     - the shift 25 + f - top - qb_shift is at least 1
+   * - rotator
+     - ``sigma_re_signed``, ``p_coefficient`` (sr - si)
+     - 17-bit sigma
+     - 17, 18
+     - 46,275, and 2 x 46,341
+     - below 2^16 and 2^17
+   * - rotator
+     - ``p_other_sum``, ``p_other_difference``
+     - two 24-bit parts
+     - 25
+     - 2^24
+     - -2^24 is the 25-bit minimum
+   * - rotator
+     - ``m_cu_re``, ``m_cu_im`` (c' u)
+     - 15-bit unsigned c', 24-bit u
+     - 39
+     - 19,196 x 2^23
+     - below 2^38
+   * - rotator
+     - ``m_common`` ((sr - si) w_re)
+     - 18-bit coefficient, 24-bit w
+     - 41
+     - 92,682 x 2^23
+     - below 2^40
+   * - rotator
+     - ``m_difference``, ``m_sum``
+     - 17-bit sigma part, 25-bit sum of w
+     - 41
+     - 46,341 x 2^24
+     - below 2^40
+   * - rotator
+     - ``total_re``, ``total_im``
+     - 2^16 u, c' u, two products, 2^15 - 1
+     - 46
+     - 2^39 + 2^38 + 2 x 2^40
+     - below 2^42
+   * - sweep
+     - ``diag_p_wide``, ``diag_q_wide`` (a -+ delta)
+     - 24-bit diagonal, 30-bit delta
+     - 31
+     - 2^23 + 2^29
+     - below 2^30, then saturated to 24 bits
+
+G at -32768 - 32768j is part of the engine unit case (its "extreme"
+subbands), but V starts from the identity there, so the sums of four
+full-scale products rest on the proofs above.
+
 Schedule and cycle budget
 -------------------------
 
