@@ -112,7 +112,9 @@ tools-present:
 # hand-off views of the routed block: GDS, LEF abstract, netlists, SPEF and
 # Liberty at the slow and fast corner, and the constraints of both modes as
 # the top reads them
-HANDOFF_DIR = $(BUILD)/handoff
+# Release 1.2's views come from the ECO'd layout.
+HANDOFF_LAYOUT = $(ECO_FINAL_DIR)
+HANDOFF_DIR = $(ECO_BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES = func shift
@@ -124,25 +126,25 @@ FAST_CAP_FACTOR = 0.88
 
 define timing_view
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB_FILES="$(3)" VIEW_SDC=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).$(1).sdc \
-	VIEW_SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).$(2).spef LAYOUT_THREADS=$(HANDOFF_THREADS) \
+	VIEW_SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).$(2).spef LAYOUT_THREADS=$(HANDOFF_THREADS) FINAL_DB=$(abspath $(ECO_FINAL_DB)) \
 	$(call layout_stage,timing_view,$(HANDOFF_WORK))
 	mv $(HANDOFF_WORK)/timing_view.log $(HANDOFF_WORK)/timing_view_$(1)_$(2).log
 	mv $(HANDOFF_WORK)/$(DESIGN_NAME)_$(1)_$(2).lib $(HANDOFF_DIR)/
 endef
 
 .PHONY: handoff handoff-check
-handoff: $(FINAL_GDS)
+handoff: $(ECO_GDS)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/
+	cp $(ECO_GDS) $(HANDOFF_DIR)/
 	for mode in $(HANDOFF_MODES); do \
 	    tclsh $(PROJECT_ROOT)/scripts/handoff_sdc.tcl $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).$$mode.sdc \
 	        $(HANDOFF_DIR)/$(DESIGN_NAME).$$mode.sdc || exit 1; \
 	done
-	LAYOUT_THREADS=$(HANDOFF_THREADS) $(call layout_stage,handoff,$(HANDOFF_WORK))
+	FINAL_DB=$(abspath $(ECO_FINAL_DB)) LAYOUT_THREADS=$(HANDOFF_THREADS) $(call layout_stage,handoff,$(HANDOFF_WORK))
 	python3 $(PROJECT_ROOT)/scripts/handoff_lef.py $(HANDOFF_WORK)/$(DESIGN_NAME).raw.lef \
 	    $(HANDOFF_WORK)/supply_straps.txt $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 	mv $(HANDOFF_WORK)/$(DESIGN_NAME).v $(HANDOFF_WORK)/$(DESIGN_NAME).supply.v $(HANDOFF_DIR)/
-	SPEF_DEF=$(abspath $(FINAL_DIR))/$(DESIGN_NAME).def RCX_RULES=$(RCX_RULES) SPEF_OUT=$(abspath $(HANDOFF_WORK))/nominal.spef \
+	SPEF_DEF=$(abspath $(HANDOFF_LAYOUT))/$(DESIGN_NAME).def RCX_RULES=$(RCX_RULES) SPEF_OUT=$(abspath $(HANDOFF_WORK))/nominal.spef \
 	openroad -no_init -exit -threads $(HANDOFF_THREADS) $(PROJECT_ROOT)/scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
 	python3 $(PROJECT_ROOT)/scripts/spef_corner.py $(HANDOFF_WORK)/nominal.spef $(HANDOFF_DIR)/$(DESIGN_NAME).slow.spef $(SLOW_CAP_FACTOR)
@@ -159,7 +161,7 @@ HANDOFF_CHECK = $(HANDOFF_DIR)/check
 
 define read_back
 	READ_SIDE=$(1) READ_MODE=$(2) READ_CORNER=$(3) READ_LIBS="$(4)" READ_SDC=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).$(2).sdc \
-	READ_DEF=$(abspath $(FINAL_DIR))/$(DESIGN_NAME).def READ_SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).$(3).spef \
+	READ_DEF=$(abspath $(HANDOFF_LAYOUT))/$(DESIGN_NAME).def READ_SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).$(3).spef \
 	READ_LEF=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).lef READ_MODEL=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME)_$(2)_$(3).lib \
 	READ_NETLIST=$(abspath $(HANDOFF_DIR))/$(DESIGN_NAME).v READ_OUT=$(abspath $(HANDOFF_CHECK))/$(1)_$(2)_$(3).tsv \
 	openroad -no_init -exit -threads $(HANDOFF_THREADS) $(PROJECT_ROOT)/scripts/read_back.tcl > $(HANDOFF_CHECK)/$(1)_$(2)_$(3).log 2>&1 \
