@@ -215,3 +215,12 @@ layout, and the 0.921 ns of the first run came from an earlier layout. The
 run record *rf_gain output slack* traces the 0.356 ns. Most of it is the
 longer wire from the gain registers, which now sit about 200 um farther from
 their pins, and the rest is the new clock gate in front of them.
+
+Release 1.2
+-----------
+
+``make handoff`` now writes the views from the ECO'd layout
+(``build/eco/route``), 3 minutes 46 seconds, and its read-back passed
+(``handoff_compare: passed``). The LEF abstract and both constraint files are
+byte-identical to release 1.1's, so the pins and the abstract did not change;
+the netlists, SPEF, GDS and the four timing views carry the ECO's cells.

@@ -42,3 +42,25 @@ leave the kit's extra DRC rules out at this size; the whole run before it
 ran them (862 rules, no marker). The project's own open item
 (``size_ceiling``, 70,870 cells against 63,000) is not a sign-off check and
 stays open.
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's routed block with the ECO of ``eco/``
+(``runs/eco-release-1.2.rst``). Its whole sign-off ran in a clean checkout of
+commit ``9ae9973`` beside the locked limits (``make signoff
+SIGNOFF_ARGS=--record``, 54 minutes): SIGNOFF PASS with 30 checks, ``frozen``
+and ``lock`` judged, and all six own checks passed. The release run judged
+the same build after the checkout was brought to commit ``6010342``, which
+adds the recorded ``runs/signoff.csv`` and the hand-off rule and changes no
+design, flow or sign-off input (``signoff run signoff/jijiga_fbc.toml
+--release -j 8``, 20 minutes)::
+
+    PASS  frozen       7 of 7 items passed, 356 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS jijiga_fbc: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars leave the kit's extra DRC rules out at this size; the whole
+run before it ran them (862 rules, no marker). The project's own open item
+(``size_ceiling``, 71,150 cells against 63,000) is not a sign-off check and
+stays open.

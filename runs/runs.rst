@@ -64,7 +64,16 @@ area-recovery 1        87791   placement    +0.284    0         -0.609      n/a 
 area-recovery 2        77740   placement    +0.524    0         -0.616      n/a       n/a  2,628,145
 area-recovery 3        70880   global rt.   +0.924    0         -0.628      0         n/a  2,558,818
 release 1.1            70880   routed       +0.799    0         +0.086      0         0    2,629,872
+release 1.1 base       70880   routed       +0.799    0         +0.086      0         0    2,629,872
+eco 1.2 try 4          71150   routed       +0.066    0         +0.100      0         0    n/a
+eco 1.2                71150   routed       +0.333    0         +0.086      0         0    2,632,909
 =====================  ======  ===========  ========  ========  ==========  ========  ===  =============
+
+The release 1.1 base row is ``make base`` (bit-identical to release 1.1's
+layout), and the eco rows are the ECO of release 1.2 on it
+(``runs/eco-release-1.2.rst``): try 4 before the routed repair of the changed
+paths, and the final ECO, which the sign-off read at +0.457 ns setup and
++0.082 ns hold. Only the final ECO's area was kept.
 
 The area-recovery rows are the attempts of ``runs/area-recovery.rst``:
 attempt 1 in the outline of release 1.0, attempts 2 and 3 in outlines sized
