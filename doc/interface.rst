@@ -152,7 +152,7 @@ Ports
      - out
      - 8
      - ``core_clk``
-     - gain word to the RF front end
+     - gain word to the RF front end, 0 from a core reset until the first frame end
    * - ``rf_gain_valid``
      - out
      - 1
@@ -340,7 +340,9 @@ to 0x0FFF are unmapped.
 
 STATUS.parked is the scheduler's parked state, rx_down and tx_down are 1 while
 the core half of that crossing is not running, and every register resets
-with the core.
+with the core. refresh_busy is 1 while a pass runs. Between two passes that
+run back to back (refresh_enable, or a refresh_once kept during a pass) it is
+0 for one cycle, so count passes with PASSES.
 
 Memory windows
 --------------
@@ -389,10 +391,12 @@ unmapped.
 A write of half 0 of a 64-bit memory is held in the block and answered at
 once. A write of half 1 then writes the word {half 1, held half 0}. The held
 value is one register shared by all windows, so the two halves of a word must
-be written one after the other. The taps memories are 32 bits wide, so a write
+be written one after the other. A core reset clears it and a cfg reset keeps
+it. The taps memories are 32 bits wide, so a write
 of half 0 writes the word at once, half 1 reads as 0 and a write to it is
 ignored. A read of either half reads the word from the memory and returns that
-half. Memory accesses are answered only after initialization, and each takes
+half. A write of half 0 of a 64-bit memory and a write of half 1 of a taps
+window are answered 0x00. Memory accesses are answered only after initialization, and each takes
 as long as its owner needs to find a free cycle of the memory.
 
 Example. To write 0x0123456789ABCDEF to weights word 9, write 0x89ABCDEF to
@@ -511,6 +515,10 @@ Requests that meet
        as it was in some cycle between the request and the acknowledge. A
        packet write can be overwritten by the next datapath update of the
        same word (tracker, LMS, history push, refresh).
+   * - Register write against vectors in flight
+     - The order is free. A vector may use the old value of PROBE_LEVEL,
+       PROBE_DELAY, TRACK_SHIFT, LMS_SHIFT, RELAY_GAIN or GAIN_LIMIT in some
+       parts and the new value in others.
    * - Two packet requests
      - Cannot meet, since one request is handled at a time.
 

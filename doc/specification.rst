@@ -199,10 +199,12 @@ The kit's flip-flop has no enable pin, so a register-file entry or a word
 that loads on an enable is clocked through a clock gate of its own instead
 of holding its value through a multiplexer (125 such gates at two lanes,
 beside the 16 of the FIFO entries and the core root gate).
-``test_mode`` forces every such gate open. A gate in front of a register
-that is read before its first load also opens while its domain's reset is
-low, so that the reset clears the register even where the reset is low
-from power-up.
+``scan_en`` forces every such gate open in shift. A gate in front of a
+register that is read before its first load also opens while its domain's
+reset is low, so that the reset clears the register even where the reset is
+low from power-up. The gate of PASSES and PASS_CYCLES in the Jacobi engine
+is the exception: it opens at the end of a pass only. Those registers clear
+all the same, because their asynchronous clear acts on the reset's level.
 
 Memories
 --------

@@ -149,7 +149,7 @@ Both stream crossings are eight-entry asynchronous FIFOs with 4-bit Gray
 pointers. The entries live in the write half, each on its own gated clock
 that opens only for the push into that entry, because the kit has no flop
 with an enable and a multiplexer per bit would double the storage. The gates'
-test enable is ``test_mode``, so every entry shifts in scan. The pointer
+test enable is ``scan_en``, so every entry shifts in scan. The pointer
 synchronizers have three flops and the up-flag synchronizers two.
 
 Each half has an up flag beside its pointer and runs only while its own flag

@@ -416,7 +416,8 @@ Probe
 -----
 
 The frame counter f (10 bits) counts up at every popped vector with its frame
-start flag set, before the vector takes its frame number. The scheduler
+start flag set, before the vector takes its frame number. f is 0 after a
+core reset, so the first frame after it is frame 1. The scheduler
 computes P(f, s) in cycle 0 and P(f - d, s) in cycle 1, with the
 shift register sequence (v = {f, s} ^ 16'hACE1, v ^= v << 7, v ^= v >> 9, v
 ^= v << 8, P = v[7:0] ^ v[15:8]). Bit 2b of P is the sign of antenna b's I
@@ -444,6 +445,7 @@ The tracker pauses (no read, no write) for a vector popped while
 |Im G'[a][a]| over the four rows of each update into ``leak_level`` (19 bits),
 taking rows 0 and 1 from leak0 and rows 2 and 3 from leak1. ``leak_level``
 takes the new sum in cycle 14 and holds its value while the tracker pauses.
+It is 0 after a core reset.
 
 Gain
 ----
