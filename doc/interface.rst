@@ -252,6 +252,14 @@ Multi-byte fields are sent most significant byte first.
 
 One request is handled at a time. ``pkt_in_ready`` is 0 from the cycle after
 the last request byte is taken until the last response byte has been taken.
+In normal operation the first response byte is offered at most 14 cfg cycles
+after the last request byte is taken for a register, 19 for a memory other
+than eig_rx and eig_tx, and 21 for those two. After a cfg reset, or while the
+core is in reset or initializing, the answer (then possibly "core
+unavailable") comes within 126 cfg cycles. The crossing waits up to 32 cycles
+for its link to come up and 31 more before it calls the core unavailable,
+and a core reset that drops the link just as it comes up starts that wait
+once more. These bounds hold with ``core_clk`` at 117.5 MHz.
 ``pkt_in_ready`` and ``pkt_out_valid`` are 0 while the cfg domain is in reset.
 A request in progress when the cfg domain is reset is abandoned. Its core
 access, if started, completes and its answer is discarded. While the core
