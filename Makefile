@@ -20,13 +20,22 @@ GROUTE_DIR = $(BUILD)/groute
 CTS_DIR = $(BUILD)/cts
 FINAL_DIR = $(BUILD)/final
 
-# Release 1.2 is release 1.1's routed block with the change in eco/ patched
-# in. rtl/ stays as release 1.1 froze it, so that its layout can be rebuilt;
-# the present RTL is a copy of it with the patches applied, and a layout
-# anew (the default goal) starts from that copy.
+# Each release after 1.1 is the routed block of the one before with an ECO:
+# release 1.2 patches eco/1.2 into release 1.1's block, release 1.3 patches
+# eco/1.3 into release 1.2's. rtl/ stays as release 1.1 froze it, so that
+# every layout can be rebuilt. A release's RTL is a copy of rtl/ with the
+# patches of its own and earlier releases applied in order. The present RTL
+# is release 1.3's, and a layout anew (the default goal) starts from it.
+ECO_RELEASE ?= 1.3
+ECO_PATCH_DIRS_1.2 = eco/1.2
+ECO_PATCH_DIRS_1.3 = eco/1.2 eco/1.3
+ECO_BASE_DIR_1.2 = build/base/final
+ECO_BASE_DIR_1.3 = build/eco-1.2/route
+
 FROZEN_RTL_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
-ECO_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
-ECO_SOURCE = build/eco/source
+ECO_PATCHES = $(foreach dir,$(ECO_PATCH_DIRS_$(ECO_RELEASE)),$(sort $(wildcard $(PROJECT_ROOT)/$(dir)/*.patch)))
+ECO_BUILD = build/eco-$(ECO_RELEASE)
+ECO_SOURCE = $(ECO_BUILD)/source
 ECO_RTL_FILES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(PROJECT_ROOT)/$(ECO_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
 RTL_FILES ?= $(ECO_RTL_FILES)
 export RTL_FILES
@@ -82,13 +91,12 @@ $(FINAL_DIR)/inputs.sha: $(CTS_DB) FORCE
 	$(call digest,$(CTS_DB) $(FUNC_SDC) $(KIT_VIEWS) $(FAST_LIB_FILES) flow/config.mk flow/groute.tcl flow/route.tcl $(LAYOUT_TOOL_FILES),$(LAYOUT_TOOL_VERSION))
 
 # ECO
-# The base is release 1.1's routed block, built from rtl/ and the flow as
-# that release froze them (commit a9952a7), in a folder of its own. The ECO
-# synthesizes the present RTL with the same settings and patches the change
-# into the base's routed database.
+# The base of release 1.2 is release 1.1's routed block, built from rtl/ and
+# the flow as that release froze them (commit a9952a7), in a folder of its
+# own. Each ECO synthesizes its release's RTL with the same settings and
+# patches the change into the routed database of the release before.
 BASE_BUILD = build/base
-BASE_FINAL_DB = $(BASE_BUILD)/final/$(DESIGN_NAME).odb
-ECO_BUILD = build/eco
+BASE_FINAL_DB = $(ECO_BASE_DIR_$(ECO_RELEASE))/$(DESIGN_NAME).odb
 ECO_NETLIST = $(ECO_BUILD)/synth/$(DESIGN_NAME).v
 ECO_TARGET_DIR = $(ECO_BUILD)/target
 ECO_PATCH_DIR = $(ECO_BUILD)/patch
@@ -105,7 +113,8 @@ export PATCH_CHANGES = $(abspath $(ECO_PATCH_DIR))/patch.changes
 
 include tools/tools.mk
 
-# the present RTL: a copy of rtl/ with the patches of eco/ applied in order
+# a release's RTL (the present one unless ECO_RELEASE names another): a copy
+# of rtl/ with the patches of eco/ applied in order
 .PHONY: rtl
 rtl: $(ECO_RTL_FILES)
 
@@ -114,15 +123,23 @@ $(ECO_RTL_FILES) &: $(FROZEN_RTL_FILES) $(ECO_PATCHES)
 	cp -r rtl $(ECO_SOURCE)/rtl
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
 
-.PHONY: base eco eco-synth
+.PHONY: base eco eco-1.2 eco-1.3 eco-synth eco-layout
 
 base:
 	$(MAKE) gds BUILD=$(BASE_BUILD) RTL_FILES="$(FROZEN_RTL_FILES)"
 
+eco-1.2: base
+	$(MAKE) eco-layout ECO_RELEASE=1.2
+
+eco-1.3: eco-1.2
+	$(MAKE) eco-layout ECO_RELEASE=1.3
+
+eco: eco-$(ECO_RELEASE)
+
 eco-synth: $(ECO_RTL_FILES)
 	$(MAKE) synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
 
-eco: base eco-synth
+eco-layout: eco-synth
 	$(MAKE) $(ECO_GDS)
 
 $(ECO_TARGET_DIR)/inputs.sha: FORCE
@@ -147,7 +164,7 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(KIT_GDS)" \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 
-# the whole sign-off on release 1.2's layout, the ECO'd block (about an hour,
+# the whole sign-off on release 1.3's layout, the ECO'd block (about an hour,
 # some 30 GB), then our own checks of the same layout
 # Every check runs even when one before it failed. Each appends its exit
 # status to the results file, and the last step lists them and fails if any

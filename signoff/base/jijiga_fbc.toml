@@ -70,8 +70,13 @@ reason = "activity toggles of the rx and tx clock monitors, sampled on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkrst.park_req", "u_clkrst.stop_ack", "u_rx_port.parked", "u_tx_port.idle"]
-reason = "levels of the stop handshake (park request, acknowledge, rx parked, tx idle), each held until the other side answers"
+from = ["u_clkrst.park_req", "u_clkrst.stop_ack", "u_rx_port.parked"]
+reason = "levels of the stop handshake (park request, acknowledge, rx parked), each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_port.idle"]
+reason = "tx idle, a free-running status that falls whenever a vector reaches the tx port; the stop handshake believes it only after its 32-cycle drain wait, and it rises only after four quiet cycles of the tx port"
 
 [[crossing]]
 scheme = "reset"

@@ -1,18 +1,18 @@
-# jijiga_fbc release 1.2: release 1.1's routed block with the ECO of eco/
+# jijiga_fbc release 1.2: release 1.1's routed block with the ECO of eco/1.2
 include = "signoff/jijiga_fbc.limits.toml"
-design = "eco/design.json"
+design = "eco/1.2/design.json"
 # About 90,000 cells and ten SRAMs: every tool gets three times its time.
 patience = 3
 
 [files]
-synth = "build/eco/synth/jijiga_fbc.v"
-def = "build/eco/route/jijiga_fbc.def"
-gds = "build/eco/route/jijiga_fbc.gds"
+synth = "build/eco-1.2/synth/jijiga_fbc.v"
+def = "build/eco-1.2/route/jijiga_fbc.def"
+gds = "build/eco-1.2/route/jijiga_fbc.gds"
 
 [frozen]
 start = "build/base/final/jijiga_fbc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The ECO's report (build/eco/patch/patch.changes) lists the same cells: the
+# The ECO's report (build/eco-1.2/patch/patch.changes) lists the same cells: the
 # old cones' gates that the new netlist left dead, and the four new flops.
 except = [
     "_059221_", "_059365_", "_060673_", "_060697_", "_067215_", "_067231_", "_067248_",
@@ -89,8 +89,13 @@ reason = "activity toggles of the rx and tx clock monitors, sampled on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkrst.park_req", "u_clkrst.stop_ack", "u_rx_port.parked", "u_tx_port.idle"]
-reason = "levels of the stop handshake (park request, acknowledge, rx parked, tx idle), each held until the other side answers"
+from = ["u_clkrst.park_req", "u_clkrst.stop_ack", "u_rx_port.parked"]
+reason = "levels of the stop handshake (park request, acknowledge, rx parked), each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_port.idle"]
+reason = "tx idle, a free-running status that falls whenever a vector reaches the tx port; the stop handshake believes it only after its 32-cycle drain wait, and it rises only after four quiet cycles of the tx port"
 
 [[crossing]]
 scheme = "reset"

@@ -1,37 +1,37 @@
 {
   "top": "jijiga_fbc",
   "files": [
-    "build/eco/source/rtl/fbc_canceller.v",
-    "build/eco/source/rtl/fbc_cdc_fifo.v",
-    "build/eco/source/rtl/fbc_cdc_fifo_read.v",
-    "build/eco/source/rtl/fbc_cdc_fifo_write.v",
-    "build/eco/source/rtl/fbc_cdc_link.v",
-    "build/eco/source/rtl/fbc_cfg_cdc.v",
-    "build/eco/source/rtl/fbc_clkrst.v",
-    "build/eco/source/rtl/fbc_clock_gate.v",
-    "build/eco/source/rtl/fbc_clock_monitor.v",
-    "build/eco/source/rtl/fbc_clock_mux.v",
-    "build/eco/source/rtl/fbc_gain.v",
-    "build/eco/source/rtl/fbc_jacobi.v",
-    "build/eco/source/rtl/fbc_jacobi_angle.v",
-    "build/eco/source/rtl/fbc_jacobi_cmac.v",
-    "build/eco/source/rtl/fbc_jacobi_rotator.v",
-    "build/eco/source/rtl/fbc_jacobi_sweep.v",
-    "build/eco/source/rtl/fbc_jacobi_transform.v",
-    "build/eco/source/rtl/fbc_lanes.v",
-    "build/eco/source/rtl/fbc_pkt_port.v",
-    "build/eco/source/rtl/fbc_regs.v",
-    "build/eco/source/rtl/fbc_reset_sync.v",
-    "build/eco/source/rtl/fbc_rx_port.v",
-    "build/eco/source/rtl/fbc_sched.v",
-    "build/eco/source/rtl/fbc_spatial.v",
-    "build/eco/source/rtl/fbc_sram_1p_256x64.v",
-    "build/eco/source/rtl/fbc_sram_1p_512x64.v",
-    "build/eco/source/rtl/fbc_sram_2p_256x32.v",
-    "build/eco/source/rtl/fbc_sync.v",
-    "build/eco/source/rtl/fbc_tracker.v",
-    "build/eco/source/rtl/fbc_tx_port.v",
-    "build/eco/source/rtl/jijiga_fbc.v"
+    "build/eco-1.3/source/rtl/fbc_canceller.v",
+    "build/eco-1.3/source/rtl/fbc_cdc_fifo.v",
+    "build/eco-1.3/source/rtl/fbc_cdc_fifo_read.v",
+    "build/eco-1.3/source/rtl/fbc_cdc_fifo_write.v",
+    "build/eco-1.3/source/rtl/fbc_cdc_link.v",
+    "build/eco-1.3/source/rtl/fbc_cfg_cdc.v",
+    "build/eco-1.3/source/rtl/fbc_clkrst.v",
+    "build/eco-1.3/source/rtl/fbc_clock_gate.v",
+    "build/eco-1.3/source/rtl/fbc_clock_monitor.v",
+    "build/eco-1.3/source/rtl/fbc_clock_mux.v",
+    "build/eco-1.3/source/rtl/fbc_gain.v",
+    "build/eco-1.3/source/rtl/fbc_jacobi.v",
+    "build/eco-1.3/source/rtl/fbc_jacobi_angle.v",
+    "build/eco-1.3/source/rtl/fbc_jacobi_cmac.v",
+    "build/eco-1.3/source/rtl/fbc_jacobi_rotator.v",
+    "build/eco-1.3/source/rtl/fbc_jacobi_sweep.v",
+    "build/eco-1.3/source/rtl/fbc_jacobi_transform.v",
+    "build/eco-1.3/source/rtl/fbc_lanes.v",
+    "build/eco-1.3/source/rtl/fbc_pkt_port.v",
+    "build/eco-1.3/source/rtl/fbc_regs.v",
+    "build/eco-1.3/source/rtl/fbc_reset_sync.v",
+    "build/eco-1.3/source/rtl/fbc_rx_port.v",
+    "build/eco-1.3/source/rtl/fbc_sched.v",
+    "build/eco-1.3/source/rtl/fbc_spatial.v",
+    "build/eco-1.3/source/rtl/fbc_sram_1p_256x64.v",
+    "build/eco-1.3/source/rtl/fbc_sram_1p_512x64.v",
+    "build/eco-1.3/source/rtl/fbc_sram_2p_256x32.v",
+    "build/eco-1.3/source/rtl/fbc_sync.v",
+    "build/eco-1.3/source/rtl/fbc_tracker.v",
+    "build/eco-1.3/source/rtl/fbc_tx_port.v",
+    "build/eco-1.3/source/rtl/jijiga_fbc.v"
   ],
   "inc": [],
   "clocks": [
