@@ -39,6 +39,10 @@ module clkrst_tb;
     int   errors = 0;
     int   worst_latency = 0;
     int   gated_edges = 0;
+    realtime last_core_edge = 0;
+    realtime last_enable_change = 0;
+    logic gate_enable_seen = 1'bx;
+    real  edge_leads[] = '{0.1, 0.3, 0.5, 1.0, 2.0, 4.3, 8.0};
 
     fbc_clkrst dut (.*);
 
@@ -89,6 +93,17 @@ module clkrst_tb;
     end
 
     always @(posedge core_clk_g) gated_edges++;
+
+    // the root gate's enable changes only on a rising edge of core_clk
+    always @(posedge core_clk) last_core_edge = $realtime;
+
+    always @(dut.u_root_gate.enable) begin
+        if (!test_mode && !$isunknown(gate_enable_seen) && !$isunknown(dut.u_root_gate.enable) && $realtime != last_core_edge) begin
+            fail($sformatf("root gate enable changed %0.3f ns after a core_clk edge", $realtime - last_core_edge));
+        end
+        gate_enable_seen = dut.u_root_gate.enable;
+        last_enable_change = $realtime;
+    end
 
     // receive port model: parks a few frames' worth of cycles after the request
     always @(posedge rx_clk_m or negedge rx_rst_sync_n) begin
@@ -191,10 +206,14 @@ module clkrst_tb;
         if (!park_req) fail("acknowledge without park request");
     end
 
+    // A cfg reset drops the acknowledge at once and ends the stop a few core
+    // cycles later, so the order is checked only outside it.
     always @(negedge sup_stop_ack) begin
-        if (core_stopped) fail("acknowledge dropped with the gate closed");
-        if (park_req) fail("acknowledge dropped before park request");
-        if (dut.stop_hold) fail("acknowledge dropped before the holds were released");
+        if (cfg_rst_sync_n) begin
+            if (core_stopped) fail("acknowledge dropped with the gate closed");
+            if (park_req) fail("acknowledge dropped before park request");
+            if (dut.stop_hold) fail("acknowledge dropped before the holds were released");
+        end
     end
 
     task automatic stop_and_restart(input int slow_tx);
@@ -290,6 +309,29 @@ module clkrst_tb;
             cycles(200);
         end
         finish_case("cfg reset during stop");
+
+        // cfg reset at several phases before a core_clk edge, request held
+        foreach (edge_leads[i]) begin
+            realtime fall;
+            sup_stop_req = 1'b1;
+            wait_ack(1'b1, 400);
+            cycles(5);
+            @(posedge core_clk);
+            #(8.51 - edge_leads[i]);
+            cfg_rst_n = 1'b0;
+            fall = $realtime;
+            @(posedge core_clk);
+            if (last_enable_change >= fall) fail($sformatf("gate enable changed %0.3f ns after cfg_rst_n fell %0.1f ns before a core_clk edge", last_enable_change - fall, edge_leads[i]));
+            cycles(2);
+            #0.01;
+            if (dut.u_root_gate.enable !== 1'b1) fail($sformatf("gate still closed three core cycles after cfg_rst_n fell %0.1f ns before an edge", edge_leads[i]));
+            if (dut.stop_ack !== 1'b0 || sup_stop_ack !== 1'b0) fail("acknowledge still high three core cycles after cfg_rst_n fell");
+            cycles(20);
+            sup_stop_req = 1'b0;
+            cfg_rst_n = 1'b1;
+            cycles(200);
+        end
+        finish_case("cfg reset between core_clk edges");
 
         // stop request with the rx clock stopped
         begin
