@@ -31,6 +31,11 @@ module clkrst_tb;
     wire  txf_peer_down;
     wire  core_stopped;
 
+    localparam logic [2:0] HOLD = 3'd3;
+    localparam logic [2:0] ACK = 3'd4;
+    localparam logic [2:0] STOPPED = 3'd5;
+    localparam logic [2:0] UNPARK = 3'd6;
+
     bit   rx_stop = 1'b0;
     bit   tx_stop = 1'b0;
     bit   tx_busy = 1'b0;
@@ -43,6 +48,7 @@ module clkrst_tb;
     realtime last_enable_change = 0;
     logic gate_enable_seen = 1'bx;
     real  edge_leads[] = '{0.1, 0.3, 0.5, 1.0, 2.0, 4.3, 8.0};
+    bit   split_hold = 1'b0;
 
     fbc_clkrst dut (.*);
 
@@ -191,9 +197,9 @@ module clkrst_tb;
         if (sup_stop_ack !== level) fail($sformatf("acknowledge not %0d after %0d cfg cycles", level, limit));
     endtask
 
-    // order checks during a stop
+    // order checks during a stop, outside a core reset
     always @(negedge rx_rst_sync_n) begin
-        if (dut.stop_hold && !sched_parked) fail("rx held before the scheduler parked");
+        if (core_rst_n && dut.stop_hold && !sched_parked) fail("rx held before the scheduler parked");
     end
 
     always @(negedge tx_rst_sync_n) begin
@@ -216,6 +222,10 @@ module clkrst_tb;
         end
     end
 
+    // gate closed only in ACK and STOPPED
+    gate_state: assert property (@(posedge core_clk) disable iff (test_mode) dut.gate_closed |-> (dut.state == ACK || dut.state == STOPPED))
+        else fail($sformatf("gate closed in state %0d", $sampled(dut.state)));
+
     task automatic stop_and_restart(input int slow_tx);
         int edges;
         sup_stop_req = 1'b1;
@@ -237,7 +247,11 @@ module clkrst_tb;
         if (gated_edges == edges) fail("core clock not restarted");
     endtask
 
+    // +split_hold puts the handshake, just after the core reset in HOLD, into
+    // the state that a split resolution of its flops leaves (UNPARK with the
+    // gate closed), the bad input on which the gate_state assertion must fail
     initial begin
+        split_hold = $test$plusargs("split_hold");
         #37;
         core_rst_n = 1'b1;
         rx_rst_n = 1'b1;
@@ -332,6 +346,34 @@ module clkrst_tb;
             cycles(200);
         end
         finish_case("cfg reset between core_clk edges");
+
+        // core reset just before the first edge in HOLD
+        foreach (edge_leads[i]) begin
+            sup_stop_req = 1'b1;
+            fork
+                wait (dut.state == HOLD);
+                cycles(2000);
+            join_any
+            disable fork;
+            #(8.51 - edge_leads[i]);
+            if (dut.state !== HOLD || (rxf_peer_down && txf_peer_down)) fail("not in HOLD with a peer up before the core reset");
+            core_rst_n = 1'b0;
+            @(posedge core_clk);
+            #0.01;
+            if (dut.state !== HOLD) fail($sformatf("state left HOLD on the edge %0.1f ns after core_rst_n fell", edge_leads[i]));
+            if (dut.gate_closed !== 1'b0) fail($sformatf("gate closed on the edge %0.1f ns after core_rst_n fell", edge_leads[i]));
+            if (split_hold) begin
+                dut.state = UNPARK;
+                dut.gate_closed = 1'b1;
+            end
+            wait_ack(1'b1, 400);
+            #40 core_rst_n = 1'b1;
+            cycles(20);
+            sup_stop_req = 1'b0;
+            wait_ack(1'b0, 400);
+            cycles(200);
+        end
+        finish_case("core reset in HOLD");
 
         // stop request with the rx clock stopped
         begin
