@@ -453,8 +453,8 @@ the vector the channelizer has been holding.
 The stop completes also when the channelizer is idle between frames, after
 an rx reset and with the rx or tx clock stopped. It waits while the
 transmitter holds ``txs_ready`` low, so the last vector before the stop is
-always sent. A cfg reset ends a stop at once. A core reset during a stop
-leaves the clock stopped.
+always sent. A cfg reset drops the acknowledge at once and ends a stop within
+three core cycles. A core reset during a stop leaves the clock stopped.
 
 Reset behaviour at the ports
 ----------------------------

@@ -232,11 +232,12 @@ fails, and no pulse may be left over at the end. ``rf_gain`` may change only
 with ``rf_gain_valid``, which is never high for two cycles in a row.
 
 The stop acknowledge bound of 34 core cycles after the last transmit transfer
-is the sum of the steps that follow it, with two cycles of margin: the idle
-flag (four quiet tx cycles), its synchronizer (three core cycles), the hold
-and release flops, the peers' flag synchronizers (three), the gate and
-acknowledge flops, and the acknowledge synchronizer on ``cfg_clk`` (up to
-three cfg cycles), 32 core cycles in all. The current design takes 26 to 30.
+is the sum of the steps that follow it: the idle flag (four quiet tx cycles),
+its synchronizer (three core cycles), the hold and release flops, the peers'
+flag synchronizers (three), the handshake's synchronizers of the peer-down
+levels (two), the gate and acknowledge flops, and the acknowledge
+synchronizer on ``cfg_clk`` (up to three cfg cycles). The current design
+takes 27 to 32.
 
 Figures
 -------

@@ -251,10 +251,20 @@ released and the acknowledge drops, one core cycle apart. Both streams then
 rejoin at the next frame start. If the request drops before the acknowledge,
 the same release steps run from wherever the sequence was.
 
-The handshake is reset by ``cfg_rst_n`` synchronized into the always-on part,
-not by the core reset. A core reset during a stop therefore keeps the gate
-closed until the supervisor drops its request. A request over the packet port
-while the core clock is stopped waits until the restart.
+The handshake is reset by ``cfg_rst_n``, not by the core reset. Because the
+sequence drives the root gate's enable, which may change only in step with
+``core_clk``, we clear it synchronously. The reset synchronizer on
+``core_clk`` catches every cfg reset, and its output passes two more flops
+before it clears the sequence. The handshake's input synchronizers have no
+reset, since that clear lasts past their first two cycles.
+
+A core reset during a stop keeps the gate closed until the supervisor drops
+its request. The handshake reads ``sched_parked``, ``rxf_peer_down`` and
+``txf_peer_down``, which the core reset clears asynchronously, only through
+two-flop synchronizers, and the gate is closed only in the ACK and STOPPED
+states. A core reset in any phase of a stop therefore lets the stop complete.
+A request over the packet port while the core clock is stopped waits until
+the restart.
 
 Synchronizer failure rate
 -------------------------
