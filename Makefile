@@ -224,6 +224,7 @@ unit: $(TEST_RTL)
 	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_datapath.sh
 	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_extremes.sh
 	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_corners.sh
+	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_tap_slots.sh
 	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_angle.sh
 	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_jacobi.sh
 	RTL_DIR=$(TEST_RTL_DIR) sh tests/unit_normalize.sh

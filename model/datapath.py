@@ -138,7 +138,10 @@ class Datapath:
             self.emit_gain(cfg)
         self.frame_open = False
 
-    def vector(self, sof, s, x, cfg, lms_on=True, tracker_on=True, tx_down=False):
+    def vector(self, sof, s, x, cfg, lms_on=True, tracker_on=True, tx_down=False, between=None):
+        """One vector of subband s. between, if given, is called after the FIR
+        has read the taps and before the LMS reads them again, as a register
+        access landing between the two would be."""
         if sof:
             self.frame = (self.frame + 1) & 0x3FF
         self.frame_open = s != 63
@@ -183,6 +186,9 @@ class Datapath:
             sign_i, sign_q = probe_signs(bits, a)
             t.append((sat(rnd(acc[0], 14) + sign_i * cfg.level),
                       sat(rnd(acc[1], 14) + sign_q * cfg.level)))
+
+        if between is not None:
+            between(self)
 
         # LMS
         if lms_on and not tx_down:
