@@ -295,6 +295,10 @@ directed cases that the bench cannot arrange at the ports, such as:
   ``model/gen_datapath_extremes.py``): transmit weights and z at
   -32768 - 32768j sum the spread to 2^32, which release 1.1's 33-bit spread
   wrapped (one transmit vector wrong at both lane counts).
+* Register-port tap writes in every phase of the interval against the LMS
+  of a streaming subband, and tap reads against the tap clearing
+  (``tests/unit_tap_slots.sh``, see :doc:`spec/datapath`, section
+  Verification).
 * The datapath at its two arithmetic extremes (``tests/unit_corners.sh``).
   The datapath unit testbench runs two short cases written by
   ``model/gen_datapath_corners.py``, whose weights, taps and history are

@@ -209,7 +209,7 @@ II) free for other users:
      - 3
    * - register port, taps read (port A) and write (port B)
      - 16 and 16
-     - 12 and 15
+     - 10 and 10
    * - register port, leakage memories
      - 18
      - 15, unless a refresh read has it
@@ -501,7 +501,9 @@ Arbitration
      - every update is complete before any refresh read, so the four rows
        are never torn. They include every vector popped before the grant.
    * - register-port access against the datapath
-     - each memory has its own slot per interval (table above)
+     - each memory has its own slot per interval (table above). The tap
+       slots fall where neither port of a tap memory is in use and no LMS
+       update is between reading a tap and writing it back.
      - the answer comes within II + 3 cycles, or 2 II + 3 for a leakage
        memory at three lanes when a refresh read takes its slot. A write
        lands between two vectors' accesses to that word. A vector in flight
@@ -587,3 +589,19 @@ counts on vector 42, whose imaginary parts came out as 16'h8000 instead of
    * - 3
      - 4956 passed, 0 failed
      - 16 (32 at a weight write)
+
+``tests/unit_tap_slots.sh`` streams whole frames with LMS on and the
+tracker off, at LMS_SHIFT 0 to 4 and RELAY_GAIN 32 to 80, and writes word 4s
+of taps0 or taps2 at every offset from 1 to 96 cycles after the pop of the
+vector before subband s. It reads the word back once that subband's vector
+has written its taps. ``model/check_tap_slots.py`` follows every landing that
+the table in Arbitration allows between a write's request and acknowledge,
+and fails unless one of them matches every transmit vector, gain word and
+read-back, and at the end every tap and history word. The testbench also
+fails on any cycle in which a tap memory reads and writes one word. It then
+clears subband 60's taps with a register-port read of each taps0 word of
+that subband at every offset up to two intervals after the grant, and each
+read must return the written word or zero. The case is
+``tests/cases/tap_slots``, written by ``model/gen_tap_slots.py``, and the test
+gives 3,395 and 4,849 passed at two lanes and 3,075 and 4,849 passed at
+three (testbench and model), none failed.
