@@ -364,7 +364,9 @@ module clkrst_tb;
             if (dut.gate_closed !== 1'b0) fail($sformatf("gate closed on the edge %0.1f ns after core_rst_n fell", edge_leads[i]));
             if (split_hold) begin
                 dut.state = UNPARK;
-                dut.gate_closed = 1'b1;
+                force dut.gate_closed = 1'b1;
+                @(posedge core_clk);
+                release dut.gate_closed;
             end
             wait_ack(1'b1, 400);
             #40 core_rst_n = 1'b1;
@@ -414,12 +416,12 @@ module clkrst_tb;
             core_rst_n = 1'b1;
             #1;
             if (core_rst_region_n !== 4'b1111 || rx_rst_sync_n !== 1'b1) fail("resets not released by the pin in test mode");
-            force dut.gate_closed = 1'b1;
+            force dut.u_root_gate.enable = 1'b0;
             scan_en = 1'b1;
             edges = gated_edges;
             cycles(10);
             if (gated_edges == edges) fail("gate not forced on in shift");
-            release dut.gate_closed;
+            release dut.u_root_gate.enable;
             scan_en = 1'b0;
             test_mode = 1'b0;
         end
