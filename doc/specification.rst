@@ -357,8 +357,8 @@ logic shows in the registers that the gate loads. This regains the 1,648
 sites, the 282 on the GATE pins themselves and the stuck-at-1 sites of the
 141 SCE pins, 2,071 in all (0.33%). No other cell changes, because every
 other cell already reaches a register, an SRAM or a port by another path.
-With only the root gate left open in capture, no cell is hidden, since the
-inverter on its enable also feeds the stop handshake.
+With only the root gate left open in capture, no cell is hidden, since its
+enable comes straight from a register of the stop handshake.
 
 .. list-table:: Clock gates on ``test_mode`` in release 1.1 and the logic they hide
    :header-rows: 1
