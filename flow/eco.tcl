@@ -44,6 +44,7 @@ switch $stage {
         # The new netlist with the base layout's scan cells and chains
         read_verilog $::env(ECO_NETLIST)
         link_design $::env(DESIGN_NAME)
+        eco_pair_renamed_flops $out/chains.txt
         eco_scan_layer $out/chains.txt
         write_db $out/target.odb
     }
@@ -67,6 +68,7 @@ switch $stage {
 
         # new netlist
         eco_take_netlist $::env(ECO_TARGET)
+        eco_keep_base_cells $base
 
         # new flops
         # Each new flop becomes a scan flop ahead of the nearest flop of its

@@ -213,6 +213,80 @@ proc eco_scan_layer {path} {
     }
 }
 
+# Synthesis names a register after its kind ($_DFF_PN0_, $_SDFF_PP0_ and so
+# on), so a register whose reset changes kind comes with another name. It
+# takes the base's name again, so that it keeps its place and its position on
+# the chain.
+proc eco_register_stem {name} {
+    regsub {\$_[A-Z0-9_]*$} $name "" stem
+    return $stem
+}
+
+proc eco_pair_renamed_flops {path} {
+    set block [ord::get_db_block]
+    set base_names {}
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        lassign [split $line "\t"] chain kind name other
+        if {$kind eq "flop"} {
+            dict set base_names $name 1
+        }
+    }
+    close $channel
+    set stems {}
+    foreach name [dict keys $base_names] {
+        if {[$block findInst $name] eq "NULL"} {
+            dict lappend stems [eco_register_stem $name] $name
+        }
+    }
+    set renamed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set stem [eco_register_stem $name]
+        if {[dict exists $base_names $name] || $stem eq $name || ![dict exists $stems $stem]} {
+            continue
+        }
+        set old [dict get $stems $stem]
+        if {[llength $old] != 1} {
+            error "eco: register $name matches [llength $old] base registers"
+        }
+        $inst rename [lindex $old 0]
+        dict unset stems $stem
+        incr renamed
+        puts "eco: register $name takes the base's name [lindex $old 0]"
+    }
+    return $renamed
+}
+
+# A cell that pairs by name keeps the base's master and place. The new
+# netlist names the RTL's own instances with the master the RTL gives, where
+# the base's repair may have resized them.
+proc eco_keep_base_cells {base} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {[eco_is_new $base $inst]} {
+            continue
+        }
+        lassign [dict get $base cells [$inst getName]] master x y
+        set changed 0
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$db findMaster $master]
+            set changed 1
+        }
+        if {[$inst getLocation] ne [list $x $y]} {
+            $inst setLocation $x $y
+            set changed 1
+        }
+        if {$changed} {
+            incr kept
+            puts "eco: [$inst getName] keeps the base's $master at $x $y"
+        }
+    }
+    return $kept
+}
+
 # Cells with master and place, and nets with their pins, before the change
 proc eco_snapshot {} {
     set block [ord::get_db_block]
