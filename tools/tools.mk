@@ -112,7 +112,7 @@ tools-present:
 # hand-off views of the routed block: GDS, LEF abstract, netlists, SPEF and
 # Liberty at the slow and fast corner, and the constraints of both modes as
 # the top reads them
-# Release 1.2's views come from the ECO'd layout.
+# Release 1.3's views come from the ECO'd layout.
 HANDOFF_LAYOUT = $(ECO_FINAL_DIR)
 HANDOFF_DIR = $(ECO_BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
