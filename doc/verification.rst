@@ -295,6 +295,17 @@ directed cases that the bench cannot arrange at the ports, such as:
   ``model/gen_datapath_extremes.py``): transmit weights and z at
   -32768 - 32768j sum the spread to 2^32, which release 1.1's 33-bit spread
   wrapped (one transmit vector wrong at both lane counts).
+* The stop handshake against resets at every phase of ``core_clk``
+  (``clkrst_tb``, in ``tests/unit_crossings.sh``). With a stop in force,
+  ``cfg_rst_n`` falls 0.1 to 8.0 ns before a ``core_clk`` edge, and the stop
+  must end within three core cycles while the root gate's enable changes
+  only on rising edges of ``core_clk``, which the bench checks at all times.
+  With the sequence waiting in HOLD, ``core_rst_n`` falls just before an
+  edge, and the sequence's state and gate registers must not change on that
+  edge. An assertion holds the gate closed only in ACK and STOPPED, and
+  ``+split_hold`` forces the gate closed in UNPARK to show that it fires.
+  Release 1.2's RTL failed all three cases: its gate enable changed at once
+  with the cfg reset, and its sequence left HOLD on the very edge.
 * Register-port tap writes in every phase of the interval against the LMS
   of a streaming subband, and tap reads against the tap clearing
   (``tests/unit_tap_slots.sh``, see :doc:`spec/datapath`, section
