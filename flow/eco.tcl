@@ -69,6 +69,7 @@ switch $stage {
         # new netlist
         eco_take_netlist $::env(ECO_TARGET)
         eco_keep_base_cells $base
+        eco_direct_gate_enables $base
 
         # new flops
         # Each new flop becomes a scan flop ahead of the nearest flop of its

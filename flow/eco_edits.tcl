@@ -287,6 +287,52 @@ proc eco_keep_base_cells {base} {
     return $kept
 }
 
+# The take-on keeps old cells wherever they still give the right signal, so
+# a clock gate whose enable now comes straight from a register can keep an
+# inverter pair in front of it. In capture, where test_mode holds the root
+# gate open, such a pair would be seen by no pattern. A clock gate's enable
+# that is a register's output through an even number of inverters, one of
+# them new, is taken from the register itself, and the inverters go.
+proc eco_direct_gate_enables {base} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm GATE] ne "NULL" && [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+            lappend gates $inst
+        }
+    }
+    set direct 0
+    foreach inst $gates {
+        set gate [$inst findITerm GATE]
+        set net [$gate getNet]
+        set inversions 0
+        set new 0
+        while {$net ne "NULL" && [llength [eco_loads $net]] == 1} {
+            set driver [eco_driver $net]
+            if {$driver eq "" || ![eco_is_buffer [[$driver getInst] getMaster] Y]} {
+                break
+            }
+            incr inversions
+            incr new [eco_is_new $base [$driver getInst]]
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$inversions == 0 || $inversions % 2 || !$new || $net eq "NULL"} {
+            continue
+        }
+        set driver [eco_driver $net]
+        if {$driver eq "" || [[[$driver getInst] getMaster] findMTerm CLK] eq "NULL"} {
+            continue
+        }
+        set old [$gate getNet]
+        $gate disconnect
+        $gate connect $net
+        eco_remove_dead $old
+        incr direct
+        puts "eco: [$inst getName]/GATE straight from [[$driver getInst] getName], $inversions inverters removed"
+    }
+    return $direct
+}
+
 # Cells with master and place, and nets with their pins, before the change
 proc eco_snapshot {} {
     set block [ord::get_db_block]
@@ -435,10 +481,27 @@ proc eco_tree_leaves {net} {
     return $leaves
 }
 
+# A leaf that clocks only registers and SRAMs
+proc eco_register_leaf {net} {
+    foreach iterm [eco_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && [$master findMTerm Q] eq "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Clock, reset and scan enable pins of the new flops move to the nearest
-# leaf of their tree that has room under the kit's fanout limit.
+# leaf of their tree that has room under the kit's fanout limit. A clock
+# leaf that also feeds a clock gate or a clock mux sits where another tree
+# starts, a whole tree early, so a new flop takes only a leaf of registers
+# and SRAMs. A new flop that lies further than ECO_LEAF_REACH (if not 0)
+# from the leaf's driver moves beside it, since a long wire on a leaf would
+# slow the clock at every sink of that leaf.
 proc eco_leaf_sinks {base} {
     set block [ord::get_db_block]
+    set reach [expr {$::env(ECO_LEAF_REACH) * [$block getDbUnitsPerMicron]}]
     set moved 0
     foreach inst [$block getInsts] {
         if {![eco_is_new $base $inst] || [[$inst getMaster] findMTerm SCD] eq "NULL"} {
@@ -456,7 +519,7 @@ proc eco_leaf_sinks {base} {
                     continue
                 }
                 set driver [eco_driver $candidate]
-                if {$driver eq ""} {
+                if {$driver eq "" || ($pin eq "CLK" && ![eco_register_leaf $candidate])} {
                     continue
                 }
                 set distance [eco_distance $inst [$driver getInst]]
@@ -469,6 +532,10 @@ proc eco_leaf_sinks {base} {
                 $iterm disconnect
                 $iterm connect $best
                 incr moved
+            }
+            if {$pin eq "CLK" && $best ne "" && $reach > 0 && $best_distance > $reach} {
+                $inst setLocation {*}[[[eco_driver $best] getInst] getLocation]
+                puts "eco: [$inst getName] moves beside the driver of [$best getName]"
             }
             puts "eco: [$inst getName]/$pin on [[$iterm getNet] getName]"
         }
