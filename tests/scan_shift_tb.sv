@@ -12,7 +12,7 @@ module scan_shift_tb;
     logic tx_rst_n = 1'b0;
     logic cfg_rst_n = 1'b0;
     logic test_mode = 1'b1;
-    logic scan_en = 1'b1;
+    logic scan_en = 1'b0;
     logic [CHAINS-1:0] scan_in = '0;
 
     wire               rxs_ready;
@@ -111,8 +111,14 @@ module scan_shift_tb;
         end
 
         // Reset through the pins, then hold every reset inactive. In test
-        // mode the reset synchronizers pass the pins straight through.
+        // mode the reset synchronizers pass the pins straight through. The
+        // clock runs in capture for the first cycles of the reset, so that
+        // the stop handshake's registers, which clear synchronously, and
+        // their synchronizers, which have no reset, are known before the
+        // shift starts.
         repeat (4) @(negedge core_clk);
+        scan_en = 1'b1;
+        @(negedge core_clk);
         {core_rst_n, rx_rst_n, tx_rst_n, cfg_rst_n} = 4'b1111;
         repeat (2) @(negedge core_clk);
 
