@@ -176,7 +176,10 @@ closes its own root clock gate, so the pad clock may keep running. The
 request may only be dropped after the acknowledge has risen, and the
 acknowledge falls after the block has restarted. Both streams rejoin at the
 next frame start. A ``cfg_rst_n`` during a stop ends it, reopens the gate and
-drops the acknowledge.
+drops the acknowledge. The handshake takes the cfg reset through a
+synchronizer on ``core_clk`` and clears on the third ``core_clk`` edge after
+``cfg_rst_n`` falls, so the root gate's enable is unknown at power-up until
+``core_clk`` has run for three cycles of the cfg reset.
 
 The rx or tx clock may stop at any time. The block notices within 64 core
 cycles (21 on the unit bench), holds that domain in reset and empties its
