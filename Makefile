@@ -207,6 +207,14 @@ picture: $(FINAL_DB) $(GROUTE_DB)
 	klayout -zz -r scripts/congestion_map.py -rd def=$(PLACE_DIR)/place.def -rd report=$(GROUTE_DIR)/congestion.rpt \
 	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd out=$(BUILD)/picture/congestion.png
 
+# picture of the present release's ECO'd layout (doc/layout.png)
+.PHONY: picture-eco
+picture-eco: $(ECO_FINAL_DB)
+	mkdir -p $(ECO_BUILD)/picture
+	PICTURE_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def PICTURE_DIR=$(ECO_BUILD)/picture \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) scripts/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+
 clean:
 	rm -rf $(BUILD)
 
