@@ -15,3 +15,9 @@ export ECO_SETUP_MARGIN = 0.25
 ECO_LEAF_REACH_1.2 = 0
 ECO_LEAF_REACH_1.3 = 50
 export ECO_LEAF_REACH = $(ECO_LEAF_REACH_$(ECO_RELEASE))
+
+# New flops that may share one clock leaf (0: no bound, as in release 1.2's
+# ECO)
+ECO_LEAF_NEW_SINKS_1.2 = 0
+ECO_LEAF_NEW_SINKS_1.3 = 3
+export ECO_LEAF_NEW_SINKS = $(ECO_LEAF_NEW_SINKS_$(ECO_RELEASE))

@@ -496,12 +496,15 @@ proc eco_register_leaf {net} {
 # leaf of their tree that has room under the kit's fanout limit. A clock
 # leaf that also feeds a clock gate or a clock mux sits where another tree
 # starts, a whole tree early, so a new flop takes only a leaf of registers
-# and SRAMs. A new flop that lies further than ECO_LEAF_REACH (if not 0)
-# from the leaf's driver moves beside it, since a long wire on a leaf would
-# slow the clock at every sink of that leaf.
+# and SRAMs, and at most ECO_LEAF_NEW_SINKS new flops (if not 0) share a
+# leaf, since a leaf driver sized for its first sinks slows with each load.
+# A new flop that lies further than ECO_LEAF_REACH (if not 0) from the
+# leaf's driver moves beside it, since a long wire on a leaf would slow the
+# clock at every sink of that leaf.
 proc eco_leaf_sinks {base} {
     set block [ord::get_db_block]
     set reach [expr {$::env(ECO_LEAF_REACH) * [$block getDbUnitsPerMicron]}]
+    set taken {}
     set moved 0
     foreach inst [$block getInsts] {
         if {![eco_is_new $base $inst] || [[$inst getMaster] findMTerm SCD] eq "NULL"} {
@@ -522,6 +525,10 @@ proc eco_leaf_sinks {base} {
                 if {$driver eq "" || ($pin eq "CLK" && ![eco_register_leaf $candidate])} {
                     continue
                 }
+                if {$pin eq "CLK" && $::env(ECO_LEAF_NEW_SINKS) > 0 && [dict exists $taken $candidate]
+                    && [dict get $taken $candidate] >= $::env(ECO_LEAF_NEW_SINKS)} {
+                    continue
+                }
                 set distance [eco_distance $inst [$driver getInst]]
                 if {$best eq "" || $distance < $best_distance} {
                     set best $candidate
@@ -532,6 +539,9 @@ proc eco_leaf_sinks {base} {
                 $iterm disconnect
                 $iterm connect $best
                 incr moved
+            }
+            if {$pin eq "CLK" && $best ne ""} {
+                dict incr taken $best
             }
             if {$pin eq "CLK" && $best ne "" && $reach > 0 && $best_distance > $reach} {
                 $inst setLocation {*}[[[eco_driver $best] getInst] getLocation]
