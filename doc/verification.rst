@@ -511,9 +511,9 @@ refresh engine in cases that only the engine's unit testbench reaches. All
 but the test-mode bypass were applied by hand to a copy of the RTL, and the
 twelve runs at two lanes passed with each of them.
 
-On release 1.2's RTL, the copy of ``rtl/`` with the patches of ``eco/``, the
-check draws the same mutants and the same six survive (26 of 30, 18 of 20, in
-the whole sign-off run of release 1.2). The lines below are those of ``rtl/``;
+On the RTL of releases 1.2 and 1.3, copies of ``rtl/`` with the patches of
+``eco/``, the check draws the same mutants and the same six survive (26 of
+30, 18 of 20, in the whole sign-off runs of both releases). The lines below are those of ``rtl/``;
 only the canceller's moves by one in the patched copy.
 
 * ``rtl/fbc_regs.v:152``, bit 1 of the register file's next state inverted

@@ -224,3 +224,15 @@ Release 1.2
 (``handoff_compare: passed``). The LEF abstract and both constraint files are
 byte-identical to release 1.1's, so the pins and the abstract did not change;
 the netlists, SPEF, GDS and the four timing views carry the ECO's cells.
+
+Release 1.3
+-----------
+
+``make handoff`` writes the views from release 1.3's ECO'd layout
+(``build/eco-1.3/route``), and its read-back passed (``abstract: passed``,
+``handoff_compare: passed``). Beside the views of release 1.2's layout,
+written the same way (``make handoff ECO_RELEASE=1.2``), both constraint
+files are byte-identical, and the LEF abstract differs only in the antenna
+figures of the ``core_clk`` pin, whose net's wiring the ECO's detailed
+route changed (27 lines of routing in release 1.2's DEF, 31 in release
+1.3's). Pins, obstructions and supply shapes are unchanged.

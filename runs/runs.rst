@@ -67,6 +67,11 @@ release 1.1            70880   routed       +0.799    0         +0.086      0   
 release 1.1 base       70880   routed       +0.799    0         +0.086      0         0    2,629,872
 eco 1.2 try 4          71150   routed       +0.066    0         +0.100      0         0    n/a
 eco 1.2                71150   routed       +0.333    0         +0.086      0         0    2,632,909
+eco 1.3 try 1          71222   legalization n/a       n/a       n/a         n/a       n/a  n/a
+eco 1.3 try 2          71531   routed       +0.333    0         +0.081      0         0    2,633,904
+eco 1.3 try 3          71531   routed       +0.333    0         +0.086      0         0    2,633,956
+eco 1.3 try 4          71531   routed       +0.333    0         +0.012      0         0    2,633,799
+eco 1.3                71531   routed       +0.333    0         +0.085      0         0    2,633,799
 =====================  ======  ===========  ========  ========  ==========  ========  ===  =============
 
 The release 1.1 base row is ``make base`` (bit-identical to release 1.1's
@@ -74,6 +79,14 @@ layout), and the eco rows are the ECO of release 1.2 on it
 (``runs/eco-release-1.2.rst``): try 4 before the routed repair of the changed
 paths, and the final ECO, which the sign-off read at +0.457 ns setup and
 +0.082 ns hold. Only the final ECO's area was kept.
+
+The eco 1.3 rows are the ECO of release 1.3 on release 1.2's routed block
+(``runs/eco-release-1.3.rst``): try 1 with a draft of the handshake change,
+which stopped at legalization, tries 2 to 4 with the final patches, which
+the own checks failed (hidden cells, then clock skew) or the sign-off's
+clock slew check, and the final ECO, which the sign-off read at +0.457 ns
+setup and +0.081 ns hold. Its route stage runs no repair, since setup stays
+above the ECO's margin and hold positive.
 
 The area-recovery rows are the attempts of ``runs/area-recovery.rst``:
 attempt 1 in the outline of release 1.0, attempts 2 and 3 in outlines sized
