@@ -67,9 +67,11 @@ and release 1.2's ECO gave a layout whose sign-off ``frozen`` figures against
 the base (356 added, 53 removed, 0 resized, 0 moved, 1,147 nets rerouted)
 equal release 1.2's record. Its routed DEF, MD5
 ``482b13e624cce04c7f39ba1b081a9ca9``, stayed the same through every change
-of the ECO scripts below. A clean rebuild of the whole chain for the
-sign-off gave release 1.3's routed DEF with MD5
-``902669bef2667380fdb9706dd1d0b56e``, as in the working build.
+of the ECO scripts below. A clean rebuild of the whole chain at commit
+``d72404c`` gave the same routed DEF as the working build (MD5
+``902669bef2667380fdb9706dd1d0b56e``, the layout of run 4 below), and the
+final layout of run 5 has MD5 ``a83b46213545345a62dcdd95ce259fce`` in the
+sign-off's build and in the working build alike.
 
 ECO runs
 --------

@@ -64,3 +64,27 @@ The release bars leave the kit's extra DRC rules out at this size; the whole
 run before it ran them (862 rules, no marker). The project's own open item
 (``size_ceiling``, 71,150 cells against 63,000) is not a sign-off check and
 stays open.
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's routed block with the ECO of ``eco/1.3``
+(``runs/eco-release-1.3.rst``). Its whole sign-off ran in a checkout of
+commit ``283f338`` beside the locked limits (``make signoff
+SIGNOFF_ARGS=--record``, 62 minutes): SIGNOFF PASS with 30 checks, ``frozen``
+and ``lock`` judged, and all six own checks passed. The release run judged
+the same build after the checkout was brought to commit ``c5053fa``, which
+adds the recorded ``runs/signoff.csv``, the layout picture and run records
+and changes no design, flow or sign-off input (``signoff run
+signoff/jijiga_fbc.toml --release -j 8``, 26 minutes beside a CI run)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 535 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS jijiga_fbc: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars leave the kit's extra DRC rules out at this size; the whole
+run before it ran them (862 rules, no marker). The project's own open items
+(``size_ceiling``, 71,521 cells against 63,000, and ``stop_reset_crossing``,
+the reset crossing that the sign-off's crossing entries cannot hold) are not
+sign-off checks and stay open.
